@@ -179,3 +179,156 @@ design as it stood, and the table gives the result and the test that now covers 
        section 11).
      - ``+test=pressure``, a slow 32-line job, two short jobs and then a job that needs the whole
        window, with read counts from the reference model.
+
+3 Review of the deferral store
+==============================
+
+Finding S2 led to the deferral store of the specification, section 7, which replaces the split store of
+finding R4 and the merge limit of findings R9 and S2. The changed plan was reviewed against the
+requirements by working the cases below through the merge rules, the return schedule and the drain
+cycle by cycle, and by recomputing its budgets.
+
+3.1 Cases worked through
+------------------------
+
+Transpose (position p reads line p mod 16 at element p/16, 64 indices, base 0x70000). Output line 0
+opens sixteen entries, tags 0 to 15, one allocation per cycle. In output line 1, lane L reads offset 1 of
+line L again, and pair L/2 is already used in slot 0, so rule 3 defers the hit into bank (1 + L) mod 8.
+The requests hold lanes 2j and 2j+1, whose banks differ, so no lane waits. Output lines 2 and 3 do the
+same with offsets 2 and 3. The job makes 16 reads and reserves 48 elements, 6 in each bank. The return
+of tag L has hit 0 for its macro and hits 1 to 3 at fold positions 1 to 3, which the rotation by L mod 8
+puts into three different banks at edge 4. The drains write them into macro L/2 in the cycles between
+returns, and slots 1 to 3 complete once the 16 elements of each have been drained.
+
+Indices 0 to 7, 16 to 23, 0 to 7, 16 to 23 at base 0. Beats 0 and 1 open lines 0 and 1 in slot 0. Beats 2
+and 3 come back to the same lanes in slot 1 and defer offsets 0 to 7 of each line, line 0 into banks 0
+to 7 and line 1 into banks 1 to 7 and 0. Two reads, sixteen deferred elements, two in each bank.
+
+Two interleaved line-aligned streams (a at 0x20000, b at 0x24000). Lines A_k and B_k lie 256 lines
+apart and have the same low bits. Beat 4k opens both and takes two cycles, beat 4k+1 takes one, and beats
+4k+2 and 4k+3 defer all their lanes, lane 2j of A_k and lane 2j+1 of B_k into the same bank. Each such
+pair is taken in one cycle while the bank holds at most 6 (finding D1), so four beats take five cycles,
+2.5 cycles per output line with one read per line. With no return before the last index, each bank fills
+by two per line pair, and the fifth line pair of each stream is read twice. The store thus covers 128
+indices ahead of the drains.
+
+Dense at base 0x1004. Lane 14 of each output line defers offset 15 into bank (15 + L) mod 8. A slot holds
+one deferred element, so at most 64 are reserved, from 64 consecutive lines, exactly 8 in each bank, and
+the stream is never refused whatever the round trip (finding D2). The returns arrive at most every other
+cycle, so each deferred element drains in the cycle after its return.
+
+A full table. With ``cmd_ready`` held low, 24 entries fill with pending reads and reservations. A later
+conflict that the store refuses opens a new entry, which needs a victim, and an entry that is not issued
+is never a victim, so input stalls until the picker can issue (as in finding S1). A replaced entry takes
+its deferred set with it, and its reservations stay until its elements are drained. No new case arises.
+
+A deferral store that fills. The interleaved streams of 512 indices with no return fill all eight banks
+after 128 indices, and every later deferral is refused, giving 56 reads against the required 32. Nothing
+waits on the store: each refused lane opens a new entry.
+
+Back-to-back returns. Returns captured every cycle, each writing macro 0 and deferring an element,
+leave no drain cycle. The reservations bound each bank to 8 elements, so the store does not overflow.
+The slots of the held elements cannot complete, ``idx_in`` stops within 64 lines, the reads in flight
+return, and the drains then write up to eight elements per cycle. The returns are delayed in their
+output, never lost.
+
+Reset in the middle. A core reset empties the banks and clears the reserved counts and deferred sets,
+and the channel controller drops its reads. A release that is on its way to the table at the reset must
+not reach the cleared count (finding D5).
+
+Tag and slot reuse. A tag is freed at edge 2 of its return and can be allocated again at edge 3, while its
+deferred elements are still on their way to the store. The elements carry their slot and lane and no
+tag, and the new read's records overwrite row T only from the edge after its first merge, so neither
+use sees the other. A slot is complete only when its deferred elements have been written, so its line
+cannot leave and the slot cannot be reused while any of them waits.
+
+3.2 Budgets
+-----------
+
+Cells. The estimate of the specification, section 4, adds about 4,850 cells: 7,600 for the store, 2,900
+for the record decode, fold, rotation and drain load, 1,300 in the table and 350 in ``addr_gen`` and
+``hit_store``, less 6,650 for the split store and its merge in ``line_out`` and 650 for the split
+element's slice. This is within the target of 5,000 but with little margin, and ``defer_store`` is the
+largest part.
+
+Flops. The store holds 64 elements of 43 bits, 2,752 flops, with 80 more for its pointers. The table adds
+192 flops of deferred sets, 48 of banks and repeat bits for the head and waiting requests and 24 for
+counts, room bits and releases. About 2,500 flops of the split store and its busy bits go, which leaves
+about 14,400 flops in the design and the idle estimate of section 14.6 unchanged.
+
+Merge cycle. Rule 3 reads three registered bits per lane: the repeat bit, the deferred set at bank d and
+the room bit at bank d, the last two through an 8-to-1 select on a registered index, as the split store's
+busy bit was read by slot. The split hit's choice of the first conflict and the wait of the later line
+are gone. The new limit of section 6.4 compares the banks of lanes on different lines and feeds the cut
+like the hit-macro test, from registered banks and the lanes' deferral conditions, with no adder in
+front, so it is shallower than the hit-macro test. The reserved counts and deferred sets are updated
+after the cut by one select per boundary, as the counts and pair sets are.
+
+Return pipeline. The edges do not move: records at edge 2, decode at edge 3, the store's write at edge 4
+and the macros' at edge 5. The deferred records are decoded per offset modulo 8 with the same compare and
+OR as the lane decode, and the three line bits come from two fixed records. The decode registers gain one
+select in front for the drain. Fold and rotation, four levels of 2-to-1 selects, start from the stage-3
+register in cycle 4, beside the crossbar.
+
+3.3 Findings
+------------
+
+The table below gives the faults that the cases showed in the first form of the changed plan, each with
+the fix that the specification now holds and the test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - Two interleaved line-aligned streams with at most one deferred hit per bank per cycle. Lanes 2j
+       and 2j+1 of output line 2k+1 read the same offset of lines with the same low bits, so every odd
+       lane waited. Four beats took 13 cycles, 6.5 cycles per output line.
+     - high
+     - Two deferred hits of one cycle share a bank while its count is at most 6 at the start of the
+       cycle, and the later lane waits otherwise. The room test stays exact, so the read count does not
+       depend on cycles (specification, section 6.4). Four beats take five cycles.
+     - ``+test=review``, two interleaved arrays, with read count and rate against the specification.
+   * - D2
+     - A bank that also depends on higher line bits, chosen to keep such streams apart, for instance
+       (o + L + 4·L[8]) mod 8. At base 0x1004 with a long round trip, the 64 reserved lines 0xC1 to
+       0x100 put 9 elements in bank 3, and the ninth line was read twice.
+     - high
+     - The bank is (o + L) mod 8, which spreads any 64 consecutive lines exactly 8 to a bank, and the
+       bank depth is 8 (specification, section 7.4).
+     - ``+test=dense`` at an odd offset with the channel's longest latency, with the read count from
+       the reference model.
+   * - D3
+     - The transpose job. Its last return leaves deferred elements in the store with no read in flight,
+       the return stages empty, the return gate closes and the elements never drain. Slots 1 to 3 never
+       complete and the job hangs.
+     - high
+     - The return gate also opens while the store holds an element, and the drain's writes keep the
+       table gate open for the releases (specification, section 11).
+     - ``+test=review``, the transpose as the last job, followed by idle cycles.
+   * - D4
+     - The transpose with line 3 poisoned. A drain writes element 1 of line 3 (slot 1, bank 4) and
+       element 2 of line 4 (slot 2, bank 6) together, and ``line_out`` applies one poison bit to every
+       slot written in that cycle, so slot 2 was marked poisoned.
+     - medium
+     - A drain takes only heads that carry the poison bit of the lowest bank's head (specification,
+       section 7.3).
+     - ``+test=review``, the transpose with a poisoned line, checking ``line_tuser`` of every line.
+   * - D5
+     - A core reset of one cycle at the edge after a drain. The count of the drained bank is cleared,
+       and the release that was on its way to the table then takes it below zero, to 15 in four bits.
+       The bank never shows room again, and every later deferral into it is refused.
+     - medium
+     - The release flops are control state and take the reset, like the counts (specification,
+       sections 7.3 and 10.2).
+     - ``+test=reset_core``, a reset during drains followed by the transpose, with its read count from
+       the reference model.
+
+The review found the bank spread of the three cases of the requirements, the store sizes, the absence
+of any wait of the table on the store, the drain's progress under back-to-back returns, reset, and tag
+and slot reuse sound. The pipeline model of the specification, section 15, does not cover the store.

@@ -261,15 +261,15 @@ The engine reads a line once for several indices where the merge rules of the sp
 allow it. In short, an index shares the open read of its line unless one of these holds:
 
 * the read already serves 16 indices,
-* the read already serves an element of the index's lane pair (lanes 2m and 2m+1) in an earlier output
-  line, and its one split element is used or the output line already holds a split element,
+* the read already serves an element of the index's lane pair (lanes 2m and 2m+1) in another output
+  line, and the index cannot be deferred: the read already has a deferred element in the index's
+  deferral bank ((offset + line) mod 8), an earlier index of the same beat reads the same line at an
+  offset equal modulo 8, or 8 deferred elements are held or reserved in that bank,
 * the return of the read has been captured,
 * the table has replaced the read's entry.
 
-The split element lets one element per read land in a later output line than its lane pair allows. A
-dense stream at an odd element offset is read once per line because of it. A line whose elements come
-back to the same lane pairs in a later output line is read again, which is the design's merge limit. The
-examples below show the reads that the rules give.
+A deferred element is held in the deferral store until its macro is free, so one read can serve indices
+of the same lanes in several output lines. The examples below show the reads that the rules give.
 
 .. list-table::
    :header-rows: 1
@@ -282,12 +282,14 @@ examples below show the reads that the rules give.
    * - 0, 1, 2, ... at base 0x1004 (odd element offset)
      - one per line touched
    * - 0 to 7, 16 to 23, 0 to 7, 16 to 23 at base 0
-     - 4 (each line twice)
-   * - a0, b0, a1, b1, ... over two line-aligned arrays
-     - two per output line
+     - 2
+   * - position p reads index 16 × (p mod 16) + p/16, 64 indices
+     - 16
+   * - a0, b0, a1, b1, ... over two line-aligned arrays, 128 indices
+     - 8, one per line
 
 The number of reads of a job is exact, and equal to the number that the rules give when the indices are
-taken in order with no return and each entry issued as it is allocated, when both of these hold:
+taken in order with no return and each entry issued as it is allocated, when all of these hold:
 
 1. Every index that shares a read is taken by the table no later than the edge that captures that read's
    return. This holds for all reads when no return arrives before the job's last index has been taken,
@@ -296,6 +298,9 @@ taken in order with no return and each entry issued as it is allocated, when bot
    if there is one, else the oldest open entry) has been issued. With ``cmd_ready`` held high an entry is issued a
    few cycles after its allocation, so this fails only where the rules would replace an entry allocated
    in those last few cycles.
+3. No deferral is refused because its bank is full, or no return arrives before the job's last index
+   has been taken. A deferred element frees its place when it is written into its macro, which depends
+   on when its return arrives.
 
 Otherwise the number of reads depends on timing. It lies between the number of distinct lines of the job
 and N, and the lines at the output are the same.

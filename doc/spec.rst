@@ -16,7 +16,9 @@ up to 16 indices. A bank-aware picker sends the pending reads to the channel con
 each read tag, the output position and element offset of each of its hits are kept in four hit-record
 macros. When a line returns, its records are read, a 16-by-16 element crossbar puts each element into its
 lane, and the elements are written into a reassembly buffer of 64 output lines held in eight macros.
-Completed lines leave in order.
+Each macro holds one lane pair and writes one row per cycle, so the elements that a read has for a lane
+pair in a second output line pass through a deferral store of 64 elements beside the macros, which lets
+one read serve indices of the same lanes in several output lines. Completed lines leave in order.
 
 The block is one flat level, ``gather_engine``, in ASAP7 at 1.0 GHz. Its main figures are listed below.
 
@@ -32,7 +34,9 @@ Reads in flight            128 tags
 Open-line table            24 entries (``TABLE_DEPTH``), 24 to 40 accepted
 Reassembly window          64 output lines
 Memories                   four fakeregfile_128x64 and eight fakeregfile_64x64 macros
-Standard cells             63,795 in flat synthesis, against an estimate of 52,000
+Deferral store             8 banks of 8 elements, in flops
+Standard cells             63,795 in flat synthesis before the deferral store, against an estimate of
+                           52,000
 =========================  ==========================================================================
 
 ``TABLE_DEPTH`` is the only sizing parameter and moves the size most. The picker chooses among the
@@ -77,6 +81,7 @@ Element address A   (B + 4 × index) mod 2\ :sup:`34`                34 bits
 Line L              A[33:6]                                         28 bits
 Offset o            A[5:2], element within the line                 0 to 15
 Bank, bank group    L[3:0], L[1:0]                                  16, 4
+Deferral bank d     (o + L) mod 8                                   0 to 7
 Beat b              p / 8, lanes i = p mod 8 of the beat            
 Output line n       p / 16                                          
 Lane l              p mod 16                                        0 to 15
@@ -95,27 +100,36 @@ job accepted at the output. Line n keeps slot s until it has been accepted.
 4 Units
 =======
 
-The units are listed below in data-flow order. Each unit has two cell counts at a table depth of 24: the
-count from one hierarchical synthesis of all units and the planning estimate.
+The units are listed below in data-flow order. Each unit has three cell counts at a table depth of 24:
+the count from one hierarchical synthesis of all units before the deferral store, the planning estimate,
+and the estimated change that the deferral store brings.
 
-=================  ===========================================================  =======================  ===========  ========
-Unit               Function                                                     Main state               Synthesized  Estimate
-=================  ===========================================================  =======================  ===========  ========
-``idx_in``         index skid buffer, job sequencing, slot assignment, window   2 × 256 bits             1,851        2,000
-``addr_gen``       element and line addresses, two-line requests                8 × 34 bits, two stages  4,991        4,000
-``line_table``     open-line table, merge, allocation, tags, split busy bits    entries, 128 tags        25,279       14,000
-``read_picker``    bank-aware choice, command register                          command, last bank       3,248        2,500
-``hit_store``      four hit-record macros, record placement                     4 macros                 2,140        3,000
-``return_path``    return port, record decode, reassembly write registers       4 stages of 512 bits     7,257        9,000
-``lane_crossbar``  16 × 16 element crossbar, one slice per lane pair                                     11,098       8,000
+=================  ===========================================================  =======================  ===========  ========  ======
+Unit               Function                                                     Main state               Synthesized  Estimate  Change
+=================  ===========================================================  =======================  ===========  ========  ======
+``idx_in``         index skid buffer, job sequencing, slot assignment, window   2 × 256 bits             1,851        2,000     0
+``addr_gen``       element and line addresses, two-line requests, deferral      8 × 34 bits, two stages  4,991        4,000     +300
+                   banks and repeat bits
+``line_table``     open-line table, merge, allocation, tags, reserved counts    entries, 128 tags        25,279       14,000    +1,300
+``read_picker``    bank-aware choice, command register                          command, last bank       3,248        2,500     0
+``hit_store``      four hit-record macros, record placement                     4 macros                 2,140        3,000     +50
+``return_path``    return port, record decode, fold and rotation, drain         4 stages of 512 bits     7,257        9,000     +2,900
+                   loading, reassembly write registers
+``lane_crossbar``  16 × 16 element crossbar, one slice per lane pair                                     11,098       8,000     -650
+``defer_store``    deferral store, drain choice                                 8 × 8 elements                                  +7,600
 ``line_buffer``    eight reassembly macros                                      8 macros                              1,000
-``line_out``       lane-written bits, split store, in-order drain, output skid  64 × 16 bits, 64 splits  16,358       9,000
-``ctl_regs``       AXI4-Lite slave, registers, interrupt, start handshake                                805          2,000
-=================  ===========================================================  =======================  ===========  ========
+``line_out``       lane-written bits, in-order drain, output skid               64 × 16 bits             16,358       9,000     -6,650
+``ctl_regs``       AXI4-Lite slave, registers, interrupt, start handshake                                805          2,000     0
+=================  ===========================================================  =======================  ===========  ========  ======
 
 The hierarchical run gives no figure for ``line_buffer``, which holds only the macros. Because the units
 are synthesized apart, their counts add up to 73,069 with the 42 cells of the top level, and not to the
 flat count of section 1. ``line_table`` is 1.8 times its estimate and accounts for most of the excess.
+
+The deferral store is estimated to add about 4,850 cells. Most of ``defer_store`` is its 2,752 element
+flops, each with a load enable, and the head select of each bank. ``line_out`` loses the split store of
+64 elements and its merge, ``lane_crossbar`` the split element's slice, and ``return_path`` gains the
+decode of deferred records, the fold and rotation and the drain's load of stage 3.
 
 5 Forward pipeline
 ==================
@@ -129,7 +143,8 @@ Edge   Unit             Registered at the edge
 0      ``idx_in``       beat, its slot, half and lane-valid mask
 1      ``addr_gen``     element address of each lane
 2      ``addr_gen``     line and offset of each lane, request of at most two lines and their
-                        lanes, rank of each lane within its line, lane pairs
+                        lanes, rank of each lane within its line, lane pairs, deferral bank
+                        and repeat bit of each lane
 3      ``line_table``   entry updates and new entry, hit records for ``hit_store``
 4      ``hit_store``    hit records written into the hit macros
 4      ``read_picker``  command register loaded with a pending entry
@@ -167,7 +182,8 @@ that accepts its command. The picker keeps the bank of the last issued read (``l
 -----------
 
 A table entry holds the state below. Per tag, ``line_table`` also keeps the hit count, the rotation, an
-in-flight bit and a free bit in flops.
+in-flight bit and a free bit in flops, and per deferral bank the number of deferred hits reserved in it
+(section 7.2).
 
 ==============  ==============================================================
 Field           Meaning
@@ -181,7 +197,7 @@ count           hits so far, 0 to 16
 cur_slot        slot of the latest normal hit
 cur_pairs       lane pairs used in cur_slot
 old_pairs       lane pairs used in earlier slots
-split_used      the entry has taken its split hit
+deferred        deferral banks that hold a deferred hit of the entry, 8 bits
 rotation r      first hit macro, 0 to 3
 age             allocation order
 ==============  ==============================================================
@@ -190,17 +206,25 @@ age             allocation order
 ---------
 
 Lanes of a group are taken in lane order, and each lane sees the state left by the lanes before it, those
-of the same cycle included. For a lane with line L, slot s and lane pair q, the rules are as follows.
+of the same cycle included. For a lane with line L, slot s, lane pair q, offset o and deferral bank d, the
+rules are as follows.
 
 1. If an entry is valid and open with line L (there is at most one), the conflict bit is old_pairs[q]
    when s equals cur_slot, and old_pairs[q] or cur_pairs[q] otherwise.
 2. The lane merges as a normal hit when count is below 16 and there is no conflict. When s differs from
    cur_slot, old_pairs takes cur_pairs, cur_pairs becomes {q} and cur_slot becomes s. Otherwise q is added
    to cur_pairs. The count increases by one.
-3. The lane merges as a split hit when count is below 16, there is a conflict, split_used is 0 and the
-   split store of slot s is empty, counting a split taken earlier in the same cycle. split_used is set, the
-   split store of slot s is marked busy and the count increases by one. The pair sets and cur_slot stay.
+3. The lane merges as a deferred hit when count is below 16, there is a conflict, and all of the
+   following hold: d is not in the entry's deferred set, no earlier lane of the beat reads line L at an
+   offset equal to o modulo 8, and fewer than 8 deferred hits are reserved in bank d, counting those taken
+   earlier in the same cycle. d is added to the deferred set, the reserved count of bank d and the count
+   increase by one, and the pair sets and cur_slot stay.
 4. Otherwise the lane opens a new entry (section 6.3), and the old entry for L is closed.
+
+A normal hit's element is written by its return into its own macro. A deferred hit's element goes
+through the deferral store of section 7. ``addr_gen`` gives each lane its deferral bank and a repeat bit,
+which is set when an earlier lane of the beat reads the same line at an offset equal modulo 8, so rule 3
+tests registered bits only: the repeat bit, the deferred set indexed by d and the room bit of bank d.
 
 A lane that has to wait has no side effect. The old entry for its line is closed only in the cycle in
 which the lane is taken.
@@ -220,18 +244,19 @@ of the cycle in which the new entry is made. The victim is the first of the foll
 
 The open entries of the two lines of the lane's request are never chosen, and an entry that is not
 issued is not a victim. Either entry may take hits of the request in the cycle of the allocation, and
-keeping both spares the request's later lanes a second read of their lines. The request is cut from its beat by ``addr_gen`` alone
-(section 6.4), so the victim, and with it the number of reads, does not depend on how the request's
-lanes are spread over cycles. The tag is the lowest-numbered tag that is free at the start of
-the cycle. Without a victim or a free tag the lane waits and input stalls. The new entry is valid, open
-and not issued, with count 1, cur_slot s, cur_pairs {q}, empty old_pairs and split_used 0.
+keeping both spares the request's later lanes a second read of their lines. The request is cut from its
+beat by ``addr_gen`` alone (section 6.4), so the victim, and with it the number of reads, does not depend
+on how the request's lanes are spread over cycles. The tag is the lowest-numbered tag that is free at the
+start of the cycle. Without a victim or a free tag the lane waits and input stalls. The new entry is
+valid, open and not issued, with count 1, cur_slot s, cur_pairs {q}, empty old_pairs and an empty
+deferred set.
 
 In the cycle in which a return closes an entry, that entry already ranks as issued and closed for the
 victim choice. A new entry allocated into it in that cycle stays open.
 
 All reads of a job have returned before the job's last line leaves. When a job ends every tag is
-therefore free and no entry is open or pending, so a START needs no table clear, and no index shares a
-read with an earlier job.
+therefore free, no entry is open or pending and the deferral store is empty, so a START needs no table
+clear, and no index shares a read with an earlier job.
 
 6.4 Per-cycle limits
 --------------------
@@ -245,12 +270,17 @@ number of reads.
 
 * At most one entry is allocated per cycle.
 * At most two distinct entries take hits per cycle, a new entry included. When the open entries of both
-  lines of a request take hits, an allocation is deferred to the lanes of the later line.
-* When both lines have a conflicting lane and the earlier line takes no split hit, the later line waits
-  from its first conflicting lane.
+  lines of a request take hits, an allocation is left to the lanes of the later line.
 * Two hits of one cycle in the same hit macro must have the same tag. The test covers every live lane of
   both lines, as if each lane hit the open entry of its line.
-* At most one split hit is taken per slot.
+* Two deferred hits of one cycle may share a deferral bank only while that bank's reserved count at the
+  start of the cycle is at most 6. Otherwise the later lane waits. The test covers every conflicting lane
+  of the other line whose deferral is not excluded by its deferred set or repeat bit.
+
+Within one line of one cycle the repeat bit already keeps deferred hits in distinct banks, so the last
+limit concerns lanes of the two lines only. The room test of rule 3 then uses the reserved count at the
+start of the cycle, which is exact because at most one earlier deferral of the cycle can share the bank,
+and then only when the bank has room for both.
 
 The rotation of a new entry keeps its hits out of the hit macros of the other entry that takes hits in
 the same cycle. With m the hit macro of the other entry's next hit, r is (m + 2) mod 4. When the other
@@ -265,15 +295,18 @@ Hit k of a tag is stored at row tag of hit macro (k/4 + r) mod 4, in record p = 
 [16p+15:16p] of the row. Records are written at the edge after their merge. The record fields are given
 below.
 
-=======  ==================================
+=======  ====================================================================
 Bits     Field
-=======  ==================================
-15       not written (write mask 0)
+=======  ====================================================================
+15       bit L[k mod 2] of the line
 14:9     slot s
 8:5      lane l
 4:1      offset o
-0        split hit
-=======  ==================================
+0        deferred hit. Hit 0 is never deferred, and it holds bit L[2] here
+=======  ====================================================================
+
+The three low bits of the line, which set the rotation of section 7.1, are thus held in hits 0 and 1,
+which every read with a deferred hit has.
 
 6.6 Returns and tags
 --------------------
@@ -283,7 +316,8 @@ return whose tag is not in flight is dropped and counted in DROPPED. A known ret
 bit and closes the open entry that holds T at edge 1. If that entry has already been replaced or closed
 by a conflict, the return closes nothing and its elements are still delivered. The hits merged up to
 edge 0 are in the records, and none after it. The records and the count of T are read at edge 2, and T is
-freed at the same edge. It can be allocated again at edge 3.
+freed at the same edge. It can be allocated again at edge 3. A deferred element in the store carries its
+own slot and lane and no tag, so the tag can be reused while the element waits.
 
 The channel controller returns no read earlier than four cycles after it accepts the command. A return
 captured at the edge that accepts the command of its tag is therefore a stray. It is dropped and counted
@@ -292,41 +326,134 @@ in DROPPED like a return whose tag is not in flight.
 6.7 Output order
 ----------------
 
-Slot s is complete when each lane that the job has in its line has been written, the split element
-included. Only the oldest line of the job may leave, which keeps the lines in order. The slot goes back
-to ``idx_in`` when its line has been accepted at the output, and the split store of that slot is emptied
-at the same time.
+Slot s is complete when each lane that the job has in its line has been written into its reassembly
+macro, the lanes of deferred elements included. Only the oldest line of the job may leave, which keeps
+the lines in order. The slot goes back to ``idx_in`` when its line has been accepted at the output.
 
-7 Split store and merge limit
-=============================
+7 Deferral store
+================
 
-Each reassembly macro holds one lane pair and writes one row per cycle. Because a return cannot be
-stalled and its elements must be written within five cycles, all hits of a tag must be writable in a
-single pass. A tag can therefore hold elements of a lane pair for one output line only. Rule 2 of section
-6.2 enforces this, with one exception per tag, the split element.
+Each reassembly macro holds one lane pair and writes one row per cycle, and a return can neither be
+stalled nor written later than five cycles after its capture. A read's elements for a lane pair in the
+output line of the pair's normal hits are written into the macro at edge 5. Its elements for that lane
+pair in other output lines, the deferred elements, are written at edge 4 into a deferral store beside the
+macros, and from there into their macros in later cycles. A slot is complete only when its deferred
+elements have reached the macros, so the output line is always read whole from the macros.
 
-The split element is an element whose lane pair its tag already uses in an earlier output line. It is
-written into a split store in ``line_out`` instead of its macro, one element per slot (lane and 32 bits),
-and merged into the line when the slot drains. A dense stream at an odd element offset needs exactly
-this. With base 0x1004, line k fills lane 15 of output line k-1 and lanes 0 to 14 of output line k, and
-lane 14 meets pair 7 used in line k-1. Any 16 consecutive lanes that start on an odd lane touch nine lane
-pairs, so no mapping of lanes to macros avoids the case. With the split store the stream keeps the full
-rate with one read per line.
+7.1 Banks and rotation
+----------------------
 
-Beyond one split element per tag, a line whose elements come back to the same lane pairs in a later
-output line is read again. This is the design's merge limit. With indices 0 to 7, 16 to 23, 0 to 7, 16 to
-23 at an aligned base, both lines are read twice, four reads where two would do. Two interleaved dense
-streams read each line twice for the same reason.
+The store holds eight banks of eight elements in flops. An element holds its 32 data bits, slot, lane and
+the poison bit of its return. A deferred hit with offset o on line L goes to bank d = (o + L) mod 8.
+Rule 3 admits one deferred hit per bank and tag, so a read has at most eight deferred elements and a
+return writes at most one element into each bank.
+
+At edge 3 each deferred record of a return is decoded at position o mod 8, with its half o/8, slot and
+lane. In cycle 4 the returned line is folded to eight elements, taking element j or j+8 at position j,
+and the eight positions are rotated by L mod 8, which moves position j to bank (j + L) mod 8. Every
+element of a return is rotated alike, so the store is filled by a fold and a three-level rotator on 256
+data bits and 11 control bits, with no selector per bank. At edge 4 each bank appends its element.
+
+The bank follows the line's low bits, so consecutive lines spread their deferred elements over all banks.
+The transpose of section 7.4 defers offsets 1, 2 and 3 of sixteen consecutive lines, which puts six
+elements in every bank.
+
+7.2 Reservation
+---------------
+
+``line_table`` keeps, for each bank, the number of deferred hits merged whose elements have not yet been
+written into their macros, and a room bit that is set while that number is below 8. Rule 3 reserves the
+room at merge, so every return finds room in the banks of its deferred elements and no return waits.
+The count rises at the edge after the merge and falls two edges after the store gives up the element.
+When a bank is full, a conflicting lane opens a new entry and its line is read again, as rule 4 did for
+every conflict before the store. The table never waits for the store.
+
+7.3 Drain
+---------
+
+The store drains through the return path's own stages, in every cycle in which no return is decoded
+(no known return was captured two edges before). For each reassembly macro, the head of the lowest bank
+whose head element belongs to that macro's lanes is chosen. All chosen heads carry the poison bit of the
+lowest bank's head, and a head with the other bit waits, so that the write marks poison on the right
+slots. The chosen elements take positions 0 to 7 of the stage-3 line register, one per bank, and the
+stage-3 decode registers are loaded as for a return, with the bank as the offset of each lane. The
+crossbar and the write registers then carry them to the macros one and two edges later, and ``line_out``
+sets their lane-written bits and poison as for any return.
+
+An element leaves its bank at the edge that loads stage 3. Each drain writes at most one element per
+macro, and every drain cycle takes the lowest bank's head, so each drain cycle empties at least one
+element while the store holds any.
+
+A core reset empties every bank and clears the reserved counts, the releases on their way to the
+table and the deferred sets. The channel controller
+drops its outstanding reads at the same reset, so no element arrives for a cleared reservation.
+
+7.4 Sizes
+---------
+
+The bank depth of 8 comes from the dense stream at an odd element offset, which needs a deferred hit in
+every output line (section 7.5). A slot holds at most one of them, so at most 64 are reserved at a time.
+They belong to 64 consecutive lines, whose low three bits put exactly 8 in each bank. A smaller bank
+would make a long round trip reread some of those lines. Eight banks keep the rotation to three levels
+and its control in the spare record bits. The 64 elements match the 64 split elements that the store
+replaces.
+
+The cases of the requirements give the counts below, from the merge rules taken lane by lane with no
+return before the job's last index, at a table depth of 24. The required count is that of the
+requirement's rule, an index sharing the read of its line while the line is among the 24 most recently
+requested and the read has fewer than 16 hits.
+
+==========================================  ======  ========  ========  ==============
+Index stream                                Reads   Required  Deferred  Most in a bank
+==========================================  ======  ========  ========  ==============
+transpose, p reads line p mod 16,           16      16        48        6
+element p/16, 64 indices
+0 to 7, 16 to 23, 0 to 7, 16 to 23          2       2         16        2
+dense at base 0x1004, 1,024 indices         65      65        63        8
+two interleaved dense streams, 128 indices  8       8         64        8
+two interleaved dense streams, 512 indices  56      32        64        8
+==========================================  ======  ========  ========  ==============
+
+Two interleaved line-aligned dense streams defer eight elements per output line, so the store covers
+eight output lines of them ahead of the drains, which is a job of 128 indices when no return comes
+first. In a longer job each line is still read once if the elements drain as fast as they are merged. At
+2.5 cycles per output line that needs the reservations to be released within about 20 cycles of the
+merge, which is a round trip of about 12 cycles. With a longer round trip the lines beyond the store's
+reach are read twice, as without the store.
+
+7.5 Dense stream at an odd offset
+---------------------------------
+
+With base 0x1004, line k fills lane 15 of output line k-1 and lanes 0 to 14 of output line k, and lane 14
+(offset 15) meets pair 7, used in line k-1. Any 16 consecutive lanes that start on an odd lane touch nine
+lane pairs, so no mapping of lanes to macros avoids the case. Lane 14 takes a deferred hit in bank
+(15 + L) mod 8, and the stream keeps the full rate with one read per line. Its returns come at most every
+other cycle, so the drain has a free cycle after each.
+
+7.6 Progress
+------------
+
+The store cannot hold up merging, because the table never waits for it. An element can leave in any cycle
+without a return in decode, whatever its slot, and writing a slot's row is allowed from its beat's
+arrival until its line leaves, so no element waits for another slot or for the output. When returns keep
+the decode busy, the oldest slot cannot complete, and ``idx_in`` stops taking beats within 64 lines. The
+table then issues its pending reads, the reads in flight return, and the drains empty the store. Returns
+captured back to back therefore delay the drain but cannot stop it.
+
+7.7 Merge limit
+---------------
 
 The requirements ask for every index to be merged whose line is among the most recently requested ones.
-The design meets that except in four cases: the merge limit above, a read that already serves 16 indices,
-a read whose return has been captured, and an entry that the table has replaced.
+The design meets that except where a read already serves 16 indices, the return of the read has been
+captured, the table has replaced the entry, or rule 3 refuses a deferred hit. Rule 3 refuses when the
+entry already has a deferred hit in the lane's bank, which limits a read to 8 deferred elements, when an
+earlier lane of the beat reads the same line at an offset equal modulo 8, and when the bank is full.
 
 8 Return pipeline
 =================
 
-A returned line is written into the reassembly macros at the fifth edge after it is captured. The return
-schedule is given below.
+A returned line is written into the reassembly macros at the fifth edge after it is captured, and its
+deferred elements into the deferral store at the fourth. The return schedule is given below.
 
 =====  ======================  ==============================================================
 Edge   Unit                    Work in the cycle before the edge, registered at the edge
@@ -336,25 +463,29 @@ Edge   Unit                    Work in the cycle before the edge, registered at 
                                merges onto it, ``ret1_valid`` and ``ret1_tag``
 2      ``hit_store``           hit macros read row ``ret1_tag``. The table registers count and
                                rotation of the tag and frees it
-3      ``return_path``         records un-rotated and kept for k below the count, decoded per
-                               output lane (offset, slot) and per reassembly macro (slot, lane
-                               mask), plus the split element
+3      ``return_path``         records un-rotated and kept for k below the count. Normal hits
+                               decoded per output lane (offset, slot) and per reassembly macro
+                               (slot, lane mask), deferred hits per offset modulo 8 (half,
+                               slot, lane), and L[2:0] taken from hits 0 and 1. In a cycle
+                               without a return, loaded from the drain choice instead
 4      ``lane_crossbar``       each lane takes its element from the returned line, written into
                                the write registers beside each reassembly macro
-5      ``line_buffer``         macros capture the write. ``line_out`` sets the lane-written bits,
-                               stores the split element and the poison of the slots
+4      ``defer_store``         deferred elements folded, rotated and appended to their banks
+5      ``line_buffer``         macros capture the write. ``line_out`` sets the lane-written bits
+                               and the poison of the slots
 =====  ======================  ==============================================================
 
 The 512-bit line is carried from the port register through three more stages (edges 1, 2 and 3) beside
-the records, so that it reaches the crossbar slices in cycle 4. Each slice sits next to its reassembly
-macro. Per return, each macro writes one row, the slot of that lane pair's elements, with a mask for its
-two lanes.
+the records, so that it reaches the crossbar slices and the fold in cycle 4. Each slice sits next to its
+reassembly macro. Per return or drain, each macro writes one row, with a mask for its two lanes. The
+stage-3 line register takes the store's drain in its low eight elements when no return is decoded, and
+its upper eight elements copy stage 2 in every cycle.
 
-``line_out`` keeps 16 lane-written bits, a poison bit and the split element for each slot. When the
-oldest slot is complete, it reads the eight macros at that row, no earlier than one edge after the
-capture of the last write. It then merges the split element, sets the lanes beyond the count to zero and
-loads the result into a registered output skid. When a line is accepted, its slot is cleared and
-``idx_in`` gets one window credit. After the last line has been accepted, ``job_done`` ends the job.
+``line_out`` keeps 16 lane-written bits and a poison bit for each slot. When the oldest slot is complete,
+it reads the eight macros at that row, no earlier than one edge after the capture of the last write. It
+then sets the lanes beyond the count to zero and loads the result into a registered output skid. When a
+line is accepted, its slot is cleared and ``idx_in`` gets one window credit. After the last line has
+been accepted, ``job_done`` ends the job.
 
 9 Memories
 ==========
@@ -462,14 +593,17 @@ Gate               Units                            Enabled by
 ``u_cg_idx_in``    ``idx_in``                       start pending, core busy, ``idx_in`` active
 ``u_cg_table``     ``addr_gen``, ``line_table``     start pending, core busy, unit active, any read in
                                                     flight, ``ret_valid``, any return stage valid
-``u_cg_return``    ``return_path``, crossbar        any read in flight, ``ret_valid``, any return stage
-                                                    valid
+``u_cg_return``    ``return_path``, crossbar,       any read in flight, ``ret_valid``, any return stage
+                   ``defer_store``                  valid, an element in the deferral store
 ``u_cg_line_out``  ``line_out``                     start pending, core busy, any return stage valid,
                                                     ``line_out`` active
 =================  ===============================  ===================================================
 
 The return gate stays open while any read is in flight or any return stage holds a return, to avoid
-leaving a return inside a stopped stage. The table and ``line_out`` gates also open for the entry closes,
+leaving a return inside a stopped stage. It also stays open while the deferral store holds an element,
+because the last return of a job can leave deferred elements behind it with no read in flight, and their
+drain runs through the return stages. The drain's writes count as return stages, so the table gate stays
+open for the release of their reservations. The table and ``line_out`` gates also open for the entry closes,
 tag frees and lane writes that returns cause. A return is captured no earlier than four cycles after its
 command, and the in-flight term has opened the return gate by then.
 
@@ -600,14 +734,17 @@ dense, odd element offset                 8            2                  1
 scattered, each index in its own line     1            16                 16
 stride of 2 elements                      8            2                  2
 stride of 4 elements                      4            4                  4
-two interleaved dense streams             about 5      3 to 3.5           2
-three interleaved dense streams           about 1.6    about 10           3
+two interleaved dense streams             about 6      about 2.5          1
+three interleaved dense streams           about 1.6    about 10           2
 ========================================  ===========  =================  ============
 
 A dense stream at an unaligned base needs one read more per job, for its last partial line. Scattered
-reads run at one per cycle, which is the channel's 64 bytes per ns. Two interleaved streams read each
-line twice (section 7) and need two allocations per beat, and the rotation of section 6.4 keeps their
-hits out of each other's hit macros. Three or more interleaved streams are held to two entries per cycle.
+reads run at one per cycle, which is the channel's 64 bytes per ns. Two interleaved line-aligned streams
+read each line once while their deferred elements fit the store (section 7.4). They need two allocations
+in every fourth beat, which takes five cycles for four beats, and the rotation of section 6.4 keeps their
+hits out of each other's hit macros. Once the store is full their lines are read twice again, at 3 to 3.5
+cycles per output line. Three or more interleaved streams are held to two entries per cycle, and a line
+of one of three streams has more than eight deferred elements, so it is read twice.
 
 The testbench's workload run measures the dense and scattered rates in steady state
 (``dense_cycles_per_line`` at most 2.0, ``scatter_reads_per_cycle`` at least 1.0), and its review run
@@ -644,15 +781,19 @@ replaced as soon as it has been issued.
 --------------------
 
 A returned line's elements are written into the reassembly macros at the fifth edge after the return
-port, as section 8 shows. Each cycle added there would add one cycle to the loop of section 14.4. The
-return port cannot be stalled, and the path takes one return per cycle, and each return writes at most
-one row per reassembly macro.
+port, as section 8 shows, and its deferred elements into the deferral store at the fourth. Each cycle
+added there would add one cycle to the loop of section 14.4. The return port cannot be stalled, the
+path takes one return per cycle, and each return writes at most one row per reassembly macro and one
+element per store bank. A deferred element reaches its macro in a later cycle without a return in
+decode, and its slot waits for it, so a long run of back-to-back returns can lengthen the loop of one
+slot but not the write of a return.
 
 14.6 Idle power
 ---------------
 
 With the clock running and no job, standard-cell power must stay within 15% of the sustained workload's.
-The design holds about 13,500 flops, most of them in the table, the return stages and ``line_out``. All
+The design holds about 14,400 flops, most of them in the table, the return stages, the deferral store
+and ``line_out``. All
 four root gates are shut when no job runs and no read is in flight, and then only the picker, the enable
 flops, the return port's valid flop and ``ctl_regs`` stay clocked, about 300 flops. At the typical corner
 a clocked scan flop costs about 0.9 fJ per cycle. All flops clocked at 1.0 GHz would draw about 12 mW,
@@ -734,7 +875,9 @@ The pipeline model runs jobs of at most five beats, with two slots of four lanes
 ``line_tready`` is held high, any pending entry may be picked, and element offsets and DROPPED are not
 modelled. Strays are offered only at the edge that accepts the command of their tag, and the tag model
 covers the other times. At this size the limit of one split element per tag and the limit of two entries
-per cycle are never reached. The liveness check of rumur did not finish at 2 million states, so progress
+per cycle are never reached. Both models describe the design before the deferral store: the pipeline
+model holds the split store of one element per slot, and the deferral store, its reservations and its
+drain are not model-checked. The liveness check of rumur did not finish at 2 million states, so progress
 is checked by invariants and deadlock detection.
 
 15.3 Obligations of the channel controller
