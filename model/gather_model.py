@@ -2,6 +2,7 @@
 # gather_model.py : transaction-level reference model of a gather job
 # ============================================================================
 
+import collections
 import dataclasses
 import itertools
 
@@ -17,6 +18,8 @@ TAGS         = 128
 MAX_HITS     = 16
 LANES        = 8
 TABLE_DEPTH  = 24
+BANKS        = 8
+BANK_DEPTH   = 8
 
 # An entry allocated within this many allocations of a victim choice may not
 # have been issued yet, so a choice that hinges on it is timing-dependent.
@@ -96,8 +99,8 @@ class Entry:
     cur_slot: int
     cur_pairs: int
     old_pairs: int = 0
+    deferred: int = 0
     count: int = 1
-    split_used: bool = False
     open: bool = True
 
 
@@ -107,6 +110,18 @@ class ReadCount:
     exact: bool          # no victim choice depended on issue timing
     feasible: bool       # the job fits the window and the tags with no return
     lines: int           # distinct lines of the job
+    deferred: int = 0    # deferred hits
+    most_in_bank: int = 0
+    bank_full: int = 0   # deferrals refused only because their bank was full
+
+    @property
+    def exact_with_returns(self):
+        """The count holds whatever the returns do, as long as each read's indices reach the table first."""
+        return self.exact and self.bank_full == 0
+
+
+def deferral_bank(line, offset):
+    return (offset + line) % BANKS
 
 
 class OpenLineTable:
@@ -116,27 +131,45 @@ class OpenLineTable:
     reused after its line has left, which needs every return of that line.
     """
 
-    def __init__(self, depth=TABLE_DEPTH, last_use=None):
+    def __init__(self, depth=TABLE_DEPTH, last_use=None, deferral=True):
         self.depth = depth
         self.last_use = last_use or {}
+        self.deferral = deferral
         self.position = 0
         self.entries = []
-        self.split_taken = set()
         self.allocations = 0
         self.exact = True
         self.reads = []
 
+        # reserved deferrals per bank, each kept as the number of its output line
+        self.reserved = [collections.deque() for _ in range(BANKS)]
+        self.deferred = 0
+        self.most_in_bank = 0
+        self.bank_full = 0
+
     def open_entry(self, line):
         return next((entry for entry in self.entries if entry.open and entry.line == line), None)
 
-    def take(self, line, position, request):
+    # A lane of output line n is taken only after line n - 64 has left, and that line
+    # needed every deferred element of its slot in its macro, so those reservations
+    # have been given back whatever the timing. Later ones are kept, as if no return
+    # had come.
+    def release(self, number):
+        for bank in self.reserved:
+            while bank and bank[0] <= number - SLOTS:
+                bank.popleft()
+
+    def take(self, line, offset, position, request, repeat=False):
         self.position = position
         slot = position // ELEMENTS
         pair = 1 << ((position % ELEMENTS) // 2)
+        self.release(slot)
         entry = self.open_entry(line)
-        if entry is not None:
+        if entry is not None and entry.count < MAX_HITS:
             used = entry.old_pairs if slot == entry.cur_slot else entry.old_pairs | entry.cur_pairs
-            if entry.count < MAX_HITS and not used & pair:
+
+            # rule 2, normal hit
+            if not used & pair:
                 if slot != entry.cur_slot:
                     entry.old_pairs |= entry.cur_pairs
                     entry.cur_pairs = pair
@@ -145,12 +178,23 @@ class OpenLineTable:
                     entry.cur_pairs |= pair
                 entry.count += 1
                 return
-            if entry.count < MAX_HITS and not entry.split_used and slot not in self.split_taken:
-                entry.split_used = True
-                self.split_taken.add(slot)
-                entry.count += 1
-                return
-        # The victim is chosen before this lane closes the old entry of its line.
+
+            # Rule 3, deferred hit. A second deferral into a bank in one cycle is held
+            # back to the next cycle unless the bank had at most 6 at the start of the
+            # cycle, so a running count gives the same room test as the count at the
+            # start of the cycle plus the deferrals of the cycle.
+            bank = deferral_bank(line, offset)
+            if self.deferral and not entry.deferred & (1 << bank) and not repeat:
+                if len(self.reserved[bank]) < BANK_DEPTH:
+                    entry.deferred |= 1 << bank
+                    entry.count += 1
+                    self.reserved[bank].append(slot)
+                    self.deferred += 1
+                    self.most_in_bank = max(self.most_in_bank, len(self.reserved[bank]))
+                    return
+                self.bank_full += 1
+
+        # rule 4; the victim is chosen before this lane closes the old entry of its line
         self.allocate(line, slot, pair, request)
         if entry is not None:
             entry.open = False
@@ -195,22 +239,65 @@ def requests(lines):
             pending = pending[len(run):]
 
 
-def read_count(base, indices, depth=TABLE_DEPTH):
+def repeat_bits(lines, offsets):
+    """Set where an earlier lane of the same beat reads the same line at an offset equal modulo 8."""
+    bits = []
+    for position, (line, offset) in enumerate(zip(lines, offsets)):
+        start = position - position % LANES
+        bits.append(any(lines[earlier] == line and (offsets[earlier] - offset) % BANKS == 0
+                        for earlier in range(start, position)))
+    return bits
+
+
+def read_count(base, indices, depth=TABLE_DEPTH, deferral=True):
     """Reads of a job when no return arrives before its last index has been taken."""
-    lines = [split_address(element_address(base, index))[0] for index in indices]
+    addresses = [split_address(element_address(base, index)) for index in indices]
+    lines = [line for line, _ in addresses]
+    offsets = [offset for _, offset in addresses]
+    repeats = repeat_bits(lines, offsets)
     last_use = {line: position for position, line in enumerate(lines)}
-    table = OpenLineTable(depth, last_use)
+    table = OpenLineTable(depth, last_use, deferral)
     for request, run in requests(lines):
         for position in run:
-            table.take(lines[position], position, request)
+            table.take(lines[position], offsets[position], position, request, repeats[position])
     output_lines = (len(indices) + ELEMENTS - 1) // ELEMENTS
     feasible = output_lines <= SLOTS and len(table.reads) <= TAGS
-    return ReadCount(len(table.reads), table.exact, feasible, len(last_use))
+    return ReadCount(len(table.reads), table.exact, feasible, len(last_use), table.deferred, table.most_in_bank,
+                     table.bank_full)
 
 
 # ----------------------------------------------------------------------------
 # Review cases
 # ----------------------------------------------------------------------------
+def transpose(blocks=1):
+    """Position p of each block of 64 reads element p/16 of the block's line p mod 16."""
+    return [16 * (16 * (p // 64) + p % 16) + p % 64 // 16 for p in range(64 * blocks)]
+
+
+def two_streams(pairs):
+    """a0, b0, a1, b1 over two line-aligned arrays 256 lines apart."""
+    return [value for i in range(pairs) for value in (i, 0x1000 + i)]
+
+
+def one_macro(output_lines):
+    """Lane 0 and lanes 2 to 15 of output line n read line n + 1, and lane 1 reads element 1 of line n.
+
+    Every read writes macro 0 and defers one element into macro 0 of the next output line.
+    """
+    indices = []
+    for n in range(output_lines):
+        indices += [16 * (n + 1), 16 * n + 1] + [16 * (n + 1) + offset for offset in range(2, 16)]
+    return indices
+
+
+def poison_apart():
+    """Lines P, C, D, E: P defers into output line 1 and C into output line 2, which takes nothing from P."""
+    line_p, line_c, line_d, line_e = 0, 16, 32, 48
+    return ([line_p + o for o in range(8)] + [line_c + o for o in range(8)]
+            + [line_p + o for o in range(8, 16)] + [line_e + o for o in range(8)]
+            + [line_d + o for o in range(8)] + [line_c + o for o in range(8, 16)])
+
+
 def review_cases():
     """Index streams of the review findings, with their read counts from the table rules."""
     cases = {}
@@ -224,11 +311,8 @@ def review_cases():
     # R4: dense at an odd element offset
     cases["r4_odd"] = (0x0000_1004, list(range(1024)))
 
-    # R6: two line-aligned arrays interleaved
-    interleaved = []
-    for i in range(256):
-        interleaved += [i, 0x1000 + i]
-    cases["r6_interleaved"] = (0x0002_0000, interleaved)
+    # R6: two line-aligned arrays interleaved, past what the store holds
+    cases["r6_interleaved"] = (0x0002_0000, two_streams(256))
 
     # R8: y, then x 511 times, then y
     cases["r8_replacement"] = (0x0003_0000, [0x40] + [0x400] * 511 + [0x40])
@@ -237,10 +321,17 @@ def review_cases():
     reuse = list(range(8)) + list(range(16, 24))
     cases["r9_reuse"] = (0x0004_0000, reuse + reuse)
 
+    # deferral store: transpose, both streams as far as the store holds them, one macro, poison
+    cases["d_transpose"] = (0x0007_0000, transpose())
+    cases["d_streams"] = (0x0002_0000, two_streams(64))
+    cases["d_one_macro"] = (0x000C_0000, one_macro(SLOTS))
+    cases["d_poison"] = (0x0010_0000, poison_apart())
+
     return {name: (base, indices, read_count(base, indices)) for name, (base, indices) in cases.items()}
 
 
 if __name__ == "__main__":
     for name, (base, indices, result) in review_cases().items():
         print(f"{name:16s} count {len(indices):5d}  reads {result.reads:4d}  lines {result.lines:4d}  "
-              f"exact {result.exact}  feasible {result.feasible}")
+              f"deferred {result.deferred:3d}  most in a bank {result.most_in_bank}  refused for room "
+              f"{result.bank_full:3d}  exact {result.exact}  feasible {result.feasible}")
