@@ -47,11 +47,13 @@ CHECK_VERILATE = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno
                  -Wno-UNOPTFLAT -Wno-MULTITOP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4
 
 .PHONY: checks checks-fault scan-shift scan-shift-fault xcheck xcheck-fault utilization utilization-fault \
-        slvt-share slvt-share-fault clock-skew clock-skew-fault idle-power idle-power-fault
+        slvt-share slvt-share-fault clock-skew clock-skew-fault idle-power idle-power-fault \
+        merge-reach merge-reach-fault
 
-checks: scan-shift xcheck utilization slvt-share clock-skew idle-power
+checks: scan-shift xcheck utilization slvt-share clock-skew idle-power merge-reach
 
-checks-fault: scan-shift-fault xcheck-fault utilization-fault slvt-share-fault clock-skew-fault idle-power-fault
+checks-fault: scan-shift-fault xcheck-fault utilization-fault slvt-share-fault clock-skew-fault idle-power-fault \
+              merge-reach-fault
 
 # ----------------------------------------------------------------------------
 # Netlist and cell models
@@ -205,3 +207,20 @@ idle-power-fault: $(POWER_DIR)/workload.vcd $(CHECK_DB) $(CHECK_SDC)
 	! POWER_DIR=$(CHECK_WORK)/fault/power $(IDLE_POWER) > $(CHECK_WORK)/fault/idle_power.log 2>&1
 	@grep "^IDLE POWER FAIL" $(CHECK_WORK)/fault/idle_power.log
 	@echo "idle-power-fault: the check refused the workload's activity as idle"
+
+# ----------------------------------------------------------------------------
+# Merge reach of the reference model against the requirement
+# ----------------------------------------------------------------------------
+MERGE_REACH_MET := transpose,reuse,odd_offset,two_streams_128
+
+merge-reach:
+	python3 model/merge_reach.py
+
+# The cases that the deferral store meets must miss once rule 3 is taken out.
+merge-reach-fault:
+	mkdir -p $(CHECKS_BUILD)
+	python3 model/merge_reach.py --patterns $(MERGE_REACH_MET) > $(CHECKS_BUILD)/merge_reach_met.log 2>&1 || \
+	  { cat $(CHECKS_BUILD)/merge_reach_met.log; exit 1; }
+	! python3 model/merge_reach.py --patterns $(MERGE_REACH_MET) --no-deferral > $(CHECKS_BUILD)/merge_reach_fault.log 2>&1
+	@grep "^MERGE REACH MISSED: transpose, reuse, odd_offset, two_streams_128$$" $(CHECKS_BUILD)/merge_reach_fault.log
+	@echo "merge-reach-fault: the check refused the design without deferred hits"
