@@ -44,6 +44,8 @@ class Run:
         if held and not (result.feasible and result.exact):
             raise ValueError(f"{self.name} job {len(self.jobs)}: held, but its count depends on timing")
         exact = held if exact is None else exact
+        if exact and not held and not result.exact_with_returns:
+            raise ValueError(f"{self.name} job {len(self.jobs)}: exact, but its count depends on the returns")
         flags = (HELD if held else 0) | (EXACT if exact else 0)
         reads = result.reads if exact else NOT_EXACT
         if lines:
@@ -84,6 +86,9 @@ def dense():
     run.add(0x0020_0000, 4096, exact=True)
     run.add(0x0020_0008, 4096, exact=True)
     run.add(0x0020_0004, 4096, exact=True)
+
+    # odd offset at the longest round trip that the window covers at the full rate
+    run.add(0x0030_0004, 2048, exact=True)
     return run
 
 
@@ -132,18 +137,22 @@ def pressure():
     run.add(0x0074_0000, 512, exact=True)
     run.add(0x0075_0000, 40, first=3, stride=3, held=True)
     run.add(0x0076_0000, 20, stride=16 * 5, held=True)
+
+    # returns in bursts, each writing macro 0 and deferring one element into it
+    run.add(0x0077_0000, indices=model.one_macro(4 * model.SLOTS))
     return run
 
 
 # Line L is closed while its read waits for cmd_ready, then distinct lines fill the table
 # and keep going well past it, so the read count does not depend on the victim chosen.
+# The conflict close needs a deferral refused, here offset 9 into the bank of offset 1.
 def pending_close(by_count):
     line = 0x100
     if by_count:
         indices = [line + k for k in range(16)] + [line + 7]
     else:
         lanes = range(1, 16)
-        indices = [line] + [0x200 + p for p in lanes] + [line + 1] + [0x300 + p for p in lanes] + [line + 2]
+        indices = [line] + [0x200 + p for p in lanes] + [line + 1] + [0x300 + p for p in lanes] + [line + 9]
     count = 8 * model.TABLE_DEPTH
     if len(indices) + model.TABLE_DEPTH >= count // 2:
         raise ValueError("pending_close: the table must fill in the first half of the job")
@@ -162,50 +171,67 @@ def review():
         base, indices, result = cases[name]
         run.add(base, indices=indices, held=True)
     run.add(0x0000_5004, 4096, exact=True)
-    interleaved = [value for i in range(512) for value in (i, 0x2000 + i)]
-    run.add(0x0005_0000, indices=interleaved)
+    run.add(0x0005_0000, indices=model.two_streams(512))
+    base, indices, _ = cases["d_transpose"]
+    run.add(base, indices=indices, held=True)
 
-    # transpose, beyond the merge limit: 16 lines read about 61 times
-    run.add(0x0007_0000, indices=[16 * (p % 16) + p // 16 for p in range(64)], held=True)
-
-    # split hit landing on the lane, or the pair, of another hit of its tag
-    for first, second, element, split_element in ((0, 16, 3, 9), (15, 30, 3, 9), (5, 21, 10, 4)):
+    # deferred hit landing on the lane, or the pair, of another hit of its tag
+    for first, second, element, deferred_element in ((0, 16, 3, 9), (15, 30, 3, 9), (5, 21, 10, 4)):
         indices = [0x1000 + p for p in range(32)]
         indices[first] = 0x100 + element
-        indices[second] = 0x100 + split_element
+        indices[second] = 0x100 + deferred_element
         run.add(0x0009_0000, indices=indices, held=True)
 
-    # Split state of an entry that is found again in the table after a request of other lines.
-    # Line A is refused a second split, and line E takes its first split while the split of A
-    # is the latest one. A prefix of other lines places A, or E, in each entry of the table.
+    # Deferred set of an entry that is found again in the table after a request of other lines.
+    # Line A is refused a second deferral into one bank, and line E defers into the bank that
+    # holds the element of A. A prefix of other lines places A, or E, in each entry of the table.
     for entry in range(model.TABLE_DEPTH):
-        run.add(0x000B_0000, indices=split_prefix(entry) + split_refused(), held=True)
+        run.add(0x000B_0000, indices=table_prefix(entry) + deferral_refused(), held=True)
     for entry in range(model.TABLE_DEPTH):
-        run.add(0x000B_0000, indices=split_prefix(entry) + split_kept(), held=True)
+        run.add(0x000B_0000, indices=table_prefix(entry) + deferral_kept(), held=True)
+
+    # store exactly full, then every return back to back into macro 0
+    for name in ("d_streams", "d_one_macro"):
+        base, indices, _ = cases[name]
+        run.add(base, indices=indices, held=True)
+
+    # Poison of line P only. P defers into output line 1 and C into output line 2, so a
+    # drain that took both heads together would mark line 2.
+    base, indices, _ = cases["d_poison"]
+    run.add(base, indices=indices, held=True, poison=4, lines=True)
+    run.add(base, indices=indices, poison=4)
+
+    # transpose with line 3 poisoned, which every output line of it holds
+    base, indices, _ = cases["d_transpose"]
+    run.add(base, indices=indices, held=True, poison=model.split_address(base)[0] + 3)
+
+    # tags and slots reused while deferred elements wait
+    run.add(0x000E_0000, indices=model.transpose(32))
     return run
 
 
 # one line each for the first table entries, padded to a whole output line
-def split_prefix(entries):
+def table_prefix(entries):
     prefix = [16 * (0x800 + k) for k in range(entries)]
     if prefix:
         prefix += [prefix[-1] + 1] * (-len(prefix) % 16)
     return prefix
 
 
-def split_filler(n, first):
+def filler(n, first):
     return [16 * (0x10 + n) + offset for offset in range(first, 16)]
 
 
-def split_refused():
+# offsets 1 and 9 of line A share a bank
+def deferral_refused():
     line_a = 16 * 0x100
-    return [line_a] + split_filler(0, 1) + [line_a + 1] + split_filler(1, 1) + [line_a + 2] + split_filler(2, 1)
+    return [line_a] + filler(0, 1) + [line_a + 1] + filler(1, 1) + [line_a + 9] + filler(2, 1)
 
 
-def split_kept():
+def deferral_kept():
     line_a, line_e = 16 * 0x100, 16 * 0x180
-    return ([line_e, line_a] + split_filler(0, 2) + [line_a + 1] + split_filler(1, 1)[:7] + [line_a + 2]
-            + split_filler(1, 9) + [line_e + 1] + split_filler(2, 1))
+    return ([line_e, line_a] + filler(0, 2) + [line_a + 1] + filler(1, 1)[:7] + [line_a + 2]
+            + filler(1, 9) + [line_e + 1] + filler(2, 1))
 
 
 def random_jobs(seed):
@@ -237,7 +263,8 @@ def random_jobs(seed):
                 start = rng.randrange(1 << 16) if rng.random() < 0.5 else start
             indices = indices[:count]
         result = model.read_count(base, [value & model.WORD_MASK for value in indices])
-        held = result.feasible and result.exact and rng.random() < 0.5
+        coin = rng.random()
+        held = result.feasible and result.exact and coin < 0.5
         poison = rng.choice([0, 0, 0, 3, 7, 16])
         run.add(base, indices=indices, held=held, poison=poison)
 
@@ -263,6 +290,11 @@ def reset():
     run.add(0x0098_0000, 2048, stride=16, exact=True)
     run.add(0x00A0_0000, 512, exact=True)
     run.add(0x00A8_0000, 200, first=7, stride=5, exact=True)
+
+    # store filled into macro 0 for a reset during its drains, then jobs that need every bank
+    run.add(0x00B0_0000, indices=model.one_macro(model.SLOTS), held=True)
+    run.add(0x0007_0000, indices=model.transpose(), held=True)
+    run.add(0x0002_0000, indices=model.two_streams(64), held=True)
     return run
 
 

@@ -40,6 +40,8 @@ module channel_model
   int              returns        = 0;
   int              strays         = 0;
   int              most_in_flight = 0;
+  int              burst          = 0;
+  int              longest_burst  = 0;
 
   bit              returning      = 0;
   bit              stray_driven   = 0;
@@ -95,6 +97,9 @@ module channel_model
         captured[returning_tag]  = cycle;
         returns++;
       end
+      burst = returning ? burst + 1 : 0;
+      if (burst > longest_burst)
+        longest_burst = burst;
       if (stray_driven)
         strays++;
       returning    = 0;

@@ -163,12 +163,28 @@ module gather_engine_tb;
   // Cases from the reference model
   // ==========================================================================
   localparam int JOB_WORDS  = 10;
-  localparam int MAX_JOBS   = 64;
+  localparam int MAX_JOBS   = 80;
   localparam int MAX_INDEX  = 16384;
   localparam int LINE_WORDS = 19;
 
   // DONE within three ctl_clk cycles of the last line, csr_irq one more, and one cycle of sampling
   localparam int          DONE_CYCLES = 10;
+
+  // The window keeps the dense rate up to a round trip of about 114 cycles.
+  localparam int          LONG_LATENCY = 110;
+
+  // Two interleaved streams take four beats in five cycles while their deferred elements drain
+  // as fast as they merge, which a round trip of up to about 12 cycles allows. The limit leaves
+  // 4% over 2.5 cycles per line for the start and end of the measured window.
+  localparam int          STREAMS_LATENCY         = 8;
+  localparam real         STREAMS_CYCLES_PER_LINE = 2.6;
+
+  // returns held back long enough for the window to fill, then let through back to back
+  localparam int          BURST_HOLD = 200;
+  localparam int          BURST_OPEN = 80;
+
+  // cycles from the last return to a core reset, while the store drains into macro 0
+  localparam int          DRAIN_DELAYS [3] = '{1, 9, 30};
 
   localparam logic [31:0] HELD      = 32'h1;
   localparam logic [31:0] EXACT     = 32'h2;
@@ -715,6 +731,13 @@ module gather_engine_tb;
       $display("dense element offset %0d: %.3f cycles per line", cases[item].base % 64 / 4, rate);
       record(0);
     end
+
+    // odd offset at a round trip near what the window covers, the count from the model
+    record(1);
+    run_job(7, profile(0, 100, 100, LONG_LATENCY - 20, LONG_LATENCY));
+    $display("dense element offset 1 at latency %0d to %0d: %.3f cycles per line", LONG_LATENCY - 20,
+             LONG_LATENCY, cycles_per_line(32, job_lines(7) - 32));
+    record(0);
   endtask
 
   // ==========================================================================
@@ -835,12 +858,54 @@ module gather_engine_tb;
     end_job(item, job);
   endtask
 
+  // The store is filled with 63 elements for macro 0, which drain one per cycle after the last
+  // return. The core is reset during the drains, and the jobs after it need room in every bank,
+  // so a reserved count left behind by the reset shows as a read count off the model's.
+  task automatic core_reset_in_drains(int delay);
+    int job;
+    job = next_job++;
+    begin_job(4, job, profile(0, 100, 100, 4, 4));
+    u_watchdog.waiting_for = "the input of the store-filling job";
+    while (u_source.taken_in_job(job) < job_beats(4))
+      tick();
+    cycles(8);
+    u_channel.hold = 0;
+    u_watchdog.waiting_for = "the returns of the store-filling job";
+    while (u_channel.outstanding.size() != 0)
+      tick();
+    cycles(delay);
+    $display("core reset %0d cycles after the last return, %0d lines of %0d sent", delay,
+             job_lines(4) - u_sink.expected.size(), job_lines(4));
+    if (u_sink.expected.size() == 0)
+      fail("the store drained before the core reset");
+    assert_core_reset();
+    cycles(6);
+    u_source.flush();
+    u_sink.flush();
+    release_core_reset();
+    wait_core_ready();
+    run_job(5, profile(0, 100, 100, 4, 40));
+    run_job(6, profile(0, 100, 100, 4, 40));
+  endtask
+
+  task automatic wait_core_ready();
+    for (int tries = 0; tries < 20; tries++) begin
+      csr_post_read(STATUS, value, response);
+      tick();
+      if (value == 32'h0)
+        return;
+    end
+    fail("CORE_RESET still set 20 reads after the core reset ended");
+  endtask
+
   task automatic test_reset_core();
     load("reset");
     csr_write(IRQ_ENABLE, 32'h1);
     core_reset_in_job(0, 40, 1);
     core_reset_in_job(2, 10, 0, 1);
     run_job(3, profile(10, 80, 90, 4, 40));
+    foreach (DRAIN_DELAYS[i])
+      core_reset_in_drains(DRAIN_DELAYS[i]);
   endtask
 
   // ==========================================================================
@@ -1134,6 +1199,33 @@ module gather_engine_tb;
     run_job(6, profile(0, 100, 100, 4, 40));
     run_job(7, profile(0, 100, 100, 4, 40));
     fill_window(0);
+
+    // returns in bursts, each writing macro 0 and deferring an element
+    returns_in_bursts(8);
+  endtask
+
+  // Returns are held until the window has stopped the input, then let through back to back, so
+  // the deferred elements drain only after each burst.
+  task automatic returns_in_bursts(int item);
+    int job;
+    int bursts;
+    job = next_job++;
+    begin_job(item, job, profile(0, 100, 100, MIN_LATENCY, MIN_LATENCY + 4));
+    u_channel.longest_burst = 0;
+    u_watchdog.waiting_for = "the bursts of returns";
+    for (bursts = 0; u_source.taken_in_job(job) < job_beats(item) || u_channel.outstanding.size() != 0; bursts++) begin
+      u_channel.hold = 1;
+      cycles(BURST_HOLD);
+      if (bursts == 0 && u_source.taken_in_job(job) != 2 * SLOTS)
+        fail($sformatf("%0d beats taken with every return held, expected %0d (64 lines)",
+                       u_source.taken_in_job(job), 2 * SLOTS));
+      u_channel.hold = 0;
+      cycles(BURST_OPEN);
+    end
+    $display("bursts: %0d, longest run of returns %0d", bursts, u_channel.longest_burst);
+    if (u_channel.longest_burst < SLOTS)
+      fail($sformatf("bursts: longest run of returns %0d, expected at least %0d", u_channel.longest_burst, SLOTS));
+    end_job(item, job);
   endtask
 
   // ==========================================================================
@@ -1205,31 +1297,65 @@ module gather_engine_tb;
     end
     run_job(2, profile(0, 100, 100, MIN_LATENCY, MIN_LATENCY));
 
-    // R4, R6, R8, R9 with the model's read counts
+    // R4, R6, R8, R9 with the model's read counts; R6 fills the deferral store and reads lines again
     for (int item = 3; item < 7; item++)
       run_job(item, profile(0, 100, 100, 4, 40));
 
-    // R4 and R6 rates
+    // R4 rate
     record(1);
     run_job(7, profile(0, 100, 100, 20, 60));
     $display("R4 odd offset: %.3f cycles per line", cycles_per_line(32, job_lines(7) - 32));
     record(0);
-    record(1);
-    run_job(8, profile(0, 100, 100, 20, 60));
-    $display("R6 interleaved: %.3f cycles per line", cycles_per_line(8, job_lines(8) - 8));
-    record(0);
 
-    // transpose, read as often as the merge limit gives
+    // D1: two interleaved streams at one read per line and 2.5 cycles per line
+    record(1);
+    run_job(8, profile(0, 100, 100, STREAMS_LATENCY, STREAMS_LATENCY));
+    rate = cycles_per_line(8, job_lines(8) - 8);
+    record(0);
+    $display("D1 two streams at latency %0d: %.3f cycles per line, %0d reads for %0d lines", STREAMS_LATENCY, rate,
+             u_channel.reads, cases[8].lines);
+    if (rate > STREAMS_CYCLES_PER_LINE)
+      fail($sformatf("two streams: %.3f cycles per line, above %.2f", rate, STREAMS_CYCLES_PER_LINE));
+    if (u_channel.reads != cases[8].lines)
+      fail($sformatf("two streams: %0d reads for %0d lines, each line must be read once", u_channel.reads,
+                     cases[8].lines));
+
+    // transpose, 16 reads with 48 deferred elements
     run_job(9, profile(0, 100, 100, 4, 40));
 
-    // split element at the lane of its tag's other hit (0, 0), at 15 and 14, and at odd lane 5
+    // deferred element at the lane of its tag's other hit (0, 0), at 15 and 14, and at odd lane 5
     for (int item = 10; item < 13; item++)
       run_job(item, profile(0, 100, 100, 100, 200));
 
-    // split refused, then split taken, on an entry found again after a request of other lines,
-    // with the entry placed in each position of the table in turn
-    for (int item = 13; item < cases_loaded; item++)
+    // deferral refused, then deferral taken, on an entry found again after a request of other
+    // lines, with the entry placed in each position of the table in turn
+    for (int item = 13; item < 13 + 2 * MIN_DEPTH; item++)
       run_job(item, profile(0, 100, 100, 4, 40));
+
+    // store exactly full, then 65 returns back to back into macro 0
+    run_job(61, profile(0, 100, 100, 4, 40));
+    u_channel.longest_burst = 0;
+    run_job(62, profile(0, 100, 100, 4, 40));
+    if (u_channel.longest_burst < SLOTS)
+      fail($sformatf("one macro: longest run of returns %0d, expected at least %0d", u_channel.longest_burst, SLOTS));
+
+    // poisoned and clean deferred elements in the store together
+    run_job(63, profile(0, 100, 100, 4, 40));
+    run_job(64, profile(10, 80, 90, 4, 30));
+
+    // tags and slots reused while deferred elements wait
+    run_job(66, profile(0, 100, 100, MIN_LATENCY, MIN_LATENCY + 4));
+    run_job(66, profile(0, 60, 100, MIN_LATENCY, MIN_LATENCY + 8));
+
+    // D3, D4: transpose with a poisoned line as the last job, its drains after the last return
+    run_job(65, profile(0, 100, 100, 4, 40));
+    u_watchdog.waiting_for = "the idle period after the transpose";
+    for (int i = 0; i < 200; i++) begin
+      tick();
+      if (cmd_valid || line_tvalid)
+        fail("traffic after the transpose ended");
+    end
+    csr_expect(STATUS, 32'h0, "STATUS after the transpose");
   endtask
 
   // ==========================================================================
