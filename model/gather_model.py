@@ -250,7 +250,11 @@ def repeat_bits(lines, offsets):
 
 
 def read_count(base, indices, depth=TABLE_DEPTH, deferral=True):
-    """Reads of a job when no return arrives before its last index has been taken."""
+    """Reads of a job when every index of a read reaches the table before its return.
+
+    Deferred elements are given back only where the window forces it, which is also
+    the only release in a job whose returns wait until its last index has been taken.
+    """
     addresses = [split_address(element_address(base, index)) for index in indices]
     lines = [line for line, _ in addresses]
     offsets = [offset for _, offset in addresses]
@@ -298,6 +302,13 @@ def poison_apart():
             + [line_d + o for o in range(8)] + [line_c + o for o in range(8, 16)])
 
 
+def one_per_bank():
+    """Line Z defers offsets 8 to 15 into output line 1, one element into every bank."""
+    line_z, line_v, line_u = 0x4000, 0x4100, 0x4200
+    return ([line_z + o for o in range(8)] + [line_v + o for o in range(8)]
+            + [line_z + o for o in range(8, 16)] + [line_u + o for o in range(8)])
+
+
 def review_cases():
     """Index streams of the review findings, with their read counts from the table rules."""
     cases = {}
@@ -326,6 +337,9 @@ def review_cases():
     cases["d_streams"] = (0x0002_0000, two_streams(64))
     cases["d_one_macro"] = (0x000C_0000, one_macro(SLOTS))
     cases["d_poison"] = (0x0010_0000, poison_apart())
+
+    # every bank at 7 when the two lanes of a pair of the streams both defer into it
+    cases["d_bank_seven"] = (0x0002_0000, one_per_bank() + two_streams(64))
 
     return {name: (base, indices, read_count(base, indices)) for name, (base, indices) in cases.items()}
 

@@ -207,6 +207,11 @@ def review():
 
     # tags and slots reused while deferred elements wait
     run.add(0x000E_0000, indices=model.transpose(32))
+
+    # Each bank holds 7 when lanes 2j and 2j+1 of two streams defer into it in one cycle,
+    # so the second waits, is refused and reads its line again.
+    base, indices, _ = cases["d_bank_seven"]
+    run.add(base, indices=indices, held=True)
     return run
 
 

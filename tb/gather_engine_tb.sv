@@ -1332,8 +1332,10 @@ module gather_engine_tb;
     for (int item = 13; item < 13 + 2 * MIN_DEPTH; item++)
       run_job(item, profile(0, 100, 100, 4, 40));
 
-    // store exactly full, then 65 returns back to back into macro 0
+    // store exactly full, a bank at 7 with two deferrals due in one cycle, then 65 returns back
+    // to back into macro 0
     run_job(61, profile(0, 100, 100, 4, 40));
+    run_job(67, profile(0, 100, 100, 4, 40));
     u_channel.longest_burst = 0;
     run_job(62, profile(0, 100, 100, 4, 40));
     if (u_channel.longest_burst < SLOTS)
