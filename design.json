@@ -13,6 +13,7 @@
     "rtl/hit_store.sv",
     "rtl/lane_crossbar.sv",
     "rtl/return_path.sv",
+    "rtl/defer_store.sv",
     "rtl/line_buffer.sv",
     "rtl/line_out.sv",
     "rtl/ctl_regs.sv",

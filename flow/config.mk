@@ -51,7 +51,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # An enable shared by fewer than eight flops keeps its mux instead of a gate.
 export FINE_GATE_MIN_FLOPS    = 8
 export SYNTH_UNITS            = idx_in addr_gen line_table read_picker hit_store \
-                                return_path lane_crossbar line_buffer line_out ctl_regs
+                                return_path defer_store lane_crossbar line_buffer line_out ctl_regs
 
 # ----------------------------------------------------------------------------
 # Floorplan

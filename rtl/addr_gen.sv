@@ -21,6 +21,8 @@ module addr_gen
   output logic [1:0][LINE_W-1:0]                req_line,
   output logic [1:0][LANES-1:0]                 req_lanes,
   output logic [LANES-1:0][OFFSET_W-1:0]        req_offset,
+  output logic [LANES-1:0][BANK_W-1:0]          req_bank,
+  output logic [LANES-1:0]                      req_repeat,
   output logic [SLOT_W-1:0]                     req_slot,
   output logic                                  req_half,
 
@@ -60,12 +62,16 @@ module addr_gen
   logic [LANES*LINE_W-1:0]       add_line;
   logic [LANES*OFFSET_W-1:0]     add_offset;
   logic [LANES*LANES-1:0]        add_same;
+  logic [LANES-1:0][BANK_W-1:0]  add_bank;
+  lanes_t                        add_repeat;
   lanes_t                        add_lane_valid;
   logic [SLOT_W-1:0]             add_slot;
   logic                          add_half;
   logic [LANES*LINE_W-1:0]       line_d;
   logic [LANES*OFFSET_W-1:0]     offset_d;
   logic [LANES*LANES-1:0]        same_d;
+  logic [LANES-1:0][BANK_W-1:0]  bank_d;
+  lanes_t                        repeat_d;
   logic                          add_free;
 
   for (genvar i = 0; i < LANES; i++) begin : gen_address
@@ -90,6 +96,24 @@ module addr_gen
     end
   end
 
+  // deferral bank, and a repeat of an earlier lane's line and offset modulo 8
+  for (genvar i = 0; i < LANES; i++) begin : gen_bank
+    lanes_t earlier;
+
+    assign bank_d[i] = offset_d[OFFSET_W*i +: BANK_W] + line_d[LINE_W*i +: BANK_W];
+
+    for (genvar j = 0; j < LANES; j++) begin : gen_earlier
+      if (j < i) begin : gen_check
+        assign earlier[j] = beat_lane_valid[j] & same_d[LANES*i + j]
+                          & (offset_d[OFFSET_W*j +: BANK_W] == offset_d[OFFSET_W*i +: BANK_W]);
+      end else begin : gen_none
+        assign earlier[j] = 1'b0;
+      end
+    end
+
+    assign repeat_d[i] = earlier != '0;
+  end
+
   assign beat_ready = ~add_valid | add_free;
 
   always_ff @(posedge clk) begin
@@ -105,6 +129,8 @@ module addr_gen
       add_line       <= line_d;
       add_offset     <= offset_d;
       add_same       <= same_d;
+      add_bank       <= bank_d;
+      add_repeat     <= repeat_d;
       add_lane_valid <= beat_lane_valid;
       add_slot       <= beat_slot;
       add_half       <= beat_half;
@@ -180,6 +206,8 @@ module addr_gen
       beat_line  <= add_line;
       beat_same  <= add_same;
       req_offset <= add_offset;
+      req_bank   <= add_bank;
+      req_repeat <= add_repeat;
       req_slot   <= add_slot;
       req_half   <= add_half;
     end

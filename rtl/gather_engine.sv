@@ -108,6 +108,7 @@ module gather_engine
   logic addr_gen_active;
   logic line_table_active;
   logic return_active;
+  logic return_stages_active;
   logic line_out_active;
 
   // enables, one cycle ahead
@@ -156,7 +157,6 @@ module gather_engine
   logic [COUNT_W-1:0]   job_count;
   logic                 job_done;
   logic                 line_sent;
-  logic [SLOT_W-1:0]    sent_slot;
   logic                 idx_tready_q;
 
   logic                     beat_valid;
@@ -171,6 +171,8 @@ module gather_engine
   logic [1:0][LINE_W-1:0]         req_line;
   logic [1:0][LANES-1:0]          req_lanes;
   logic [LANES-1:0][OFFSET_W-1:0] req_offset;
+  logic [LANES-1:0][BANK_W-1:0]   req_bank;
+  logic [LANES-1:0]               req_repeat;
   logic [SLOT_W-1:0]              req_slot;
   logic                           req_half;
 
@@ -196,6 +198,21 @@ module gather_engine
   logic [4:0]       ret2_count;
   logic [1:0]       ret2_rotation;
   logic [15:0]      dropped_count;
+
+  logic [DEFER_BANKS-1:0]                defer_valid;
+  logic [DEFER_BANKS-1:0][SLOT_W-1:0]    defer_slot;
+  logic [DEFER_BANKS-1:0][3:0]           defer_lane;
+  logic [DEFER_BANKS-1:0][ELEMENT_W-1:0] defer_data;
+  logic [BANK_W-1:0]                     defer_rotation;
+  logic                                  defer_poison;
+  logic                                  drain_take;
+  logic [ELEMENTS-1:0]                   drain_lane_write;
+  logic [ELEMENTS-1:0][BANK_W-1:0]       drain_lane_bank;
+  logic [LINE_MACROS-1:0][SLOT_W-1:0]    drain_pair_slot;
+  logic [DEFER_BANKS-1:0][ELEMENT_W-1:0] drain_data;
+  logic                                  drain_poison;
+  logic [DEFER_BANKS-1:0]                defer_release;
+  logic                                  defer_active;
 
   idx_in u_idx_in (
     .clk             (clk_idx_in),
@@ -232,6 +249,8 @@ module gather_engine
     .req_line         (req_line),
     .req_lanes        (req_lanes),
     .req_offset       (req_offset),
+    .req_bank         (req_bank),
+    .req_repeat       (req_repeat),
     .req_slot         (req_slot),
     .req_half         (req_half),
     .active           (addr_gen_active)
@@ -247,6 +266,8 @@ module gather_engine
     .req_line         (req_line),
     .req_lanes        (req_lanes),
     .req_offset       (req_offset),
+    .req_bank         (req_bank),
+    .req_repeat       (req_repeat),
     .req_slot         (req_slot),
     .req_half         (req_half),
     .entry_pending    (entry_pending),
@@ -256,8 +277,6 @@ module gather_engine
     .issue_valid      (issue_valid),
     .issue_entry      (issue_entry),
     .issue_tag        (issue_tag),
-    .sent_valid       (line_sent),
-    .sent_slot        (sent_slot),
     .hit_valid        (hit_valid),
     .hit_tag          (hit_tag),
     .hit_macro        (hit_macro),
@@ -269,6 +288,7 @@ module gather_engine
     .ret1_tag         (ret1_tag),
     .ret2_count       (ret2_count),
     .ret2_rotation    (ret2_rotation),
+    .defer_release    (defer_release),
     .in_flight_any    (in_flight_any),
     .dropped_count    (dropped_count),
     .active           (line_table_active)
@@ -306,10 +326,6 @@ module gather_engine
   logic [LINE_MACROS-1:0]             wr_valid;
   logic [LINE_MACROS-1:0][SLOT_W-1:0] wr_slot;
   logic [LINE_MACROS-1:0][1:0]        wr_lanes;
-  logic                               split_valid;
-  logic [SLOT_W-1:0]                  split_slot;
-  logic [3:0]                         split_lane;
-  logic [ELEMENT_W-1:0]               split_data;
   logic                               wr_poison;
   logic                               lb_read_enable;
   logic [SLOT_W-1:0]                  lb_read_slot;
@@ -350,13 +366,44 @@ module gather_engine
     .wr_valid        (wr_valid),
     .wr_slot         (wr_slot),
     .wr_lanes        (wr_lanes),
-    .split_valid     (split_valid),
-    .split_slot      (split_slot),
-    .split_lane      (split_lane),
-    .split_data      (split_data),
     .wr_poison       (wr_poison),
-    .active          (return_active)
+    .defer_valid      (defer_valid),
+    .defer_slot       (defer_slot),
+    .defer_lane       (defer_lane),
+    .defer_data       (defer_data),
+    .defer_rotation   (defer_rotation),
+    .defer_poison     (defer_poison),
+    .drain_take       (drain_take),
+    .drain_lane_write (drain_lane_write),
+    .drain_lane_bank  (drain_lane_bank),
+    .drain_pair_slot  (drain_pair_slot),
+    .drain_data       (drain_data),
+    .drain_poison     (drain_poison),
+    .active          (return_stages_active)
   );
+
+  defer_store u_defer_store (
+    .clk              (clk_return),
+    .rst_n            (core_reset_n),
+    .defer_valid      (defer_valid),
+    .defer_slot       (defer_slot),
+    .defer_lane       (defer_lane),
+    .defer_data       (defer_data),
+    .defer_rotation   (defer_rotation),
+    .defer_poison     (defer_poison),
+    .drain_take       (drain_take),
+    .drain_lane_write (drain_lane_write),
+    .drain_lane_bank  (drain_lane_bank),
+    .drain_pair_slot  (drain_pair_slot),
+    .drain_data       (drain_data),
+    .drain_poison     (drain_poison),
+    .release_bank     (defer_release),
+    .active           (defer_active)
+  );
+
+  // The store drains through the return stages, so it keeps the return gate
+  // open after the last return of a job.
+  assign return_active = return_stages_active | defer_active;
 
   line_buffer u_line_buffer (
     .clk          (clk),
@@ -377,10 +424,6 @@ module gather_engine
     .wr_valid       (wr_valid),
     .wr_slot        (wr_slot),
     .wr_lanes       (wr_lanes),
-    .split_valid    (split_valid),
-    .split_slot     (split_slot),
-    .split_lane     (split_lane),
-    .split_data     (split_data),
     .wr_poison      (wr_poison),
     .lb_read_enable (lb_read_enable),
     .lb_read_slot   (lb_read_slot),
@@ -392,7 +435,6 @@ module gather_engine
     .line_tlast     (line_tlast),
     .line_tuser     (line_tuser),
     .line_sent      (line_sent),
-    .sent_slot      (sent_slot),
     .job_done       (job_done),
     .active         (line_out_active)
   );

@@ -27,10 +27,15 @@ package ge_pkg;
   localparam int TAG_W        = 7;
   localparam int HIT_MACROS   = 4;
   localparam int RECORDS      = 4;
-  localparam int RECORD_W     = 15;
+  localparam int RECORD_W     = 16;
   localparam int MAX_HITS     = 16;
 
   // reassembly macros
   localparam int LINE_MACROS  = 8;
+
+  // deferral store
+  localparam int DEFER_BANKS  = 8;
+  localparam int DEFER_DEPTH  = 8;
+  localparam int BANK_W       = 3;
 
 endpackage

@@ -46,7 +46,6 @@ module hit_store
     assign write_enable[j]  = |in_macro;
     assign write_address[j] = row;
 
-    // bit 15 of each record is never written
     for (genvar p = 0; p < RECORDS; p++) begin : g_record
       logic [LANES-1:0]     in_record;
       logic [RECORD_W-1:0]  record;
@@ -61,8 +60,8 @@ module hit_store
         end
       end
 
-      assign write_data[j][FIELD_W*p +: FIELD_W] = {1'b0, record};
-      assign write_mask[j][FIELD_W*p +: FIELD_W] = {1'b0, {RECORD_W{|in_record}}};
+      assign write_data[j][FIELD_W*p +: FIELD_W] = record;
+      assign write_mask[j][FIELD_W*p +: FIELD_W] = {RECORD_W{|in_record}};
     end
   end
 

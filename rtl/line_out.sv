@@ -12,10 +12,6 @@ module line_out
   input  logic [LINE_MACROS-1:0]                wr_valid,
   input  logic [LINE_MACROS-1:0][SLOT_W-1:0]    wr_slot,
   input  logic [LINE_MACROS-1:0][1:0]           wr_lanes,
-  input  logic                                  split_valid,
-  input  logic [SLOT_W-1:0]                     split_slot,
-  input  logic [3:0]                            split_lane,
-  input  logic [ELEMENT_W-1:0]                  split_data,
   input  logic                                  wr_poison,
   output logic                                  lb_read_enable,
   output logic [SLOT_W-1:0]                     lb_read_slot,
@@ -27,7 +23,6 @@ module line_out
   output logic                                  line_tlast,
   output logic                                  line_tuser,
   output logic                                  line_sent,
-  output logic [SLOT_W-1:0]                     sent_slot,
   output logic                                  job_done,
   output logic                                  active
 );
@@ -40,7 +35,6 @@ module line_out
     logic [ELEMENTS-1:0]                 keep;
     logic                                last;
     logic                                poison;
-    logic [SLOT_W-1:0]                   slot;
   } line_t;
 
   logic [LINES_W-1:0]                     start_lines;
@@ -55,29 +49,18 @@ module line_out
 
   logic [SLOTS-1:0][ELEMENTS-1:0]         slot_written;
   logic [SLOTS-1:0]                       slot_poison;
-  logic [SLOTS-1:0]                       split_held;
-  logic [SLOTS-1:0][3:0]                  split_lane_store;
-  logic [SLOTS-1:0][ELEMENT_W-1:0]        split_data_store;
-  logic [ELEMENTS-1:0]                    split_onehot;
 
   logic [ELEMENTS-1:0]                    head_written;
   logic [ELEMENTS-1:0]                    head_need;
   logic                                   head_complete;
   logic                                   head_poison;
-  logic                                   head_split;
-  logic [3:0]                             head_split_lane;
-  logic [ELEMENT_W-1:0]                   head_split_data;
   logic                                   buffer_full;
   logic                                   issue;
 
   logic                                   read_valid;
-  logic [SLOT_W-1:0]                      read_slot;
   logic [ELEMENTS-1:0]                    read_keep;
   logic                                   read_last;
   logic                                   read_poison;
-  logic                                   read_split;
-  logic [3:0]                             read_split_lane;
-  logic [ELEMENT_W-1:0]                   read_split_data;
   logic [ELEMENTS-1:0][ELEMENT_W-1:0]     read_elements;
   logic [ELEMENTS-1:0][ELEMENT_W-1:0]     merged_data;
   line_t                                  merged_line;
@@ -126,12 +109,9 @@ module line_out
   // Slot state
   // ==========================================================================
 
-  assign split_onehot = ELEMENTS'(1) << split_lane;
-
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic [ELEMENTS-1:0]  arrival;
     logic                 touched;
-    logic                 split_here;
     logic                 retire;
     logic [ELEMENTS-1:0]  written;
 
@@ -143,12 +123,8 @@ module line_out
           arrival[2*m +: 2] = wr_lanes[m];
         end
       end
-      if (split_here) begin
-        arrival = arrival | split_onehot;
-      end
     end
 
-    assign split_here = split_valid && split_slot == SLOT_W'(s);
     assign touched    = |arrival;
     assign retire     = issue && head_select[s];
 
@@ -156,19 +132,9 @@ module line_out
       if (!rst_n || retire) begin
         written        <= '0;
         slot_poison[s] <= 1'b0;
-        split_held[s]  <= 1'b0;
       end else begin
         written        <= written | arrival;
         slot_poison[s] <= slot_poison[s] | (wr_poison && touched);
-        split_held[s]  <= split_held[s] | split_here;
-      end
-    end
-
-    // split store
-    always_ff @(posedge clk) begin
-      if (split_here) begin
-        split_lane_store[s] <= split_lane;
-        split_data_store[s] <= split_data;
       end
     end
 
@@ -182,13 +148,9 @@ module line_out
   // head_select is a one-hot copy of head_slot. The slot state is read as
   // AND-OR terms on it, which maps smaller than 64:1 muxes here.
   always_comb begin
-    head_written    = '0;
-    head_split_lane = '0;
-    head_split_data = '0;
+    head_written = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      head_written    = head_written | ({ELEMENTS{head_select[s]}} & slot_written[s]);
-      head_split_lane = head_split_lane | ({4{head_select[s]}} & split_lane_store[s]);
-      head_split_data = head_split_data | ({ELEMENT_W{head_select[s]}} & split_data_store[s]);
+      head_written = head_written | ({ELEMENTS{head_select[s]}} & slot_written[s]);
     end
   end
 
@@ -196,7 +158,6 @@ module line_out
   assign head_need     = head_last ? last_keep : '1;
   assign head_complete = &(head_written | ~head_need);
   assign head_poison   = |(slot_poison & head_select);
-  assign head_split    = |(split_held & head_select);
 
   // The reassembly macros hold their read data while no read is issued, so
   // the read stage serves as the output skid. A read is issued only when the
@@ -218,31 +179,24 @@ module line_out
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      read_slot       <= head_slot;
       read_keep       <= head_need;
       read_last       <= head_last;
       read_poison     <= head_poison;
-      read_split      <= head_split;
-      read_split_lane <= head_split_lane;
-      read_split_data <= head_split_data;
     end
   end
 
   // ==========================================================================
-  // Merge
+  // Output data
   // ==========================================================================
 
   assign read_elements = lb_read_data;
 
-  // split element in its lane, zeros past the count
+  // zeros past the count
   for (genvar l = 0; l < ELEMENTS; l++) begin : g_merge
-    logic take_split;
-
-    assign take_split     = read_split && read_split_lane == 4'(l);
-    assign merged_data[l] = !read_keep[l] ? '0 : (take_split ? read_split_data : read_elements[l]);
+    assign merged_data[l] = read_keep[l] ? read_elements[l] : '0;
   end
 
-  assign merged_line = {merged_data, read_keep, read_last, read_poison, read_slot};
+  assign merged_line = {merged_data, read_keep, read_last, read_poison};
 
   // ==========================================================================
   // Output register
@@ -284,12 +238,6 @@ module line_out
     end else begin
       line_sent <= accept;
       job_done  <= (accept & out_line.last) | (job_start & (job_count == '0));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      sent_slot <= out_line.slot;
     end
   end
 

@@ -15,6 +15,8 @@ module line_table
   input  logic [1:0][LINE_W-1:0]                    req_line,
   input  logic [1:0][LANES-1:0]                     req_lanes,
   input  logic [LANES-1:0][OFFSET_W-1:0]            req_offset,
+  input  logic [LANES-1:0][BANK_W-1:0]              req_bank,
+  input  logic [LANES-1:0]                          req_repeat,
   input  logic [SLOT_W-1:0]                         req_slot,
   input  logic                                      req_half,
 
@@ -25,9 +27,6 @@ module line_table
   input  logic                                      issue_valid,
   input  logic [TABLE_DEPTH-1:0]                    issue_entry,
   input  logic [TAG_W-1:0]                          issue_tag,
-
-  input  logic                                      sent_valid,
-  input  logic [SLOT_W-1:0]                         sent_slot,
 
   output logic [LANES-1:0]                          hit_valid,
   output logic [LANES-1:0][TAG_W-1:0]               hit_tag,
@@ -41,6 +40,8 @@ module line_table
   output logic [TAG_W-1:0]                          ret1_tag,
   output logic [4:0]                                ret2_count,
   output logic [1:0]                                ret2_rotation,
+
+  input  logic [DEFER_BANKS-1:0]                    defer_release,
 
   output logic                                      in_flight_any,
   output logic [15:0]                               dropped_count,
@@ -57,6 +58,7 @@ module line_table
   typedef logic [LANES-1:0]  lanes_t;
   typedef logic [BOUNDS-1:0] bounds_t;
   typedef logic [DEPTH-1:0]  entries_t;
+  typedef logic [DEFER_BANKS-1:0] banks_t;
 
   // age bit of entries i < j, set when i is older
   function automatic int age_bit(int i, int j);
@@ -118,6 +120,10 @@ module line_table
     return half ? pairs[PAIRS-1:HALF] : pairs[HALF-1:0];
   endfunction
 
+  function automatic banks_t bank_bit(logic [BANK_W-1:0] bank);
+    return banks_t'(1) << bank;
+  endfunction
+
   function automatic entries_t lowest_entry(entries_t bits);
     return bits & (~bits + DEPTH'(1));
   endfunction
@@ -147,7 +153,7 @@ module line_table
   logic [DEPTH-1:0][SLOT_W-1:0]        slot_q;
   logic [DEPTH-1:0][PAIRS-1:0]         cur_pairs_q;
   logic [DEPTH-1:0][PAIRS-1:0]         old_pairs_q;
-  entries_t                            split_used_q;
+  logic [DEPTH-1:0][DEFER_BANKS-1:0]   deferred_q;
   logic [DEPTH-1:0][1:0]               rotation_q;
   logic [AGE_BITS-1:0]                 age_q;
   entries_t                            fresh_q;
@@ -158,6 +164,8 @@ module line_table
   logic [1:0][LANES-1:0]               head_lanes;
   logic [LANES-1:0][OFFSET_W-1:0]      head_offset;
   logic [LANES-1:0][RANK_W-1:0]        head_rank;
+  logic [LANES-1:0][BANK_W-1:0]        head_bank;
+  lanes_t                              head_repeat;
   logic [SLOT_W-1:0]                   head_slot;
   logic                                head_half;
   logic                                wait_valid;
@@ -165,10 +173,11 @@ module line_table
   logic [1:0][LANES-1:0]               wait_lanes;
   logic [LANES-1:0][OFFSET_W-1:0]      wait_offset;
   logic [LANES-1:0][RANK_W-1:0]        wait_rank;
+  logic [LANES-1:0][BANK_W-1:0]        wait_bank;
+  lanes_t                              wait_repeat;
   logic [SLOT_W-1:0]                   wait_slot;
   logic                                wait_half;
   lanes_t                              live_from_q;
-  logic                                head_split_busy_q;
 
   // state of the open entry of each head line
   logic [1:0]                          line_hit;
@@ -176,7 +185,7 @@ module line_table
   logic [1:0][DEPTH-1:0]               line_entry;
   logic [1:0][TAG_W-1:0]               line_tag;
   logic [1:0][1:0]                     line_rotation;
-  logic [1:0]                          line_split_used;
+  logic [1:0][DEFER_BANKS-1:0]         line_deferred;
   logic [1:0][SLOT_W-1:0]              line_slot;
   logic [1:0][PAIRS-1:0]               line_cur;
   logic [1:0][PAIRS-1:0]               line_old;
@@ -200,11 +209,12 @@ module line_table
   logic [1:0]                          port_b_rotation;
   logic                                taken_tag_valid;
   logic [TAG_W-1:0]                    taken_tag;
-  logic                                split_mark_valid;
-  logic [SLOT_W-1:0]                   split_mark_slot;
 
-  // split store occupancy per slot
-  logic [SLOTS-1:0]                    split_busy_q;
+  // deferred hits reserved per bank, until their elements reach the macros
+  logic [DEFER_BANKS-1:0][3:0]         reserved_q;
+  banks_t                              room_q;
+  banks_t                              share_q;
+  banks_t                              release_q;
 
   logic [15:0]                         dropped_q;
 
@@ -220,6 +230,8 @@ module line_table
   logic [LANES-1:0][OFFSET_W-1:0]      next_offset;
   logic [LANES-1:0][RANK_W-1:0]        next_rank;
   logic [LANES-1:0][RANK_W-1:0]        incoming_rank;
+  logic [LANES-1:0][BANK_W-1:0]        next_bank;
+  lanes_t                              next_repeat;
   logic [SLOT_W-1:0]                   next_slot;
   logic                                next_half;
   logic [1:0]                          next_has;
@@ -239,6 +251,8 @@ module line_table
   assign next_lanes   = wait_valid ? wait_lanes  : req_lanes;
   assign next_offset  = wait_valid ? wait_offset : req_offset;
   assign next_rank    = wait_valid ? wait_rank   : incoming_rank;
+  assign next_bank    = wait_valid ? wait_bank   : req_bank;
+  assign next_repeat  = wait_valid ? wait_repeat : req_repeat;
   assign next_slot    = wait_valid ? wait_slot   : req_slot;
   assign next_half    = wait_valid ? wait_half   : req_half;
   assign next_has[0]  = next_valid & (next_lanes[0] != '0);
@@ -293,21 +307,24 @@ module line_table
 
   logic [1:0]                          refused;
   logic [1:0]                          line_open;
-  logic [1:0][LANES-1:0]               conflict_from;
-  logic [1:0][LANES-1:0]               first_conflict;
-  logic [1:0][LANES-1:0]               second_conflict_from;
-  logic [1:0]                          split_ok;
-  logic [1:0]                          later_conflict;
-  logic [1:0]                          split_allowed;
-  logic [1:0][LANES-1:0]               split_lane;
+  logic [1:0][LANES-1:0]               conflict;
   logic [1:0][LANES-1:0]               miss_from;
   logic [1:0][HITS_W-1:0]              first_number;
   logic [1:0]                          old_used;
+  lanes_t                              defer_free;
+  lanes_t                              defer_ok;
+
+  // A conflicting lane is deferred when its bank is free in the entry, it
+  // repeats no earlier lane of the beat, and the bank has room. Each test is
+  // a registered bit.
+  for (genvar i = 0; i < LANES; i++) begin : gen_defer
+    assign defer_free[i] = ~head_repeat[i] & ~line_deferred[lane_line[i]][head_bank[i]];
+    assign defer_ok[i]   = defer_free[i] & room_q[head_bank[i]];
+  end
 
   for (genvar x = 0; x < 2; x++) begin : gen_line_check
     lanes_t                            beyond;
     lanes_t                            overflow;
-    lanes_t                            conflict;
     lanes_t                            first_live;
     logic [RANK_W-1:0]                 rank;
 
@@ -322,23 +339,11 @@ module line_table
     assign overflow = from_first(beyond);
 
     for (genvar i = 0; i < LANES; i++) begin : gen_conflict
-      assign conflict[i] = line_hit[x] & line_live[x][i] & line_blocked[x][i/2];
+      assign conflict[x][i] = line_hit[x] & line_live[x][i] & line_blocked[x][i/2];
     end
 
-    assign conflict_from[x]        = from_first(conflict);
-    assign first_conflict[x]       = first_of(conflict);
-    assign second_conflict_from[x] = from_first(conflict & ~first_conflict[x]);
-
-    // The first conflicting lane takes the split store when it is free and
-    // no conflict of the other line comes first. The line goes to a new
-    // entry from its next conflict on.
-    assign split_ok[x]       = ~line_split_used[x] & ~head_split_busy_q;
-    assign later_conflict[x] = (first_conflict[1-x] & ~conflict_from[x]) != '0;
-    assign split_allowed[x]  = split_ok[x] & ~later_conflict[x];
-    assign split_lane[x]     = (line_open[x] & split_allowed[x]) ? first_conflict[x] & ~overflow : '0;
-    assign miss_from[x]      = ~line_open[x]    ? line_from_first[x]
-                             : split_allowed[x] ? overflow | second_conflict_from[x]
-                             :                    overflow | conflict_from[x];
+    assign miss_from[x] = ~line_open[x] ? line_from_first[x]
+                        :                 overflow | from_first(conflict[x] & ~defer_ok);
 
     // The open entry takes a hit this cycle unless the first live lane misses.
     assign first_live = first_of(line_live[x]);
@@ -352,20 +357,31 @@ module line_table
 
     assign first_number[x] = line_base[x] + HITS_W'(rank);
     assign old_used[x]     = line_open[x] & (first_live != '0) & ~first_number[x][4]
-                           & ~(((first_live & conflict) != '0) & ~split_allowed[x]);
+                           & ((first_live & conflict[x] & ~defer_ok) == '0);
   end
 
-  // When both lines conflict and the earlier conflict takes no split, the
-  // later line could still split, so it waits a cycle instead of missing.
-  logic   split_taken_early;
-  logic   later_may_split;
-  lanes_t split_wait_from;
+  // Two deferrals of a cycle share a bank only while it has room for both.
+  // Every conflicting lane of the other line that is free to defer counts,
+  // whether or not it is taken, which can only make a lane wait. Lanes of one
+  // line never share a bank, because of the repeat bit.
+  lanes_t defer_candidate;
+  lanes_t bank_wait;
 
-  assign split_taken_early = (split_lane[0] | split_lane[1]) != '0;
-  assign later_may_split   = (later_conflict[0] & line_open[0] & split_ok[0])
-                           | (later_conflict[1] & line_open[1] & split_ok[1]);
-  assign split_wait_from   = (~split_taken_early & later_may_split)
-                           ? conflict_from[0] & conflict_from[1] : '0;
+  assign defer_candidate = (conflict[0] | conflict[1]) & defer_free;
+
+  for (genvar i = 0; i < LANES; i++) begin : gen_bank_wait
+    lanes_t shared;
+
+    for (genvar j = 0; j < LANES; j++) begin : gen_earlier
+      if (j < i) begin : gen_check
+        assign shared[j] = defer_candidate[j] & (lane_line[j] != lane_line[i]) & (head_bank[j] == head_bank[i]);
+      end else begin : gen_none
+        assign shared[j] = 1'b0;
+      end
+    end
+
+    assign bank_wait[i] = defer_candidate[i] & room_q[head_bank[i]] & ~share_q[head_bank[i]] & (shared != '0);
+  end
 
   // ==========================================================================
   // Victim and tag for a new entry
@@ -498,7 +514,7 @@ module line_table
   assign cut_from = (miss_from[0] & miss_from[1])
                   | (new_from & {LANES{~can_allocate}})
                   | ((old_used[0] & old_used[1]) ? line_from_first[0] & line_from_first[1] & new_from : '0)
-                  | split_wait_from
+                  | from_first(bank_wait)
                   | from_first(clash)
                   | rotation_guard_from;
 
@@ -517,13 +533,13 @@ module line_table
 
   bounds_t                             cut_bound;
   logic [1:0]                          takes;
-  logic [1:0]                          split_taken;
   logic [1:0]                          normal;
   logic [1:0][HITS_W-1:0]              old_count;
   logic [1:0][SLOT_W-1:0]              old_slot;
   logic [1:0][PAIRS-1:0]               old_cur;
   logic [1:0][PAIRS-1:0]               old_old;
-  logic [1:0]                          old_split;
+  logic [1:0][DEFER_BANKS-1:0]         deferred_added;
+  logic [1:0][DEFER_BANKS-1:0]         old_deferred;
   logic [1:0]                          old_issued;
   logic [1:0]                          moves_slot;
   logic [HITS_W-1:0]                   new_count;
@@ -536,8 +552,10 @@ module line_table
     bounds_t                           end_bound;
     logic [BOUNDS-1:0][HITS_W-1:0]     count_at;
     logic [BOUNDS-1:0][HALF-1:0]       added_at;
+    logic [BOUNDS-1:0][DEFER_BANKS-1:0] banks_at;
     logic [HITS_W-1:0]                 count;
     logic [HALF-1:0]                   added;
+    banks_t                            banks;
     logic                              same_slot;
 
     assign end_bound = boundary(miss_from[x] | cut_from);
@@ -548,26 +566,34 @@ module line_table
       assign added_at[p] = pairs_before[x][p] & ~line_blocked[x];
     end
 
+    // every conflicting lane below the end is a deferred hit
+    assign banks_at[0] = '0;
+    for (genvar p = 1; p < BOUNDS; p++) begin : gen_banks
+      assign banks_at[p] = banks_at[p-1] | (conflict[x][p-1] ? bank_bit(head_bank[p-1]) : '0);
+    end
+
     always_comb begin
       count = '0;
       added = '0;
+      banks = '0;
       for (int p = 0; p < BOUNDS; p++) begin
         count = count | (count_at[p] & {HITS_W{end_bound[p]}});
         added = added | (added_at[p] & {HALF{end_bound[p]}});
+        banks = banks | (banks_at[p] & {DEFER_BANKS{end_bound[p]}});
       end
     end
 
     assign old_count[x]   = count;
 
-    assign takes[x]       = line_open[x] & ((line_live[x] & ~miss_from[x] & ~cut_from) != '0);
-    assign split_taken[x] = (split_lane[x] & ~cut_from) != '0;
-    assign normal[x]      = added != '0;
+    assign takes[x]          = line_open[x] & ((line_live[x] & ~miss_from[x] & ~cut_from) != '0);
+    assign normal[x]         = added != '0;
+    assign deferred_added[x] = banks;
 
     assign old_slot[x]   = normal[x] ? head_slot : line_slot[x];
     assign old_old[x]    = (normal[x] & ~same_slot) ? line_old[x] | line_cur[x] : line_old[x];
     assign old_cur[x]    = ~normal[x] ? line_cur[x]
                          : (same_slot ? line_cur[x] : '0) | placed(added, head_half);
-    assign old_split[x]  = line_split_used[x] | split_taken[x];
+    assign old_deferred[x] = line_deferred[x] | deferred_added[x];
     assign old_issued[x] = line_issued[x] | (issue_valid & ((issue_entry & line_entry[x]) != '0));
     assign moves_slot[x] = normal[x] ? head_slot != next_slot : line_slot[x] != next_slot;
   end
@@ -599,7 +625,7 @@ module line_table
   logic [1:0]                          snapshot_issued;
   logic [1:0][TAG_W-1:0]               snapshot_tag;
   logic [1:0][1:0]                     snapshot_rotation;
-  logic [1:0]                          snapshot_split_used;
+  logic [1:0][DEFER_BANKS-1:0]         snapshot_deferred;
   logic [1:0][SLOT_W-1:0]              snapshot_slot;
   logic [1:0][PAIRS-1:0]               snapshot_cur;
   logic [1:0][PAIRS-1:0]               snapshot_old;
@@ -666,6 +692,7 @@ module line_table
     logic [PAIRS-1:0]                  cur;
     logic [PAIRS-1:0]                  old;
     logic [HITS_W-1:0]                 count;
+    banks_t                            deferred;
 
     assign found = match[x];
 
@@ -676,6 +703,7 @@ module line_table
       cur      = '0;
       old      = '0;
       count    = '0;
+      deferred = '0;
       for (int e = 0; e < DEPTH; e++) begin
         tag      = tag      | (tag_q[e]       & {TAG_W{found[e]}});
         rotation = rotation | (rotation_q[e]  & {2{found[e]}});
@@ -683,6 +711,7 @@ module line_table
         cur      = cur      | (cur_pairs_q[e] & {PAIRS{found[e]}});
         old      = old      | (old_pairs_q[e] & {PAIRS{found[e]}});
         count    = count    | (count_q[e]     & {HITS_W{found[e]}});
+        deferred = deferred | (deferred_q[e]  & {DEFER_BANKS{found[e]}});
       end
     end
 
@@ -698,7 +727,7 @@ module line_table
     assign snapshot_hit[x]        = ((match[x] & ~return_close) != '0)
                               & ~(allocating & ((match[x] & victim) != '0));
     assign snapshot_issued[x]     = (match[x] & issued_now) != '0;
-    assign snapshot_split_used[x] = (match[x] & split_used_q) != '0;
+    assign snapshot_deferred[x]   = deferred;
 
     for (genvar y = 0; y < 2; y++) begin : gen_same
       assign same_line[x][y] = next_has[x] & head_has[y]
@@ -720,7 +749,7 @@ module line_table
   logic [1:0][DEPTH-1:0]               after_entry;
   logic [1:0][TAG_W-1:0]               after_tag;
   logic [1:0][1:0]                     after_rotation;
-  logic [1:0]                          after_split_used;
+  logic [1:0][DEFER_BANKS-1:0]         after_deferred;
   logic [1:0][SLOT_W-1:0]              after_slot;
   logic [1:0][PAIRS-1:0]               after_cur;
   logic [1:0][PAIRS-1:0]               after_old;
@@ -737,7 +766,7 @@ module line_table
     assign after_entry[y]      = new_line[y] ? victim       : line_entry[y];
     assign after_tag[y]        = new_line[y] ? alloc_tag    : line_tag[y];
     assign after_rotation[y]   = new_line[y] ? new_rotation : line_rotation[y];
-    assign after_split_used[y] = ~new_line[y] & old_split[y];
+    assign after_deferred[y]   = new_line[y] ? '0           : old_deferred[y];
     assign after_slot[y]       = new_line[y] ? head_slot    : old_slot[y];
     assign after_cur[y]        = new_line[y] ? placed(new_pairs, head_half) : old_cur[y];
     assign after_old[y]        = new_line[y] ? '0           : old_old[y];
@@ -772,7 +801,7 @@ module line_table
         line_entry[x]      <= after_entry[source];
         line_tag[x]        <= after_tag[source];
         line_rotation[x]   <= after_rotation[source];
-        line_split_used[x] <= after_split_used[source];
+        line_deferred[x]   <= after_deferred[source];
         line_slot[x]       <= after_slot[source];
         line_cur[x]        <= after_cur[source];
         line_old[x]        <= after_old[source];
@@ -781,7 +810,7 @@ module line_table
         line_entry[x]      <= match[x];
         line_tag[x]        <= snapshot_tag[x];
         line_rotation[x]   <= snapshot_rotation[x];
-        line_split_used[x] <= snapshot_split_used[x];
+        line_deferred[x]   <= snapshot_deferred[x];
         line_slot[x]       <= snapshot_slot[x];
         line_cur[x]        <= snapshot_cur[x];
         line_old[x]        <= snapshot_old[x];
@@ -800,22 +829,51 @@ module line_table
     end
   end
 
-  // split store of the head slot
-  logic split_now;
-  logic next_split_busy;
+  // reserved counts, with the counts after zero, one or two new deferrals
+  // worked out ahead of the cut
+  banks_t deferred_one;
+  banks_t deferred_two;
 
-  assign split_now       = split_taken != '0;
-  assign next_split_busy = (split_busy_q[next_slot] & ~(sent_valid & (sent_slot == next_slot)))
-                         | (split_mark_valid & (split_mark_slot == next_slot))
-                         | (split_now & head_valid & (head_slot == next_slot));
+  assign deferred_two = deferred_added[0] & deferred_added[1];
+  assign deferred_one = deferred_added[0] ^ deferred_added[1];
 
+  for (genvar b = 0; b < DEFER_BANKS; b++) begin : gen_reserved
+    logic [3:0] base;
+    logic [3:0] plus_one;
+    logic [3:0] plus_two;
+
+    assign base     = reserved_q[b] - 4'(release_q[b]);
+    assign plus_one = base + 4'd1;
+    assign plus_two = base + 4'd2;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reserved_q[b] <= '0;
+        room_q[b]     <= 1'b1;
+        share_q[b]    <= 1'b1;
+      end else if (deferred_two[b]) begin
+        reserved_q[b] <= plus_two;
+        room_q[b]     <= plus_two < 4'(DEFER_DEPTH);
+        share_q[b]    <= plus_two < 4'(DEFER_DEPTH - 1);
+      end else if (deferred_one[b]) begin
+        reserved_q[b] <= plus_one;
+        room_q[b]     <= plus_one < 4'(DEFER_DEPTH);
+        share_q[b]    <= plus_one < 4'(DEFER_DEPTH - 1);
+      end else begin
+        reserved_q[b] <= base;
+        room_q[b]     <= base < 4'(DEFER_DEPTH);
+        share_q[b]    <= base < 4'(DEFER_DEPTH - 1);
+      end
+    end
+  end
+
+  // The release flops take the reset, because a release that outlived a
+  // reset would take a cleared count below zero.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_split_busy_q <= 1'b0;
-    end else if (req_done) begin
-      head_split_busy_q <= next_split_busy;
+      release_q <= '0;
     end else begin
-      head_split_busy_q <= head_split_busy_q | split_now;
+      release_q <= defer_release;
     end
   end
 
@@ -827,18 +885,27 @@ module line_table
   logic [LANES-1:0][1:0]               hit_macro_d;
   logic [LANES-1:0][1:0]               hit_index_d;
   logic [LANES-1:0][RECORD_W-1:0]      hit_record_d;
-  lanes_t                              split_hit;
+  lanes_t                              deferred_hit;
 
-  assign split_hit = split_lane[0] | split_lane[1];
+  assign deferred_hit = conflict[0] | conflict[1];
 
+  // Records carry the line's low three bits for the return's rotation: bit
+  // 15 of hit k holds L[k mod 2], and hit 0, never deferred, holds L[2] in
+  // the deferred bit.
   for (genvar i = 0; i < LANES; i++) begin : gen_hit
-    logic [RANK_W-1:0] new_index;
+    logic [RANK_W-1:0]  new_index;
+    logic [2:0]         line_bits;
+    logic               odd_hit;
+    logic               low_bit;
 
     assign new_index       = head_rank[i] - new_first_rank;
+    assign line_bits       = head_line[lane_line[i]][2:0];
+    assign odd_hit         = on_new[i] ? new_index[0] : lane_number[i][0];
+    assign low_bit         = on_new[i] ? first_new[i] & line_bits[2] : deferred_hit[i];
     assign hit_tag_d[i]    = on_new[i] ? alloc_tag : line_tag[lane_line[i]];
     assign hit_macro_d[i]  = on_new[i] ? new_rotation + 2'(new_index[2]) : lane_macro[i];
     assign hit_index_d[i]  = on_new[i] ? new_index[1:0] : lane_number[i][1:0];
-    assign hit_record_d[i] = {head_slot, head_half, 3'(i), head_offset[i], split_hit[i]};
+    assign hit_record_d[i] = {odd_hit ? line_bits[1] : line_bits[0], head_slot, head_half, 3'(i), head_offset[i], low_bit};
   end
 
   always_ff @(posedge clk) begin
@@ -896,13 +963,13 @@ module line_table
         slot_q[e]       <= head_slot;
         cur_pairs_q[e]  <= placed(new_pairs, head_half);
         old_pairs_q[e]  <= '0;
-        split_used_q[e] <= 1'b0;
+        deferred_q[e]   <= '0;
       end else if (update != '0) begin
         count_q[e]      <= old_count[update[1]];
         slot_q[e]       <= old_slot[update[1]];
         cur_pairs_q[e]  <= old_cur[update[1]];
         old_pairs_q[e]  <= old_old[update[1]];
-        split_used_q[e] <= old_split[update[1]];
+        deferred_q[e]   <= old_deferred[update[1]];
       end
     end
   end
@@ -958,6 +1025,8 @@ module line_table
       head_lanes  <= next_lanes;
       head_offset <= next_offset;
       head_rank   <= next_rank;
+      head_bank   <= next_bank;
+      head_repeat <= next_repeat;
       head_slot   <= next_slot;
       head_half   <= next_half;
     end
@@ -971,6 +1040,8 @@ module line_table
       wait_lanes  <= req_lanes;
       wait_offset <= req_offset;
       wait_rank   <= incoming_rank;
+      wait_bank   <= req_bank;
+      wait_repeat <= req_repeat;
       wait_slot   <= req_slot;
       wait_half   <= req_half;
     end
@@ -1007,12 +1078,10 @@ module line_table
       port_a_valid     <= 1'b0;
       port_b_valid     <= 1'b0;
       taken_tag_valid  <= 1'b0;
-      split_mark_valid <= 1'b0;
     end else begin
       port_a_valid     <= takes != '0;
       port_b_valid     <= allocating | takes[1];
       taken_tag_valid  <= allocating;
-      split_mark_valid <= split_now;
     end
   end
 
@@ -1024,7 +1093,6 @@ module line_table
     port_b_count    <= allocating ? new_count      : old_count[1];
     port_b_rotation <= allocating ? new_rotation   : line_rotation[1];
     taken_tag       <= alloc_tag;
-    split_mark_slot <= head_slot;
   end
 
   // control
@@ -1032,7 +1100,6 @@ module line_table
     if (!rst_n) begin
       tag_free_q   <= '1;
       in_flight_q  <= '0;
-      split_busy_q <= '0;
       ret1_valid   <= 1'b0;
       dropped_q    <= '0;
     end else begin
@@ -1048,13 +1115,6 @@ module line_table
       end
       if (ret0_known) begin
         in_flight_q[ret0_tag] <= 1'b0;
-      end
-
-      if (sent_valid) begin
-        split_busy_q[sent_slot] <= 1'b0;
-      end
-      if (split_mark_valid) begin
-        split_busy_q[split_mark_slot] <= 1'b1;
       end
 
       ret1_valid <= ret0_known;
@@ -1087,6 +1147,6 @@ module line_table
   assign in_flight_any = |in_flight_q;
   assign dropped_count = dropped_q;
   assign active        = head_valid | wait_valid | (|entry_pending) | (|fresh_q) | port_a_valid | port_b_valid
-                       | taken_tag_valid | split_mark_valid | ret1_valid;
+                       | taken_tag_valid | ret1_valid | (release_q != '0);
 
 endmodule

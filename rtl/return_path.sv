@@ -28,21 +28,33 @@ module return_path
   output logic [LINE_MACROS-1:0]                wr_valid,
   output logic [LINE_MACROS-1:0][SLOT_W-1:0]    wr_slot,
   output logic [LINE_MACROS-1:0][1:0]           wr_lanes,
-  output logic                                  split_valid,
-  output logic [SLOT_W-1:0]                     split_slot,
-  output logic [3:0]                            split_lane,
-  output logic [ELEMENT_W-1:0]                  split_data,
   output logic                                  wr_poison,
+
+  output logic [DEFER_BANKS-1:0]                defer_valid,
+  output logic [DEFER_BANKS-1:0][SLOT_W-1:0]    defer_slot,
+  output logic [DEFER_BANKS-1:0][3:0]           defer_lane,
+  output logic [DEFER_BANKS-1:0][ELEMENT_W-1:0] defer_data,
+  output logic [BANK_W-1:0]                     defer_rotation,
+  output logic                                  defer_poison,
+
+  output logic                                  drain_take,
+  input  logic [ELEMENTS-1:0]                   drain_lane_write,
+  input  logic [ELEMENTS-1:0][BANK_W-1:0]       drain_lane_bank,
+  input  logic [LINE_MACROS-1:0][SLOT_W-1:0]    drain_pair_slot,
+  input  logic [DEFER_BANKS-1:0][ELEMENT_W-1:0] drain_data,
+  input  logic                                  drain_poison,
+
   output logic                                  active
 );
 
   localparam int FIELD_W = 64 / RECORDS;
 
   typedef struct packed {
+    logic                 line_bit;
     logic [SLOT_W-1:0]    slot;
     logic [3:0]           lane;
     logic [OFFSET_W-1:0]  offset;
-    logic                 split;
+    logic                 deferred;
   } hit_record_t;
 
   typedef logic [ELEMENTS-1:0][ELEMENT_W-1:0] line_data_t;
@@ -58,7 +70,7 @@ module return_path
   logic                                   valid2;
 
   logic [MAX_HITS-1:0]                    record_placed;
-  logic [MAX_HITS-1:0]                    record_split;
+  logic [MAX_HITS-1:0]                    record_deferred;
   logic [MAX_HITS-1:0][SLOT_W-1:0]        record_slot;
   logic [MAX_HITS-1:0][3:0]               record_lane;
   logic [MAX_HITS-1:0][2:0]               record_pair;
@@ -67,18 +79,20 @@ module return_path
   logic [ELEMENTS-1:0]                    lane_write;
   logic [ELEMENTS-1:0][OFFSET_W-1:0]      lane_offset;
   logic [LINE_MACROS-1:0][SLOT_W-1:0]     pair_slot;
-  logic                                   split_hit;
-  logic [SLOT_W-1:0]                      split_hit_slot;
-  logic [3:0]                             split_hit_lane;
-  logic [OFFSET_W-1:0]                    split_hit_offset;
+  logic [DEFER_BANKS-1:0]                 position_write;
+  logic [DEFER_BANKS-1:0]                 position_half;
+  logic [DEFER_BANKS-1:0][SLOT_W-1:0]     position_slot;
+  logic [DEFER_BANKS-1:0][3:0]            position_lane;
+  logic [BANK_W-1:0]                      line_low;
 
   logic [ELEMENTS-1:0]                    lane_write3;
   logic [ELEMENTS-1:0][OFFSET_W-1:0]      lane_offset3;
   logic [LINE_MACROS-1:0][SLOT_W-1:0]     pair_slot3;
-  logic                                   split_write3;
-  logic [SLOT_W-1:0]                      split_slot3;
-  logic [3:0]                             split_lane3;
-  logic [OFFSET_W-1:0]                    split_offset3;
+  logic [DEFER_BANKS-1:0]                 position_write3;
+  logic [DEFER_BANKS-1:0]                 position_half3;
+  logic [DEFER_BANKS-1:0][SLOT_W-1:0]     position_slot3;
+  logic [DEFER_BANKS-1:0][3:0]            position_lane3;
+  logic [BANK_W-1:0]                      line_low3;
   logic                                   write3;
 
   // ==========================================================================
@@ -107,14 +121,26 @@ module return_path
 
   // Stages after the port register copy on every edge. They change only when
   // a new return enters, so an enable would cost a mux per bit and save no
-  // toggles.
+  // toggles. In a cycle without a return in decode, the low half of stage 3
+  // takes the store's drain, one bank per element.
+  assign drain_take = ~valid2;
+
   always_ff @(posedge gclk) begin
     data1   <= data0;
     poison1 <= poison0;
     data2   <= data1;
     poison2 <= poison1;
-    data3   <= data2;
-    poison3 <= poison2;
+  end
+
+  always_ff @(posedge gclk) begin
+    data3[ELEMENTS-1:DEFER_BANKS] <= data2[ELEMENTS-1:DEFER_BANKS];
+    if (valid2) begin
+      data3[DEFER_BANKS-1:0] <= data2[DEFER_BANKS-1:0];
+      poison3                <= poison2;
+    end else begin
+      data3[DEFER_BANKS-1:0] <= drain_data;
+      poison3                <= drain_poison;
+    end
   end
 
   // only returns that the table knows go on
@@ -139,23 +165,38 @@ module return_path
     assign group = 2'(j) - ret2_rotation;
 
     for (genvar p = 0; p < RECORDS; p++) begin : g_record
+      // verilator lint_off UNUSEDSIGNAL
       hit_record_t  record;
+      // verilator lint_on UNUSEDSIGNAL
       logic         live;
+      logic         first;
 
       assign record = record_data[j][FIELD_W*p +: RECORD_W];
       assign live   = valid2 && ({1'b0, group, 2'(p)} < ret2_count);
+      assign first  = (group == 2'd0) && (p == 0);
 
-      assign record_placed[RECORDS*j + p] = live && !record.split;
-      assign record_split[RECORDS*j + p]  = live && record.split;
-      assign record_slot[RECORDS*j + p]   = record.slot;
-      assign record_lane[RECORDS*j + p]   = record.lane;
-      assign record_pair[RECORDS*j + p]   = record.lane[3:1];
-      assign record_offset[RECORDS*j + p] = record.offset;
+      // hit 0 holds a line bit in place of the deferred bit
+      assign record_placed[RECORDS*j + p]   = live && (first || !record.deferred);
+      assign record_deferred[RECORDS*j + p] = live && !first && record.deferred;
+      assign record_slot[RECORDS*j + p]     = record.slot;
+      assign record_lane[RECORDS*j + p]     = record.lane;
+      assign record_pair[RECORDS*j + p]     = record.lane[3:1];
+      assign record_offset[RECORDS*j + p]   = record.offset;
     end
   end
 
-  // A return holds at most one live record per lane, per lane pair and for
-  // the split element, so every field is an OR over the sixteen records.
+  // line bits of hits 0 and 1, both in the macro of group 0
+  always_comb begin
+    line_low = '0;
+    for (int j = 0; j < HIT_MACROS; j++) begin
+      if (ret2_rotation == 2'(j)) begin
+        line_low = {record_data[j][0], record_data[j][FIELD_W + RECORD_W - 1], record_data[j][RECORD_W - 1]};
+      end
+    end
+  end
+
+  // A return's normal hits hold at most one record per lane and one slot per
+  // lane pair, so every field is an OR over the sixteen records.
   for (genvar l = 0; l < ELEMENTS; l++) begin : g_lane
     logic [MAX_HITS-1:0]  match;
     logic [OFFSET_W-1:0]  offset;
@@ -189,43 +230,66 @@ module return_path
     assign pair_slot[m] = slot;
   end
 
-  always_comb begin
-    split_hit        = 1'b0;
-    split_hit_slot   = '0;
-    split_hit_lane   = '0;
-    split_hit_offset = '0;
-    for (int r = 0; r < MAX_HITS; r++) begin
-      if (record_split[r]) begin
-        split_hit        = 1'b1;
-        split_hit_slot   = split_hit_slot | record_slot[r];
-        split_hit_lane   = split_hit_lane | record_lane[r];
-        split_hit_offset = split_hit_offset | record_offset[r];
+  // A return holds at most one deferred record per offset modulo 8, so each
+  // fold position is an OR over the sixteen records too.
+  for (genvar b = 0; b < DEFER_BANKS; b++) begin : g_position
+    logic [MAX_HITS-1:0]  match;
+    logic                 half;
+    logic [SLOT_W-1:0]    slot;
+    logic [3:0]           lane;
+
+    always_comb begin
+      half = 1'b0;
+      slot = '0;
+      lane = '0;
+      for (int r = 0; r < MAX_HITS; r++) begin
+        match[r] = record_deferred[r] && record_offset[r][BANK_W-1:0] == BANK_W'(b);
+        if (match[r]) begin
+          half = half | record_offset[r][OFFSET_W-1];
+          slot = slot | record_slot[r];
+          lane = lane | record_lane[r];
+        end
       end
     end
+
+    assign position_write[b] = |match;
+    assign position_half[b]  = half;
+    assign position_slot[b]  = slot;
+    assign position_lane[b]  = lane;
   end
 
-  // decode registers, edge 3
+  // decode registers, edge 3, from a return or else from the drain
+  logic [ELEMENTS-1:0][OFFSET_W-1:0] drain_offset;
+
+  for (genvar l = 0; l < ELEMENTS; l++) begin : g_drain_offset
+    assign drain_offset[l] = OFFSET_W'(drain_lane_bank[l]);
+  end
+
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      lane_write3  <= '0;
-      split_write3 <= 1'b0;
+      lane_write3     <= '0;
+      position_write3 <= '0;
     end else begin
-      lane_write3  <= lane_write;
-      split_write3 <= split_hit;
+      lane_write3     <= valid2 ? lane_write : drain_lane_write;
+      position_write3 <= position_write;
     end
   end
 
   always_ff @(posedge gclk) begin
     if (valid2) begin
-      lane_offset3  <= lane_offset;
-      pair_slot3    <= pair_slot;
-      split_slot3   <= split_hit_slot;
-      split_lane3   <= split_hit_lane;
-      split_offset3 <= split_hit_offset;
+      lane_offset3   <= lane_offset;
+      pair_slot3     <= pair_slot;
+      position_half3 <= position_half;
+      position_slot3 <= position_slot;
+      position_lane3 <= position_lane;
+      line_low3      <= line_low;
+    end else begin
+      lane_offset3   <= drain_offset;
+      pair_slot3     <= drain_pair_slot;
     end
   end
 
-  assign write3 = (|lane_write3) | split_write3;
+  assign write3 = |lane_write3;
 
   // ==========================================================================
   // Crossbar and write registers, edge 4
@@ -268,30 +332,19 @@ module return_path
     assign wr_lanes[m]      = lanes;
   end
 
-  lane_crossbar #(
-    .SLICE_LANES (1)
-  ) u_split_slice (
-    .clk       (gclk),
-    .load      (split_write3),
-    .line_data (data3),
-    .offset    (split_offset3),
-    .element   (split_data)
-  );
+  // ==========================================================================
+  // Deferred elements, folded for the store in cycle 4
+  // ==========================================================================
 
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      split_valid <= 1'b0;
-    end else begin
-      split_valid <= split_write3;
-    end
+  for (genvar b = 0; b < DEFER_BANKS; b++) begin : g_fold
+    assign defer_data[b] = position_half3[b] ? data3[b + DEFER_BANKS] : data3[b];
   end
 
-  always_ff @(posedge gclk) begin
-    if (split_write3) begin
-      split_slot <= split_slot3;
-      split_lane <= split_lane3;
-    end
-  end
+  assign defer_valid    = position_write3;
+  assign defer_slot     = position_slot3;
+  assign defer_lane     = position_lane3;
+  assign defer_rotation = line_low3;
+  assign defer_poison   = poison3;
 
   always_ff @(posedge gclk) begin
     if (write3) begin
@@ -306,6 +359,6 @@ module return_path
   assign wr_valid = lb_write_enable;
   assign wr_slot  = lb_write_slot;
 
-  assign active = ret0_valid | ret1_valid | valid2 | write3 | (|lb_write_enable) | split_valid;
+  assign active = ret0_valid | ret1_valid | valid2 | write3 | (|lb_write_enable) | (|position_write3);
 
 endmodule

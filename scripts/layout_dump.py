@@ -5,7 +5,7 @@ import argparse
 import odb
 
 UNITS = ["u_idx_in", "u_addr_gen", "u_line_table", "u_read_picker", "u_hit_store",
-         "u_return_path", "u_line_buffer", "u_line_out", "u_ctl_regs"]
+         "u_return_path", "u_defer_store", "u_line_buffer", "u_line_out", "u_ctl_regs"]
 
 
 def unit_of(inst):

@@ -13,6 +13,7 @@ COLOURS = {
     "u_read_picker": 0xff7f0e,
     "u_hit_store":   0x8c564b,
     "u_return_path": 0x2ca02c,
+    "u_defer_store": 0xbcbd22,
     "u_line_buffer": 0x7f7f7f,
     "u_line_out":    0x9467bd,
     "u_ctl_regs":    0xe377c2,
