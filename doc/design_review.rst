@@ -245,14 +245,13 @@ cannot leave and the slot cannot be reused while any of them waits.
 3.2 Budgets
 -----------
 
-Cells. The estimate of the specification, section 4, adds about 4,850 cells: 7,600 for the store, 2,900
-for the record decode, fold, rotation and drain load, 1,300 in the table and 350 in ``addr_gen`` and
-``hit_store``, less 6,650 for the split store and its merge in ``line_out`` and 650 for the split
-element's slice. This is within the target of 5,000 but with little margin, and ``defer_store`` is the
-largest part.
+Cells. The plan estimated about 4,850 added cells: 7,600 for the store, 2,900 for the record decode,
+fold and drain load, 1,300 in the table and 350 in ``addr_gen`` and ``hit_store``, less 6,650 for the
+split store and its merge in ``line_out`` and 650 for the split element's slice. Hierarchical synthesis
+of the RTL gives 8,169 (specification, section 4, and finding D6).
 
 Flops. The store holds 64 elements of 43 bits, 2,752 flops, with 80 more for its pointers. The table adds
-192 flops of deferred sets, 48 of banks and repeat bits for the head and waiting requests and 24 for
+192 flops of deferred sets, 64 of banks and repeat bits for the head and waiting requests and 56 for
 counts, room bits and releases. About 2,500 flops of the split store and its busy bits go, which leaves
 about 14,400 flops in the design and the idle estimate of section 14.6 unchanged.
 
@@ -273,8 +272,9 @@ register in cycle 4, beside the crossbar.
 3.3 Findings
 ------------
 
-The table below gives the faults that the cases showed in the first form of the changed plan, each with
-the fix that the specification now holds and the test that covers it.
+The table below gives the faults that the cases and the synthesis showed in the first form of the
+changed plan, each with the fix that the specification now holds, or the reason for none, and the test
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -328,6 +328,15 @@ the fix that the specification now holds and the test that covers it.
        sections 7.3 and 10.2).
      - ``+test=reset_core``, a reset during drains followed by the transpose, with its read count from
        the reference model.
+   * - D6
+     - Hierarchical synthesis of the RTL with the store gives 81,058 cells against 72,889 before it,
+       8,169 added against the target of about 5,000. ``defer_store`` alone takes 12,059, of which
+       2,832 are flops and most of the rest the head select of its banks.
+     - medium
+     - Open. The 64 elements are set by the dense stream at an odd offset, whose one read per line is
+       a requirement for any round trip of the window. Banks of 7 would save about 1,500 cells and keep
+       it up to a round trip of about 100 cycles, banks of 6 about 3,000 cells and 86 cycles.
+     - ``make synth-units``, the specification, section 4.
 
 The review found the bank spread of the three cases of the requirements, the store sizes, the absence
 of any wait of the table on the store, the drain's progress under back-to-back returns, reset, and tag

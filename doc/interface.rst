@@ -298,9 +298,10 @@ taken in order with no return and each entry issued as it is allocated, when all
    if there is one, else the oldest open entry) has been issued. With ``cmd_ready`` held high an entry is issued a
    few cycles after its allocation, so this fails only where the rules would replace an entry allocated
    in those last few cycles.
-3. No deferral is refused because its bank is full, or no return arrives before the job's last index
-   has been taken. A deferred element frees its place when it is written into its macro, which depends
-   on when its return arrives.
+3. No deferral is refused because its bank is full, when each deferred element is counted as held from
+   its index until the table takes an index of the output line 64 lines after its own. A deferred
+   element frees its place when it is written into its macro, which depends on when its return arrives,
+   but always before that later line is taken, because its own line must have left first.
 
 Otherwise the number of reads depends on timing. It lies between the number of distinct lines of the job
 and N, and the lines at the output are the same.

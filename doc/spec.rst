@@ -35,8 +35,8 @@ Open-line table            24 entries (``TABLE_DEPTH``), 24 to 40 accepted
 Reassembly window          64 output lines
 Memories                   four fakeregfile_128x64 and eight fakeregfile_64x64 macros
 Deferral store             8 banks of 8 elements, in flops
-Standard cells             63,795 in flat synthesis before the deferral store, against an estimate of
-                           52,000
+Standard cells             63,795 in flat synthesis before the deferral store, which adds 8,169 in
+                           hierarchical synthesis, against an estimate of 52,000
 =========================  ==========================================================================
 
 ``TABLE_DEPTH`` is the only sizing parameter and moves the size most. The picker chooses among the
@@ -101,35 +101,38 @@ job accepted at the output. Line n keeps slot s until it has been accepted.
 =======
 
 The units are listed below in data-flow order. Each unit has three cell counts at a table depth of 24:
-the count from one hierarchical synthesis of all units before the deferral store, the planning estimate,
-and the estimated change that the deferral store brings.
+the count from one hierarchical synthesis of all units with the deferral store, the count from the same
+synthesis of the design before it, and the planning estimate.
 
-=================  ===========================================================  =======================  ===========  ========  ======
-Unit               Function                                                     Main state               Synthesized  Estimate  Change
-=================  ===========================================================  =======================  ===========  ========  ======
-``idx_in``         index skid buffer, job sequencing, slot assignment, window   2 × 256 bits             1,851        2,000     0
-``addr_gen``       element and line addresses, two-line requests, deferral      8 × 34 bits, two stages  4,991        4,000     +300
+=================  ===========================================================  =======================  ===========  ======  ========
+Unit               Function                                                     Main state               Synthesized  Before  Estimate
+=================  ===========================================================  =======================  ===========  ======  ========
+``idx_in``         index skid buffer, job sequencing, slot assignment, window   2 × 256 bits             1,829        1,851   2,000
+``addr_gen``       element and line addresses, two-line requests, deferral      8 × 34 bits, two stages  6,003        4,965   4,000
                    banks and repeat bits
-``line_table``     open-line table, merge, allocation, tags, reserved counts    entries, 128 tags        25,279       14,000    +1,300
-``read_picker``    bank-aware choice, command register                          command, last bank       3,248        2,500     0
-``hit_store``      four hit-record macros, record placement                     4 macros                 2,140        3,000     +50
-``return_path``    return port, record decode, fold and rotation, drain         4 stages of 512 bits     7,257        9,000     +2,900
-                   loading, reassembly write registers
-``lane_crossbar``  16 × 16 element crossbar, one slice per lane pair                                     11,098       8,000     -650
-``defer_store``    deferral store, drain choice                                 8 × 8 elements                                  +7,600
-``line_buffer``    eight reassembly macros                                      8 macros                              1,000
-``line_out``       lane-written bits, in-order drain, output skid               64 × 16 bits             16,358       9,000     -6,650
-``ctl_regs``       AXI4-Lite slave, registers, interrupt, start handshake                                805          2,000     0
-=================  ===========================================================  =======================  ===========  ========  ======
+``line_table``     open-line table, merge, allocation, tags, reserved counts    entries, 128 tags        27,367       25,125  14,000
+``read_picker``    bank-aware choice, command register                          command, last bank       2,820        3,248   2,500
+``hit_store``      four hit-record macros, record placement                     4 macros                 2,409        2,140   3,000
+``return_path``    return port, record decode, fold, drain loading,             4 stages of 512 bits     9,690        7,257   9,000
+                   reassembly write registers
+``defer_store``    deferral store, rotation, drain choice                       8 × 8 elements           12,059               7,600
+``lane_crossbar``  16 × 16 element crossbar, one slice per lane pair                                     10,488       11,098  8,000
+``line_buffer``    eight reassembly macros                                      8 macros                                      1,000
+``line_out``       lane-written bits, in-order drain, output skid               64 × 16 bits             7,546        16,358  9,000
+``ctl_regs``       AXI4-Lite slave, registers, interrupt, start handshake                                805          805     2,000
+=================  ===========================================================  =======================  ===========  ======  ========
 
 The hierarchical run gives no figure for ``line_buffer``, which holds only the macros. Because the units
-are synthesized apart, their counts add up to 73,069 with the 42 cells of the top level, and not to the
-flat count of section 1. ``line_table`` is 1.8 times its estimate and accounts for most of the excess.
+are synthesized apart, their counts add up to 81,058 with the 42 cells of the top level (72,889 before
+the store), and not to the flat count of section 1. ``line_table`` is about twice its estimate and
+accounts for most of the excess over the plan.
 
-The deferral store is estimated to add about 4,850 cells. Most of ``defer_store`` is its 2,752 element
-flops, each with a load enable, and the head select of each bank. ``line_out`` loses the split store of
-64 elements and its merge, ``lane_crossbar`` the split element's slice, and ``return_path`` gains the
-decode of deferred records, the fold and rotation and the drain's load of stage 3.
+The deferral store adds 8,169 cells in this synthesis, against 4,850 estimated for it and a target of
+about 5,000. ``idx_in`` and ``read_picker`` did not change and differ by 22 and 428 cells between the two
+runs, which is the spread of the mapping. Most of the excess is in ``defer_store``: its 2,832 flops come
+with about 9,000 cells of logic, mostly the 8-to-1 head select of 43 bits in each bank, inverters on the
+flops' outputs and the rotation. ``line_out`` loses 8,812 cells with the split store and its merge, and
+``lane_crossbar`` 610 with the split element's slice.
 
 5 Forward pipeline
 ==================
