@@ -87,8 +87,9 @@ def dense():
     run.add(0x0020_0008, 4096, exact=True)
     run.add(0x0020_0004, 4096, exact=True)
 
-    # odd offset at the longest round trip that the window covers at the full rate
+    # odd offset with the window full at every line, then with a round trip that varies
     run.add(0x0030_0004, 2048, exact=True)
+    run.add(0x0038_0004, 4096)
     return run
 
 

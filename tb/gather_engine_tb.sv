@@ -170,8 +170,15 @@ module gather_engine_tb;
   // DONE within three ctl_clk cycles of the last line, csr_irq one more, and one cycle of sampling
   localparam int          DONE_CYCLES = 10;
 
-  // The window keeps the dense rate up to a round trip of about 114 cycles.
-  localparam int          LONG_LATENCY = 110;
+  // A fixed round trip beyond the 114 cycles that the window covers at the dense rate, so that
+  // each of the 64 slots holds a reserved deferral at an odd offset.
+  localparam int          LONG_LATENCY = 120;
+
+  // Dense streams keep 2 cycles per line for any round trip the window covers. The limit leaves 5%
+  // for returns out of order at the edges of the measured window.
+  localparam int          JITTER_LATENCY_MIN  = 40;
+  localparam int          JITTER_LATENCY_MAX  = 100;
+  localparam real         DENSE_CYCLES_PER_LINE = 2.1;
 
   // Two interleaved streams take four beats in five cycles while their deferred elements drain
   // as fast as they merge, which a round trip of up to about 12 cycles allows. The limit leaves
@@ -732,12 +739,23 @@ module gather_engine_tb;
       record(0);
     end
 
-    // odd offset at a round trip near what the window covers, the count from the model
+    // D2: odd offset with every slot holding a reservation, the count from the model
     record(1);
-    run_job(7, profile(0, 100, 100, LONG_LATENCY - 20, LONG_LATENCY));
-    $display("dense element offset 1 at latency %0d to %0d: %.3f cycles per line", LONG_LATENCY - 20,
-             LONG_LATENCY, cycles_per_line(32, job_lines(7) - 32));
+    run_job(7, profile(0, 100, 100, LONG_LATENCY, LONG_LATENCY));
+    $display("dense element offset 1 at latency %0d: %.3f cycles per line", LONG_LATENCY,
+             cycles_per_line(32, job_lines(7) - 32));
     record(0);
+
+    // odd offset with returns out of order inside the window's round trip
+    record(1);
+    run_job(8, profile(0, 100, 100, JITTER_LATENCY_MIN, JITTER_LATENCY_MAX));
+    rate = cycles_per_line(32, job_lines(8) - 32);
+    record(0);
+    $display("dense element offset 1 at latency %0d to %0d: %.3f cycles per line", JITTER_LATENCY_MIN,
+             JITTER_LATENCY_MAX, rate);
+    if (rate > DENSE_CYCLES_PER_LINE)
+      fail($sformatf("dense at an odd offset: %.3f cycles per line at latency %0d to %0d, above %.2f", rate,
+                     JITTER_LATENCY_MIN, JITTER_LATENCY_MAX, DENSE_CYCLES_PER_LINE));
   endtask
 
   // ==========================================================================
