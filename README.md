@@ -36,9 +36,9 @@ lists every run.
 | Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -104 ps at global routing with derates (`idx_tready_q`), -26.2 ps in the flow's timing without them; sign-off's figure not yet measured | P5 |
 | Hold at SS and FF, 8 ps | WNS >= 0 | -22 ps at FF at global routing with derates, +11.4 ps in the flow's timing, after 13,211 hold buffers | P5 |
 | Placed setup slack (trial target) | >= -50 ps | -28.7 ps after placement repair, -112.8 ps before | P5 |
-| Dense stream, cycles per output line | <= 2.0 | 1.99 | bench `test=workload`, commit `ae36a98` |
+| Dense stream, cycles per output line | <= 2.0 | 1.99; 2.19 at an odd element offset with returns out of order (listed) | bench `test=workload`, commit `ae36a98`; bench `test=dense` |
 | Scattered stream, reads per cycle | >= 1.0 | 1.00 | bench `test=workload`, commit `ae36a98` |
-| Merge reach: one read per line for up to 16 hits | 16 reads for the transpose case | 61 (lane-pair merge limit, listed) | `model/merge_reach.py` |
+| Merge reach: one read per line for up to 16 hits | 16 reads for the transpose case | 16 for the transpose; two interleaved streams of 512 indices 56 against 32 when no return comes first (deferral store full, listed) | `model/merge_reach.py` |
 | Standard cells | about 52,000 (ceiling 104,000) | 63,795 in synthesis, 85,559 at global routing with taps, tree and hold buffers | P5 |
 | Outline | 1.5:1, 46% starting utilization | 209.1 x 142.6 um die, 204.8 x 138.2 um core; 45.3% at the floorplan, 51.1% at global routing | P5 |
 | Routing layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals | P5 |
