@@ -7,7 +7,9 @@ the element at base + 4 x index from its channel and returns the elements in
 index order as 64-byte lines of 16. An open-line table of 24 entries merges
 indices that fall in recently requested lines, a bank-aware picker issues the
 reads out of order, and the returns are reassembled through a 16 x 16 element
-crossbar into eight reassembly macros and leave in order. The block is one
+crossbar into eight reassembly macros and leave in order. Elements that a
+read has for a lane pair in a second output line wait in a deferral store of
+64 elements until their macro is free. The block is one
 flat level, `gather_engine`, in ASAP7 at 1.0 GHz with twelve SRAM macros.
 
 ![Layout of run P5](runs/p5_layout.png)
@@ -26,8 +28,9 @@ the timing below is the flow's own figure at global routing, without derates
 or reconvergence removal, and not sign-off's. With them, the same database
 reads -104 ps of setup (`idx_tready_q`) and -22 ps of hold at FF. It is
 **not signed off**, and signoff/pending lists every open check. The RTL is
-not frozen, because one review finding (S2 in doc/design_review.rst) asks
-for a change to the table, the hit records and the return path. The
+not frozen: the deferral store that answers review finding S2 (section 3 of
+doc/design_review.rst) changed the table, the hit records and the return
+path after P5, and the flow has not been run on it. The
 figures below come from the runs named in the last column; runs/index.rst
 lists every run.
 
@@ -38,7 +41,7 @@ lists every run.
 | Placed setup slack (trial target) | >= -50 ps | -28.7 ps after placement repair, -112.8 ps before | P5 |
 | Dense stream, cycles per output line | <= 2.0 | 1.99 | bench `test=workload`, commit `ae36a98` |
 | Scattered stream, reads per cycle | >= 1.0 | 1.00 | bench `test=workload`, commit `ae36a98` |
-| Merge reach: one read per line for up to 16 hits | 16 reads for the transpose case | 61 (lane-pair merge limit, listed) | `model/merge_reach.py` |
+| Merge reach: one read per line for up to 16 hits | 16 reads for the transpose case | 16; two interleaved streams of 512 indices 56 against 32 (store full, listed) | `model/merge_reach.py` |
 | Standard cells | about 52,000 (ceiling 104,000) | 63,795 in synthesis, 85,559 at global routing with taps, tree and hold buffers | P5 |
 | Outline | 1.5:1, 46% starting utilization | 209.1 x 142.6 um die, 204.8 x 138.2 um core; 45.3% at the floorplan, 51.1% at global routing | P5 |
 | Routing layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals | P5 |
@@ -60,7 +63,8 @@ idle power), run on the P4 placement and on P5 at global routing.
 
 What is open: detailed routing, GDS and the whole sign-off run of P5, setup
 and hold after routing, the hold-buffer count that scan
-paths cause, the merge limit of review finding S2, RTL freeze, and the two
+paths cause, the merge reach of long interleaved streams and the cell count
+that the deferral store adds (review finding D6), RTL freeze, and the two
 ECOs. signoff/pending lists each miss with its figure.
 
 ## Building
