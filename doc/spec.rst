@@ -364,10 +364,10 @@ elements in every bank.
 7.2 Reservation
 ---------------
 
-``line_table`` keeps, for each bank, the number of deferred hits merged whose elements have not yet been
-written into their macros, and a room bit that is set while that number is below 8. Rule 3 reserves the
-room at merge, so every return finds room in the banks of its deferred elements and no return waits.
-The count rises at the edge after the merge and falls two edges after the store gives up the element.
+``line_table`` keeps, for each bank, the number of deferred hits merged whose elements have not yet left
+the store, and a room bit that is set while that number is below 8. Rule 3 reserves the room at merge,
+so every return finds room in the banks of its deferred elements and no return waits. The count rises
+at the edge after the merge and falls one edge after the edge at which the store gives up the element.
 When a bank is full, a conflicting lane opens a new entry and its line is read again, as rule 4 did for
 every conflict before the store. The table never waits for the store.
 
