@@ -252,8 +252,8 @@ of the RTL gives 8,169 (specification, section 4, and finding D6).
 
 Flops. The store holds 64 elements of 43 bits, 2,752 flops, with 80 more for its pointers. The table adds
 192 flops of deferred sets, 64 of banks and repeat bits for the head and waiting requests and 56 for
-counts, room bits and releases. About 2,500 flops of the split store and its busy bits go, which leaves
-about 14,400 flops in the design and the idle estimate of section 14.6 unchanged.
+counts, room bits and releases. About 2,500 flops of the split store and its busy bits go. Unit synthesis counts
+13,126 flops against 12,370 before, 756 more, which leaves the idle estimate of section 14.6 unchanged.
 
 Merge cycle. Rule 3 reads three registered bits per lane: the repeat bit, the deferred set at bank d and
 the room bit at bank d, the last two through an 8-to-1 select on a registered index, as the split store's

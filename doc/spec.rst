@@ -795,8 +795,8 @@ slot but not the write of a return.
 ---------------
 
 With the clock running and no job, standard-cell power must stay within 15% of the sustained workload's.
-The design holds about 14,400 flops, most of them in the table, the return stages, the deferral store
-and ``line_out``. All
+The design holds 13,126 flops in unit synthesis, most of them in the table, the return stages, the
+deferral store and ``line_out``. All
 four root gates are shut when no job runs and no read is in flight, and then only the picker, the enable
 flops, the return port's valid flop and ``ctl_regs`` stay clocked, about 300 flops. At the typical corner
 a clocked scan flop costs about 0.9 fJ per cycle. All flops clocked at 1.0 GHz would draw about 12 mW,
