@@ -331,7 +331,9 @@ that covers it.
    * - D6
      - Hierarchical synthesis of the RTL with the store gives 81,058 cells against 72,889 before it,
        8,169 added against the target of about 5,000. ``defer_store`` alone takes 12,059, of which
-       2,832 are flops and most of the rest the head select of its banks.
+       2,832 are flops and most of the rest the head select of its banks. The units' area rises by
+       933 µm² (7.4%), which would put the held outline of the specification, section 14.7, near 49%
+       utilization against the 46% start.
      - medium
      - Open. The 64 elements are set by the dense stream at an odd offset, whose one read per line is
        a requirement for any round trip of the window. Banks of 7 would save about 1,500 cells and keep
