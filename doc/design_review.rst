@@ -252,8 +252,8 @@ of the RTL gives 8,169 (specification, section 4, and finding D6).
 
 Flops. The store holds 64 elements of 43 bits, 2,752 flops, with 80 more for its pointers. The table adds
 192 flops of deferred sets, 64 of banks and repeat bits for the head and waiting requests and 56 for
-counts, room bits and releases. About 2,500 flops of the split store and its busy bits go, which leaves
-about 14,400 flops in the design and the idle estimate of section 14.6 unchanged.
+counts, room bits and releases. About 2,500 flops of the split store and its busy bits go. Unit synthesis counts
+13,126 flops against 12,370 before, 756 more, which leaves the idle estimate of section 14.6 unchanged.
 
 Merge cycle. Rule 3 reads three registered bits per lane: the repeat bit, the deferred set at bank d and
 the room bit at bank d, the last two through an 8-to-1 select on a registered index, as the split store's
@@ -331,7 +331,9 @@ that covers it.
    * - D6
      - Hierarchical synthesis of the RTL with the store gives 81,058 cells against 72,889 before it,
        8,169 added against the target of about 5,000. ``defer_store`` alone takes 12,059, of which
-       2,832 are flops and most of the rest the head select of its banks.
+       2,832 are flops and most of the rest the head select of its banks. The units' area rises by
+       933 µm² (7.4%), which would put the held outline of the specification, section 14.7, near 49%
+       utilization against the 46% start.
      - medium
      - Open. The 64 elements are set by the dense stream at an odd offset, whose one read per line is
        a requirement for any round trip of the window. Banks of 7 would save about 1,500 cells and keep

@@ -364,10 +364,10 @@ elements in every bank.
 7.2 Reservation
 ---------------
 
-``line_table`` keeps, for each bank, the number of deferred hits merged whose elements have not yet been
-written into their macros, and a room bit that is set while that number is below 8. Rule 3 reserves the
-room at merge, so every return finds room in the banks of its deferred elements and no return waits.
-The count rises at the edge after the merge and falls two edges after the store gives up the element.
+``line_table`` keeps, for each bank, the number of deferred hits merged whose elements have not yet left
+the store, and a room bit that is set while that number is below 8. Rule 3 reserves the room at merge,
+so every return finds room in the banks of its deferred elements and no return waits. The count rises
+at the edge after the merge and falls one edge after the edge at which the store gives up the element.
 When a bank is full, a conflicting lane opens a new entry and its line is read again, as rule 4 did for
 every conflict before the store. The table never waits for the store.
 
@@ -795,8 +795,8 @@ slot but not the write of a return.
 ---------------
 
 With the clock running and no job, standard-cell power must stay within 15% of the sustained workload's.
-The design holds about 14,400 flops, most of them in the table, the return stages, the deferral store
-and ``line_out``. All
+The design holds 13,126 flops in unit synthesis, most of them in the table, the return stages, the
+deferral store and ``line_out``. All
 four root gates are shut when no job runs and no read is in flight, and then only the picker, the enable
 flops, the return port's valid flop and ``ctl_regs`` stay clocked, about 300 flops. At the typical corner
 a clocked scan flop costs about 0.9 fJ per cycle. All flops clocked at 1.0 GHz would draw about 12 mW,
