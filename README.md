@@ -53,7 +53,9 @@ lists every run.
 What is closed: the RTL of every unit at full size, with the second
 review's cases S1, S3, S4 and S5 covered by the bench (S4 fixed); the
 reference model and the self-checking bench (11 runs, 100% line and
-branch coverage, 30 of 30 and 17 of 20 mutants caught); the Murphi models
+branch coverage, 30 of 30 and 17 of 20 mutants caught on the
+deferral-store RTL, with the dense run's rate check printing instead of
+failing); the Murphi models
 (`make model`); the constraints of both modes; the flow scripts from
 synthesis to GDS, run so far through global routing, with placement repair,
 scan swap and nine stitched chains, and a clock tree with the register files
@@ -63,8 +65,10 @@ idle power), run on the P4 placement and on P5 at global routing.
 
 What is open: detailed routing, GDS and the whole sign-off run of P5, setup
 and hold after routing, the hold-buffer count that scan
-paths cause, the merge reach of long interleaved streams and the cell count
-that the deferral store adds (review finding D6), RTL freeze, and the two
+paths cause, the merge reach of long interleaved streams, the dense rate
+at an odd element offset when returns come out of order (2.19 cycles per
+line), the cell count that the deferral store adds (review finding D6), RTL
+freeze, and the two
 ECOs. signoff/pending lists each miss with its figure.
 
 ## Building
