@@ -22,12 +22,15 @@ module defer_store
   output logic [DEFER_BANKS-1:0][ELEMENT_W-1:0] drain_data,
   output logic                                  drain_poison,
 
+  input  logic [SLOT_W-1:0]                     oldest_slot,
+  input  logic                                  oldest_take,
+  output logic                                  oldest_found,
+  output logic [ELEMENT_W-1:0]                  oldest_data,
+  output logic                                  oldest_poison,
+
   output logic [DEFER_BANKS-1:0]                release_bank,
   output logic                                  active
 );
-
-  localparam int POINTER_W = $clog2(DEFER_DEPTH);
-  localparam int LEVEL_W  = POINTER_W + 1;
 
   typedef struct packed {
     logic [ELEMENT_W-1:0]  data;
@@ -37,6 +40,14 @@ module defer_store
   } element_t;
 
   typedef logic [DEFER_BANKS-1:0] banks_t;
+
+  function automatic logic [DEFER_DEPTH-1:0] lowest(logic [DEFER_DEPTH-1:0] bits);
+    return bits & (~bits + 1'b1);
+  endfunction
+
+  function automatic banks_t lowest_bank(banks_t bits);
+    return bits & (~bits + 1'b1);
+  endfunction
 
   // ==========================================================================
   // Rotation into banks
@@ -63,60 +74,103 @@ module defer_store
   // Banks
   // ==========================================================================
 
-  element_t [DEFER_BANKS-1:0]      head;
+  // An entry of each bank is offered at a time: an element of the oldest
+  // slot before any other, else the lowest held entry. Elements may
+  // leave in any order, so a bank keeps a valid bit per entry, not pointers.
+  element_t [DEFER_BANKS-1:0]      offer;
   banks_t                          held;
+  banks_t                          current;
+  banks_t                          single;
   banks_t                          pop;
 
   for (genvar b = 0; b < DEFER_BANKS; b++) begin : g_bank
     element_t [DEFER_DEPTH-1:0]    element;
-    logic [POINTER_W-1:0]          write_pointer;
-    logic [POINTER_W-1:0]          read_pointer;
-    logic [LEVEL_W-1:0]            level;
+    logic [DEFER_DEPTH-1:0]        valid;
+    logic [DEFER_DEPTH-1:0]        free_entry;
+    logic [DEFER_DEPTH-1:0]        match;
+    logic [DEFER_DEPTH-1:0]        offered;
 
-    // The table reserves room before any element is merged, so a push never
-    // finds the bank full.
+    for (genvar e = 0; e < DEFER_DEPTH; e++) begin : g_match
+      assign match[e] = valid[e] & (element[e].slot == oldest_slot);
+    end
+
+    assign free_entry = lowest(~valid);
+    assign offered    = (match != '0) ? lowest(match) : lowest(valid);
+    assign single[b]  = (match != '0) & ((match & ~lowest(match)) == '0);
+
+    // The table reserves room before any element is merged, so a push always
+    // finds a free entry. A popped entry is held, so it is never the free one.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_pointer <= '0;
-        read_pointer  <= '0;
-        level         <= '0;
+        valid <= '0;
       end else begin
-        if (push[b]) begin
-          write_pointer <= write_pointer + 1'b1;
-        end
-        if (pop[b]) begin
-          read_pointer <= read_pointer + 1'b1;
-        end
-        level <= level + LEVEL_W'(push[b]) - LEVEL_W'(pop[b]);
+        valid <= (valid | (free_entry & {DEFER_DEPTH{push[b]}})) & ~(offered & {DEFER_DEPTH{pop[b]}});
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push[b]) begin
-        element[write_pointer] <= pushed[b];
+    for (genvar e = 0; e < DEFER_DEPTH; e++) begin : g_entry
+      always_ff @(posedge clk) begin
+        if (push[b] && free_entry[e]) begin
+          element[e] <= pushed[b];
+        end
       end
     end
 
-    assign head[b] = element[read_pointer];
-    assign held[b] = level != '0;
+    always_comb begin
+      offer[b] = '0;
+      for (int e = 0; e < DEFER_DEPTH; e++) begin
+        offer[b] = offer[b] | (element[e] & {$bits(element_t){offered[e]}});
+      end
+    end
+
+    assign held[b]    = valid != '0;
+    assign current[b] = match != '0;
   end
+
+  // ==========================================================================
+  // Oldest slot for line_out
+  // ==========================================================================
+
+  // line_out takes the last element of the oldest slot straight from the store
+  // (oldest_take), so that element needs no macro write. The lowest bank that
+  // holds an element of that slot offers it. When that bank holds only
+  // one, the drain leaves the bank alone, because a drain write that landed
+  // after the line had left would mark the slot's next line as written.
+  banks_t                          oldest_bank;
+  element_t                        found;
+
+  assign oldest_bank = lowest_bank(current);
+
+  always_comb begin
+    found = '0;
+    for (int b = 0; b < DEFER_BANKS; b++) begin
+      found = found | (offer[b] & {$bits(element_t){oldest_bank[b]}});
+    end
+  end
+
+  assign oldest_found  = current != '0;
+  assign oldest_data   = found.data;
+  assign oldest_poison = found.poison;
 
   // ==========================================================================
   // Drain choice
   // ==========================================================================
 
-  // For each macro the lowest bank whose head belongs to it is taken. Heads
-  // with the other poison bit than the lowest held head wait, because a write
-  // cycle carries one poison bit for all its slots.
+  // For each macro the lowest bank whose offered element belongs to it is
+  // taken. Elements with the other poison bit than the lowest bank's wait,
+  // because a write cycle carries one poison bit for all its slots.
+  banks_t                          free_bank;
   logic                            lowest_poison;
   banks_t                          eligible;
   banks_t                          chosen;
 
+  assign free_bank = held & ~(oldest_bank & single);
+
   always_comb begin
     lowest_poison = 1'b0;
     for (int b = DEFER_BANKS - 1; b >= 0; b--) begin
-      if (held[b]) begin
-        lowest_poison = head[b].poison;
+      if (free_bank[b]) begin
+        lowest_poison = offer[b].poison;
       end
     end
   end
@@ -124,11 +178,11 @@ module defer_store
   for (genvar b = 0; b < DEFER_BANKS; b++) begin : g_choose
     banks_t lower_claim;
 
-    assign eligible[b] = held[b] & (head[b].poison == lowest_poison);
+    assign eligible[b] = free_bank[b] & (offer[b].poison == lowest_poison);
 
     for (genvar c = 0; c < DEFER_BANKS; c++) begin : g_lower
       if (c < b) begin : g_check
-        assign lower_claim[c] = eligible[c] & (head[c].lane[3:1] == head[b].lane[3:1]);
+        assign lower_claim[c] = eligible[c] & (offer[c].lane[3:1] == offer[b].lane[3:1]);
       end else begin : g_none
         assign lower_claim[c] = 1'b0;
       end
@@ -137,7 +191,7 @@ module defer_store
     assign chosen[b] = eligible[b] & (lower_claim == '0);
   end
 
-  assign pop = chosen & {DEFER_BANKS{drain_take}};
+  assign pop = (chosen & {DEFER_BANKS{drain_take}}) | (oldest_bank & {DEFER_BANKS{oldest_take}});
 
   for (genvar l = 0; l < ELEMENTS; l++) begin : g_lane
     banks_t             match;
@@ -146,7 +200,7 @@ module defer_store
     always_comb begin
       bank = '0;
       for (int b = 0; b < DEFER_BANKS; b++) begin
-        match[b] = chosen[b] && head[b].lane == 4'(l);
+        match[b] = chosen[b] && offer[b].lane == 4'(l);
         if (match[b]) begin
           bank = bank | BANK_W'(b);
         end
@@ -163,8 +217,8 @@ module defer_store
     always_comb begin
       slot = '0;
       for (int b = 0; b < DEFER_BANKS; b++) begin
-        if (chosen[b] && head[b].lane[3:1] == 3'(m)) begin
-          slot = slot | head[b].slot;
+        if (chosen[b] && offer[b].lane[3:1] == 3'(m)) begin
+          slot = slot | offer[b].slot;
         end
       end
     end
@@ -173,7 +227,7 @@ module defer_store
   end
 
   for (genvar b = 0; b < DEFER_BANKS; b++) begin : g_data
-    assign drain_data[b] = head[b].data;
+    assign drain_data[b] = offer[b].data;
   end
 
   assign drain_poison = lowest_poison;

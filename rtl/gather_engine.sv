@@ -213,6 +213,11 @@ module gather_engine
   logic                                  drain_poison;
   logic [DEFER_BANKS-1:0]                defer_release;
   logic                                  defer_active;
+  logic [SLOT_W-1:0]                     oldest_slot;
+  logic                                  oldest_take;
+  logic                                  oldest_found;
+  logic [ELEMENT_W-1:0]                  oldest_data;
+  logic                                  oldest_poison;
 
   idx_in u_idx_in (
     .clk             (clk_idx_in),
@@ -397,6 +402,11 @@ module gather_engine
     .drain_pair_slot  (drain_pair_slot),
     .drain_data       (drain_data),
     .drain_poison     (drain_poison),
+    .oldest_slot      (oldest_slot),
+    .oldest_take      (oldest_take),
+    .oldest_found     (oldest_found),
+    .oldest_data      (oldest_data),
+    .oldest_poison    (oldest_poison),
     .release_bank     (defer_release),
     .active           (defer_active)
   );
@@ -425,6 +435,11 @@ module gather_engine
     .wr_slot        (wr_slot),
     .wr_lanes       (wr_lanes),
     .wr_poison      (wr_poison),
+    .oldest_slot    (oldest_slot),
+    .oldest_take    (oldest_take),
+    .oldest_found   (oldest_found),
+    .oldest_data    (oldest_data),
+    .oldest_poison  (oldest_poison),
     .lb_read_enable (lb_read_enable),
     .lb_read_slot   (lb_read_slot),
     .lb_read_data   (lb_read_data),

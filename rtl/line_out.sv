@@ -13,6 +13,11 @@ module line_out
   input  logic [LINE_MACROS-1:0][SLOT_W-1:0]    wr_slot,
   input  logic [LINE_MACROS-1:0][1:0]           wr_lanes,
   input  logic                                  wr_poison,
+  output logic [SLOT_W-1:0]                     oldest_slot,
+  output logic                                  oldest_take,
+  input  logic                                  oldest_found,
+  input  logic [ELEMENT_W-1:0]                  oldest_data,
+  input  logic                                  oldest_poison,
   output logic                                  lb_read_enable,
   output logic [SLOT_W-1:0]                     lb_read_slot,
   input  logic [LINE_MACROS-1:0][63:0]          lb_read_data,
@@ -52,8 +57,11 @@ module line_out
 
   logic [ELEMENTS-1:0]                    head_written;
   logic [ELEMENTS-1:0]                    head_need;
+  logic [ELEMENTS-1:0]                    head_missing;
+  logic                                   head_written_all;
+  logic                                   head_one_missing;
   logic                                   head_complete;
-  logic                                   head_poison;
+  logic                                   head_slot_poison;
   logic                                   buffer_full;
   logic                                   issue;
 
@@ -61,6 +69,8 @@ module line_out
   logic [ELEMENTS-1:0]                    read_keep;
   logic                                   read_last;
   logic                                   read_poison;
+  logic [ELEMENTS-1:0]                    read_stored;
+  logic [ELEMENT_W-1:0]                   read_stored_data;
   logic [ELEMENTS-1:0][ELEMENT_W-1:0]     read_elements;
   logic [ELEMENTS-1:0][ELEMENT_W-1:0]     merged_data;
   line_t                                  merged_line;
@@ -155,9 +165,17 @@ module line_out
   end
 
   // lanes past the count on the last line are never written
-  assign head_need     = head_last ? last_keep : '1;
-  assign head_complete = &(head_written | ~head_need);
-  assign head_poison   = |(slot_poison & head_select);
+  assign head_need        = head_last ? last_keep : '1;
+  assign head_missing     = head_need & ~head_written;
+  assign head_slot_poison = |(slot_poison & head_select);
+
+  // Every element of the head slot that waits in the deferral store is for
+  // a missing lane. With one lane missing and an element of the slot found
+  // in the store, that element is the missing lane, and it is taken with the
+  // macro read instead of being written into its macro first.
+  assign head_written_all = head_missing == '0;
+  assign head_one_missing = (head_missing & (head_missing - 1'b1)) == '0;
+  assign head_complete    = head_written_all | (head_one_missing & oldest_found);
 
   // The reassembly macros hold their read data while no read is issued, so
   // the read stage serves as the output skid. A read is issued only when the
@@ -168,6 +186,8 @@ module line_out
 
   assign lb_read_enable = issue;
   assign lb_read_slot   = head_slot;
+  assign oldest_slot    = head_slot;
+  assign oldest_take    = issue & !head_written_all;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,9 +199,11 @@ module line_out
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      read_keep       <= head_need;
-      read_last       <= head_last;
-      read_poison     <= head_poison;
+      read_keep        <= head_need;
+      read_last        <= head_last;
+      read_poison      <= head_slot_poison | (oldest_take & oldest_poison);
+      read_stored      <= head_missing;
+      read_stored_data <= oldest_data;
     end
   end
 
@@ -191,9 +213,9 @@ module line_out
 
   assign read_elements = lb_read_data;
 
-  // zeros past the count
+  // the element taken from the store in its lane, zeros past the count
   for (genvar l = 0; l < ELEMENTS; l++) begin : g_merge
-    assign merged_data[l] = read_keep[l] ? read_elements[l] : '0;
+    assign merged_data[l] = !read_keep[l] ? '0 : (read_stored[l] ? read_stored_data : read_elements[l]);
   end
 
   assign merged_line = {merged_data, read_keep, read_last, read_poison};
