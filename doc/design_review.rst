@@ -214,8 +214,9 @@ indices ahead of the drains.
 
 Dense at base 0x1004. Lane 14 of each output line defers offset 15 into bank (15 + L) mod 8. A slot holds
 one deferred element, so at most 64 are reserved, from 64 consecutive lines, exactly 8 in each bank, and
-the stream is never refused whatever the round trip (finding D2). The returns arrive at most every other
-cycle, so each deferred element drains in the cycle after its return.
+the stream is never refused whatever the round trip (finding D2). The returns arrive every other cycle on
+average, and the first form of the plan relied on each deferred element draining in the cycle after its
+return. Finding D7 shows that this fails when returns come out of order.
 
 A full table. With ``cmd_ready`` held low, 24 entries fill with pending reads and reservations. A later
 conflict that the store refuses opens a new entry, which needs a victim, and an entry that is not issued
@@ -253,7 +254,7 @@ of the RTL gives 8,169 (specification, section 4, and finding D6).
 Flops. The store holds 64 elements of 43 bits, 2,752 flops, with 80 more for its pointers. The table adds
 192 flops of deferred sets, 64 of banks and repeat bits for the head and waiting requests and 56 for
 counts, room bits and releases. About 2,500 flops of the split store and its busy bits go. Unit synthesis counts
-13,126 flops against 12,370 before, 756 more, which leaves the idle estimate of section 14.6 unchanged.
+13,126 flops against 12,370 before, 756 more (13,158 with the fix of finding D7), which leaves the idle estimate of section 14.6 unchanged.
 
 Merge cycle. Rule 3 reads three registered bits per lane: the repeat bit, the deferred set at bank d and
 the room bit at bank d, the last two through an 8-to-1 select on a registered index, as the split store's
@@ -300,7 +301,7 @@ that covers it.
        0x100 put 9 elements in bank 3, and the ninth line was read twice.
      - high
      - The bank is (o + L) mod 8, which spreads any 64 consecutive lines exactly 8 to a bank, and the
-       bank depth is 8 (specification, section 7.4).
+       bank depth is 8 (specification, section 7.5).
      - ``+test=dense`` at an odd offset with the channel's longest latency, with the read count from
        the reference model.
    * - D3
@@ -337,8 +338,29 @@ that covers it.
      - medium
      - Open. The 64 elements are set by the dense stream at an odd offset, whose one read per line is
        a requirement for any round trip of the window. Banks of 7 would save about 1,500 cells and keep
-       it up to a round trip of about 100 cycles, banks of 6 about 3,000 cells and 86 cycles.
+       it up to a round trip of about 100 cycles, banks of 6 about 3,000 cells and 86 cycles. With the
+       fix of finding D7 the store adds 8,534 cells.
      - ``make synth-units``, the specification, section 4.
+   * - D7
+     - The bench's dense run at base 0x380004 (4,096 indices, odd element offset) with returns 40 to 100
+       cycles after their commands, in random order. Macro 7 took the return's write of lane 15 and the
+       drain's write of lane 14 in every output line, and the drain runs only in cycles without a return
+       in decode. Bunched returns left the drain behind, the oldest slot waited and the window stopped the
+       input: 2.188 cycles per line at seed 1 and 2.16 to 2.30 over seeds 1, 2, 3, 5, 6 and 7, against
+       2.0. Seeds 4 and 8 stopped earlier, with 258 reads where the model gives 257 for the 4,096-index
+       job at offset 1 and 20 to 60 cycles, whose cause was not traced.
+     - high
+     - ``line_out`` takes the last missing element of the oldest slot from the store with the macro read,
+       so the straddling element needs no macro write. The banks keep a valid bit per entry and offer an
+       element of the oldest slot first, and the drain leaves alone the element offered to ``line_out``
+       (specification, sections 7.4 and 7.7). Merge rules, reservations and read counts do not change.
+       The run gives 1.95 to 2.06 cycles per line over seeds 1 to 40, and the 258 reads no longer occur
+       on seeds 1 to 40. The fix adds 571 cells (2,090 in ``line_out``, 1,519 fewer in ``defer_store``)
+       and leaves the table alone. Bringing back the split store of finding R4 for the first conflicting
+       hit was set aside. Its 64 elements cost about 9,400 cells in ``line_out`` and the crossbar, against
+       about 6,000 saved with banks of 4, and its rule would join rule 3 in the table's merge cycle.
+     - ``+test=dense``, the odd offset with returns 40 to 100 cycles after their commands, at most 2.1
+       cycles per line, and its read counts from the reference model.
 
 The review found the bank spread of the three cases of the requirements, the store sizes, the absence
 of any wait of the table on the store, the drain's progress under back-to-back returns, reset, and tag

@@ -300,8 +300,9 @@ taken in order with no return and each entry issued as it is allocated, when all
    in those last few cycles.
 3. No deferral is refused because its bank is full, when each deferred element is counted as held from
    its index until the table takes an index of the output line 64 lines after its own. A deferred
-   element frees its place when it is written into its macro, which depends on when its return arrives,
-   but always before that later line is taken, because its own line must have left first.
+   element frees its place when it is written into its macro or read out with its own line, which
+   depends on when its return arrives, but always before that later line is taken, because its own line
+   must have left first.
 
 Otherwise the number of reads depends on timing. It lies between the number of distinct lines of the job
 and N, and the lines at the output are the same.

@@ -18,7 +18,8 @@ macros. When a line returns, its records are read, a 16-by-16 element crossbar p
 lane, and the elements are written into a reassembly buffer of 64 output lines held in eight macros.
 Each macro holds one lane pair and writes one row per cycle, so the elements that a read has for a lane
 pair in a second output line pass through a deferral store of 64 elements beside the macros, which lets
-one read serve indices of the same lanes in several output lines. Completed lines leave in order.
+one read serve indices of the same lanes in several output lines. Completed lines leave in order, and the
+last element of a line that still waits in the store is taken with the line's macro read.
 
 The block is one flat level, ``gather_engine``, in ASAP7 at 1.0 GHz. Its main figures are listed below.
 
@@ -35,7 +36,7 @@ Open-line table            24 entries (``TABLE_DEPTH``), 24 to 40 accepted
 Reassembly window          64 output lines
 Memories                   four fakeregfile_128x64 and eight fakeregfile_64x64 macros
 Deferral store             8 banks of 8 elements, in flops
-Standard cells             63,795 in flat synthesis before the deferral store, which adds 8,169 in
+Standard cells             63,795 in flat synthesis before the deferral store, which adds 8,534 in
                            hierarchical synthesis, against an estimate of 52,000
 =========================  ==========================================================================
 
@@ -108,31 +109,34 @@ synthesis of the design before it, and the planning estimate.
 Unit               Function                                                     Main state               Synthesized  Before  Estimate
 =================  ===========================================================  =======================  ===========  ======  ========
 ``idx_in``         index skid buffer, job sequencing, slot assignment, window   2 × 256 bits             1,829        1,851   2,000
-``addr_gen``       element and line addresses, two-line requests, deferral      8 × 34 bits, two stages  6,003        4,965   4,000
+``addr_gen``       element and line addresses, two-line requests, deferral      8 × 34 bits, two stages  5,797        4,965   4,000
                    banks and repeat bits
 ``line_table``     open-line table, merge, allocation, tags, reserved counts    entries, 128 tags        27,367       25,125  14,000
 ``read_picker``    bank-aware choice, command register                          command, last bank       2,820        3,248   2,500
 ``hit_store``      four hit-record macros, record placement                     4 macros                 2,409        2,140   3,000
 ``return_path``    return port, record decode, fold, drain loading,             4 stages of 512 bits     9,690        7,257   9,000
                    reassembly write registers
-``defer_store``    deferral store, rotation, drain choice                       8 × 8 elements           12,059               7,600
+``defer_store``    deferral store, rotation, slot search, drain choice          8 × 8 elements           10,540               7,600
 ``lane_crossbar``  16 × 16 element crossbar, one slice per lane pair                                     10,488       11,098  8,000
 ``line_buffer``    eight reassembly macros                                      8 macros                                      1,000
-``line_out``       lane-written bits, in-order drain, output skid               64 × 16 bits             7,546        16,358  9,000
+``line_out``       lane-written bits, in-order drain, element from the store,   64 × 16 bits             9,636        16,358  9,000
+                   output skid
 ``ctl_regs``       AXI4-Lite slave, registers, interrupt, start handshake                                805          805     2,000
 =================  ===========================================================  =======================  ===========  ======  ========
 
 The hierarchical run gives no figure for ``line_buffer``, which holds only the macros. Because the units
-are synthesized apart, their counts add up to 81,058 with the 42 cells of the top level (72,889 before
+are synthesized apart, their counts add up to 81,423 with the 42 cells of the top level (72,889 before
 the store), and not to the flat count of section 1. ``line_table`` is about twice its estimate and
 accounts for most of the excess over the plan.
 
-The deferral store adds 8,169 cells in this synthesis, against 4,850 estimated for it and a target of
+The deferral store adds 8,534 cells in this synthesis, against 4,850 estimated for it and a target of
 about 5,000. ``idx_in`` and ``read_picker`` did not change and differ by 22 and 428 cells between the two
-runs, which is the spread of the mapping. Most of the excess is in ``defer_store``: its 2,832 flops come
-with about 9,000 cells of logic, mostly the 8-to-1 head select of 43 bits in each bank, inverters on the
-flops' outputs and the rotation. ``line_out`` loses 8,812 cells with the split store and its merge, and
-``lane_crossbar`` 610 with the split element's slice.
+runs, and ``addr_gen`` by 206 cells between two runs of the same RTL, which is the spread of the mapping.
+Most of the excess is in ``defer_store``: its 2,816 flops come with about 7,700 cells of logic, mostly
+the select of the offered element of 43 bits in each bank, the 64 slot compares and the rotation.
+``line_out`` is 6,722 cells smaller than with the split store, and 2,090 larger than without the
+element that it takes from the store, which costs a register of the element and a select of 512 bits at
+the output. ``lane_crossbar`` loses 610 cells with the split element's slice.
 
 5 Forward pipeline
 ==================
@@ -330,8 +334,10 @@ in DROPPED like a return whose tag is not in flight.
 ----------------
 
 Slot s is complete when each lane that the job has in its line has been written into its reassembly
-macro, the lanes of deferred elements included. Only the oldest line of the job may leave, which keeps
-the lines in order. The slot goes back to ``idx_in`` when its line has been accepted at the output.
+macro, the lanes of deferred elements included, or when all of them but one have been written and the
+deferral store holds an element of slot s (section 7.4). Only the oldest line of the job may leave,
+which keeps the lines in order. The slot goes back to ``idx_in`` when its line has been accepted at the
+output.
 
 7 Deferral store
 ================
@@ -340,25 +346,30 @@ Each reassembly macro holds one lane pair and writes one row per cycle, and a re
 stalled nor written later than five cycles after its capture. A read's elements for a lane pair in the
 output line of the pair's normal hits are written into the macro at edge 5. Its elements for that lane
 pair in other output lines, the deferred elements, are written at edge 4 into a deferral store beside the
-macros, and from there into their macros in later cycles. A slot is complete only when its deferred
-elements have reached the macros, so the output line is always read whole from the macros.
+macros. From there they are written into their macros in later cycles, except the last element of the
+oldest slot, which ``line_out`` takes with the macro read of that slot.
 
 7.1 Banks and rotation
 ----------------------
 
 The store holds eight banks of eight elements in flops. An element holds its 32 data bits, slot, lane and
-the poison bit of its return. A deferred hit with offset o on line L goes to bank d = (o + L) mod 8.
-Rule 3 admits one deferred hit per bank and tag, so a read has at most eight deferred elements and a
-return writes at most one element into each bank.
+the poison bit of its return, and each entry has a valid bit. A deferred hit with offset o on line L goes
+to bank d = (o + L) mod 8. Rule 3 admits one deferred hit per bank and tag, so a read has at most eight
+deferred elements and a return writes at most one element into each bank.
 
 At edge 3 each deferred record of a return is decoded at position o mod 8, with its half o/8, slot and
 lane. In cycle 4 the returned line is folded to eight elements, taking element j or j+8 at position j,
 and the eight positions are rotated by L mod 8, which moves position j to bank (j + L) mod 8. Every
 element of a return is rotated alike, so the store is filled by a fold and a three-level rotator on 256
-data bits and 11 control bits, with no selector per bank. At edge 4 each bank appends its element.
+data bits and 11 control bits, with no selector per bank. At edge 4 each bank writes its element into its
+lowest free entry.
+
+Elements leave a bank in any order. Each bank compares the slot of every valid entry with the oldest
+slot of ``line_out`` and offers one entry at a time: its lowest entry of the oldest slot if it holds
+one, else its lowest valid entry. The drain and ``line_out`` take only offered elements.
 
 The bank follows the line's low bits, so consecutive lines spread their deferred elements over all banks.
-The transpose of section 7.4 defers offsets 1, 2 and 3 of sixteen consecutive lines, which puts six
+The transpose of section 7.5 defers offsets 1, 2 and 3 of sixteen consecutive lines, which puts six
 elements in every bank.
 
 7.2 Reservation
@@ -375,27 +386,57 @@ every conflict before the store. The table never waits for the store.
 ---------
 
 The store drains through the return path's own stages, in every cycle in which no return is decoded
-(no known return was captured two edges before). For each reassembly macro, the head of the lowest bank
-whose head element belongs to that macro's lanes is chosen. All chosen heads carry the poison bit of the
-lowest bank's head, and a head with the other bit waits, so that the write marks poison on the right
-slots. The chosen elements take positions 0 to 7 of the stage-3 line register, one per bank, and the
-stage-3 decode registers are loaded as for a return, with the bank as the offset of each lane. The
-crossbar and the write registers then carry them to the macros one and two edges later, and ``line_out``
-sets their lane-written bits and poison as for any return.
+(no known return was captured two edges before). A bank that offers its element to ``line_out`` and
+holds no other element of the oldest slot is left out (section 7.4). For each reassembly macro, the
+lowest remaining bank whose offered element belongs to that macro's lanes is chosen. All chosen elements
+carry the poison bit of the lowest remaining bank's element, and an element with the other bit waits, so
+that the write marks poison on the right slots. The chosen elements take
+positions 0 to 7 of the stage-3 line register, one per bank, and the stage-3 decode registers are loaded
+as for a return, with the bank as the offset of each lane. The crossbar and the write registers then
+carry them to the macros one and two edges later, and ``line_out`` sets their lane-written bits and
+poison as for any return.
 
 An element leaves its bank at the edge that loads stage 3. Each drain writes at most one element per
-macro, and every drain cycle takes the lowest bank's head, so each drain cycle empties at least one
-element while the store holds any.
+macro, and every drain cycle takes the element of the lowest remaining bank, so each drain cycle empties
+at least one element while any bank remains.
 
 A core reset empties every bank and clears the reserved counts, the releases on their way to the
 table and the deferred sets. The channel controller
 drops its outstanding reads at the same reset, so no element arrives for a cleared reservation.
 
-7.4 Sizes
+7.4 Oldest slot
+---------------
+
+``line_out`` tells the store its oldest slot h, the slot of the next line to leave. The lowest bank
+that holds an element of slot h offers it to ``line_out`` as found. Slot h is also complete when exactly
+one of its lanes is still to be written and an element of slot h is found. Every element of slot h in the store
+is for a lane of slot h that has not been written, so with one lane missing the found element is that
+lane's. At the edge at which ``line_out`` reads slot h from the macros, it takes the found element from
+its bank and registers its data and poison bit, and the element is put into its lane when the line is
+loaded into the output skid. The element leaves the store at that edge and releases its reservation as
+a drained element does.
+
+The element is therefore never written into its macro, which matters where a read has elements of one
+lane pair in two output lines in every line, as at an odd element offset (section 7.6).
+
+The rules below keep this safe.
+
+* The drain never takes the element offered to ``line_out`` when its bank holds no other element of slot
+  h. A drained element reaches its macro two edges after it leaves the store. Had the drain and
+  ``line_out`` taken one element at the same edge, its write would land after the line had left and mark
+  the lane as written for the next line of the slot.
+* When the bank holds a second element of slot h, the slot has two lanes missing and is not complete, so
+  ``line_out`` takes nothing and the drain may take the offered element.
+* An element of slot h in the store belongs to the line that ``line_out`` reads next. The window admits
+  the line 64 lines later, which uses the same slot, only after that line has been accepted, so an
+  element of the later line cannot be found in its place.
+* Slot h has no element in the store once its line has been read, so a job ends with the store empty.
+
+7.5 Sizes
 ---------
 
 The bank depth of 8 comes from the dense stream at an odd element offset, which needs a deferred hit in
-every output line (section 7.5). A slot holds at most one of them, so at most 64 are reserved at a time.
+every output line (section 7.6). A slot holds at most one of them, so at most 64 are reserved at a time.
 They belong to 64 consecutive lines, whose low three bits put exactly 8 in each bank. A smaller bank
 would make a long round trip reread some of those lines. Eight banks keep the rotation to three levels
 and its control in the spare record bits. The 64 elements match the 64 split elements that the store
@@ -424,26 +465,36 @@ first. In a longer job each line is still read once if the elements drain as fas
 merge, which is a round trip of about 12 cycles. With a longer round trip the lines beyond the store's
 reach are read twice, as without the store.
 
-7.5 Dense stream at an odd offset
+7.6 Dense stream at an odd offset
 ---------------------------------
 
 With base 0x1004, line k fills lane 15 of output line k-1 and lanes 0 to 14 of output line k, and lane 14
 (offset 15) meets pair 7, used in line k-1. Any 16 consecutive lanes that start on an odd lane touch nine
 lane pairs, so no mapping of lanes to macros avoids the case. Lane 14 takes a deferred hit in bank
-(15 + L) mod 8, and the stream keeps the full rate with one read per line. Its returns come at most every
-other cycle, so the drain has a free cycle after each.
+(15 + L) mod 8, and the stream keeps one read per line.
 
-7.6 Progress
+Macro 7 takes one write per output line from the returns, at row k-1 for line k. Written through the
+drain, lane 14 would add a second write, and the drain runs only in cycles without a return in decode.
+At one return every two cycles that macro would then be exactly busy, and every run of returns closer
+together would cost cycles that are not made up. Once lines k and k+1 have returned, lane 14 is the
+only lane of its slot still missing, unless the drain has written it in a free cycle, and ``line_out``
+takes it from the store with the macro read (section 7.4). The stream therefore keeps the full rate whatever the order of its returns.
+
+7.7 Progress
 ------------
 
 The store cannot hold up merging, because the table never waits for it. An element can leave in any cycle
 without a return in decode, whatever its slot, and writing a slot's row is allowed from its beat's
-arrival until its line leaves, so no element waits for another slot or for the output. When returns keep
-the decode busy, the oldest slot cannot complete, and ``idx_in`` stops taking beats within 64 lines. The
-table then issues its pending reads, the reads in flight return, and the drains empty the store. Returns
-captured back to back therefore delay the drain but cannot stop it.
+arrival until its line leaves. The only element that the drain leaves alone is the one offered to
+``line_out``, which is the only element of slot h in its bank. The other elements of slot h are drained,
+its other lanes arrive with returns that do not depend on the store, and slot h then completes and takes
+the element with its macro read as soon as the output skid has room. Every other bank's elements can be
+drained, and the withheld bank offers its next element once slot h has left. When returns keep the
+decode busy, the oldest slot cannot complete unless only one lane is missing, and ``idx_in`` stops taking
+beats within 64 lines. The table then issues its pending reads, the reads in flight return, and the
+drains empty the store. Returns captured back to back therefore delay the drain but cannot stop it.
 
-7.7 Merge limit
+7.8 Merge limit
 ---------------
 
 The requirements ask for every index to be merged whose line is among the most recently requested ones.
@@ -485,8 +536,10 @@ stage-3 line register takes the store's drain in its low eight elements when no 
 its upper eight elements copy stage 2 in every cycle.
 
 ``line_out`` keeps 16 lane-written bits and a poison bit for each slot. When the oldest slot is complete,
-it reads the eight macros at that row, no earlier than one edge after the capture of the last write. It
-then sets the lanes beyond the count to zero and loads the result into a registered output skid. When a
+it reads the eight macros at that row, no earlier than one edge after the capture of the last write, and
+takes the found element of section 7.4 from the store when one lane is missing. It then puts that element
+into its lane, sets the lanes beyond the count to zero and loads the result into a registered output
+skid. When a
 line is accepted, its slot is cleared and ``idx_in`` gets one window credit. After the last line has
 been accepted, ``job_done`` ends the job.
 
@@ -606,7 +659,9 @@ The return gate stays open while any read is in flight or any return stage holds
 leaving a return inside a stopped stage. It also stays open while the deferral store holds an element,
 because the last return of a job can leave deferred elements behind it with no read in flight, and their
 drain runs through the return stages. The drain's writes count as return stages, so the table gate stays
-open for the release of their reservations. The table and ``line_out`` gates also open for the entry closes,
+open for the release of their reservations. ``line_out`` takes its element from the store on the
+return clock, which runs because the store has held that element since at least the edge before, or the
+return stage that writes it was valid in the cycle before. The table and ``line_out`` gates also open for the entry closes,
 tag frees and lane writes that returns cause. A return is captured no earlier than four cycles after its
 command, and the in-flight term has opened the return gate by then.
 
@@ -700,6 +755,12 @@ ps at the kit's LVT delays, which is why that work is done in ``addr_gen``. In s
 and 30 ps of uncertainty and without wires. The placed slack of each cycle is recorded in the run
 records.
 
+The read of the oldest slot in ``line_out`` also depends on the deferral store (section 7.4). Its
+completion test waits on 64 slot compares of 6 bits and their OR, beside its own 64-to-1 select of the
+lane-written bits, and the read's enable then fans out to the slot state, the macros' read enables and
+the store's valid bits. The table cycle does not change with it. No placed or synthesized slack has been
+measured for this path yet.
+
 14.2 Port budgets
 -----------------
 
@@ -743,7 +804,7 @@ three interleaved dense streams           about 1.6    about 10           2
 
 A dense stream at an unaligned base needs one read more per job, for its last partial line. Scattered
 reads run at one per cycle, which is the channel's 64 bytes per ns. Two interleaved line-aligned streams
-read each line once while their deferred elements fit the store (section 7.4). They need two allocations
+read each line once while their deferred elements fit the store (section 7.5). They need two allocations
 in every fourth beat, which takes five cycles for four beats, and the rotation of section 6.4 keeps their
 hits out of each other's hit macros. Once the store is full their lines are read twice again, at 3 to 3.5
 cycles per output line. Three or more interleaved streams are held to two entries per cycle, and a line
@@ -788,14 +849,15 @@ port, as section 8 shows, and its deferred elements into the deferral store at t
 added there would add one cycle to the loop of section 14.4. The return port cannot be stalled, the
 path takes one return per cycle, and each return writes at most one row per reassembly macro and one
 element per store bank. A deferred element reaches its macro in a later cycle without a return in
-decode, and its slot waits for it, so a long run of back-to-back returns can lengthen the loop of one
-slot but not the write of a return.
+decode, or leaves with its line when it is the last lane of the oldest slot. A slot that waits for more
+than one such element waits for the drain, so a long run of back-to-back returns can lengthen the loop
+of that slot but not the write of a return.
 
 14.6 Idle power
 ---------------
 
 With the clock running and no job, standard-cell power must stay within 15% of the sustained workload's.
-The design holds 13,126 flops in unit synthesis, most of them in the table, the return stages, the
+The design holds 13,158 flops in unit synthesis, most of them in the table, the return stages, the
 deferral store and ``line_out``. All
 four root gates are shut when no job runs and no read is in flight, and then only the picker, the enable
 flops, the return port's valid flop and ``ctl_regs`` stay clocked, about 300 flops. At the typical corner
@@ -879,8 +941,8 @@ The pipeline model runs jobs of at most five beats, with two slots of four lanes
 modelled. Strays are offered only at the edge that accepts the command of their tag, and the tag model
 covers the other times. At this size the limit of one split element per tag and the limit of two entries
 per cycle are never reached. Both models describe the design before the deferral store: the pipeline
-model holds the split store of one element per slot, and the deferral store, its reservations and its
-drain are not model-checked. The liveness check of rumur did not finish at 2 million states, so progress
+model holds the split store of one element per slot, and the deferral store, its reservations, its
+drain and the element that ``line_out`` takes from it are not model-checked. The liveness check of rumur did not finish at 2 million states, so progress
 is checked by invariants and deadlock detection.
 
 15.3 Obligations of the channel controller
