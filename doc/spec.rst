@@ -812,7 +812,9 @@ of one of three streams has more than eight deferred elements, so it is read twi
 
 The testbench's workload run measures the dense and scattered rates in steady state
 (``dense_cycles_per_line`` at most 2.0, ``scatter_reads_per_cycle`` at least 1.0), and its review run
-measures the rate of two interleaved streams.
+measures the rate of two interleaved streams. Its dense run measures an odd element offset with returns
+40 to 100 cycles after their commands in random order, which must also keep 2 cycles per line. Returns
+out of order at the start and end of the measured window cost up to 5% there.
 
 14.4 Window and tags
 --------------------
