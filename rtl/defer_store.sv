@@ -99,7 +99,8 @@ module defer_store
     assign single[b]  = (match != '0) & ((match & ~lowest(match)) == '0);
 
     // The table reserves room before any element is merged, so a push always
-    // finds a free entry. A popped entry is held, so it is never the free one.
+    // finds a free entry. An entry popped at the same edge is still valid, so
+    // it is never the free one.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid <= '0;
