@@ -360,7 +360,8 @@ that covers it.
        hit was set aside. Its 64 elements cost about 9,400 cells in ``line_out`` and the crossbar, against
        about 6,000 saved with banks of 4, and its rule would join rule 3 in the table's merge cycle.
      - ``+test=dense``, the odd offset with returns 40 to 100 cycles after their commands, at most 2.1
-       cycles per line, and its read counts from the reference model.
+       cycles per line, and its read counts from the reference model. A copy of the design whose drain
+       may take the element offered to ``line_out`` delivers wrong lines in the dense and pressure runs.
 
 The review found the bank spread of the three cases of the requirements, the store sizes, the absence
 of any wait of the table on the store, the drain's progress under back-to-back returns, reset, and tag
