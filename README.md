@@ -9,7 +9,8 @@ indices that fall in recently requested lines, a bank-aware picker issues the
 reads out of order, and the returns are reassembled through a 16 x 16 element
 crossbar into eight reassembly macros and leave in order. Elements that a
 read has for a lane pair in a second output line wait in a deferral store of
-64 elements until their macro is free. The block is one
+64 elements until their macro is free, and the last one that a line needs
+leaves the store with the line itself. The block is one
 flat level, `gather_engine`, in ASAP7 at 1.0 GHz with twelve SRAM macros.
 
 ![Layout of run P5](runs/p5_layout.png)
@@ -29,8 +30,8 @@ or reconvergence removal, and not sign-off's. With them, the same database
 reads -104 ps of setup (`idx_tready_q`) and -22 ps of hold at FF. It is
 **not signed off**, and signoff/pending lists every open check. The RTL is
 not frozen: the deferral store that answers review finding S2 (section 3 of
-doc/design_review.rst) changed the table, the hit records and the return
-path after P5, and the flow has not been run on it. The
+doc/design_review.rst) changed the table, the hit records, the return path
+and `line_out` after P5, and the flow has not been run on it. The
 figures below come from the runs named in the last column; runs/index.rst
 lists every run.
 
@@ -39,7 +40,7 @@ lists every run.
 | Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -104 ps at global routing with derates (`idx_tready_q`), -26.2 ps in the flow's timing without them; sign-off's figure not yet measured | P5 |
 | Hold at SS and FF, 8 ps | WNS >= 0 | -22 ps at FF at global routing with derates, +11.4 ps in the flow's timing, after 13,211 hold buffers | P5 |
 | Placed setup slack (trial target) | >= -50 ps | -28.7 ps after placement repair, -112.8 ps before | P5 |
-| Dense stream, cycles per output line | <= 2.0 | 1.99; 2.19 at an odd element offset with returns out of order (listed) | bench `test=workload`, commit `ae36a98`; bench `test=dense` |
+| Dense stream, cycles per output line | <= 2.0 | 1.99; 2.04 at an odd element offset with returns 40 to 100 cycles after their commands (1.95 to 2.06 over 40 seeds) | bench `test=workload`, commit `ae36a98`; bench `test=dense` |
 | Scattered stream, reads per cycle | >= 1.0 | 1.00 | bench `test=workload`, commit `ae36a98` |
 | Merge reach: one read per line for up to 16 hits | 16 reads for the transpose case | 16; two interleaved streams of 512 indices 56 against 32 (store full, listed) | `model/merge_reach.py` |
 | Standard cells | about 52,000 (ceiling 104,000) | 63,795 in synthesis, 85,559 at global routing with taps, tree and hold buffers | P5 |
@@ -52,10 +53,9 @@ lists every run.
 
 What is closed: the RTL of every unit at full size, with the second
 review's cases S1, S3, S4 and S5 covered by the bench (S4 fixed); the
-reference model and the self-checking bench (11 runs, 100% line and
-branch coverage, 30 of 30 and 17 of 20 mutants caught on the
-deferral-store RTL, with the dense run's rate check printing instead of
-failing); the Murphi models
+reference model and the self-checking bench (11 runs, all passing on the
+deferral-store RTL, 100% line and branch coverage, 30 of 30 and 17 of 20
+mutants caught); the Murphi models
 (`make model`); the constraints of both modes; the flow scripts from
 synthesis to GDS, run so far through global routing, with placement repair,
 scan swap and nine stitched chains, and a clock tree with the register files
@@ -65,9 +65,9 @@ idle power), run on the P4 placement and on P5 at global routing.
 
 What is open: detailed routing, GDS and the whole sign-off run of P5, setup
 and hold after routing, the hold-buffer count that scan
-paths cause, the merge reach of long interleaved streams, the dense rate
-at an odd element offset when returns come out of order (2.19 cycles per
-line), the cell count that the deferral store adds (review finding D6), RTL
+paths cause, the merge reach of long interleaved streams, the cell count
+that the deferral store adds (8,534 cells, review finding D6), the timing of
+`line_out`'s read, which now waits on the store's slot search, RTL
 freeze, and the two
 ECOs. signoff/pending lists each miss with its figure.
 
