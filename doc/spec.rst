@@ -524,7 +524,7 @@ Edge   Unit                    Work in the cycle before the edge, registered at 
                                without a return, loaded from the drain choice instead
 4      ``lane_crossbar``       each lane takes its element from the returned line, written into
                                the write registers beside each reassembly macro
-4      ``defer_store``         deferred elements folded, rotated and appended to their banks
+4      ``defer_store``         deferred elements folded, rotated and written into their banks
 5      ``line_buffer``         macros capture the write. ``line_out`` sets the lane-written bits
                                and the poison of the slots
 =====  ======================  ==============================================================
