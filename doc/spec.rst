@@ -473,11 +473,15 @@ leaving a return inside a stopped stage. The table and ``line_out`` gates also o
 tag frees and lane writes that returns cause. A return is captured no earlier than four cycles after its
 command, and the in-flight term has opened the return gate by then.
 
-The root gates sit near the clock root, about 350 ps of tree ahead of the registers that they feed. An
-enable flop on the balanced tree would therefore launch its enable that much after the gate samples it.
-Each enable flop is clocked instead from its gate's own clock net through a chain of six buffers, about
-halfway down the tree, so that the 350 ps is shared between the enable path at the gate and the activity
-logic in front of the flop.
+The root gates sit near the clock root, about 350 ps of tree ahead of the registers that they feed. The
+enable flops stay on the balanced tree. An enable is registered one cycle ahead and sampled at the gate's
+next edge, so it still has about 650 ps after the flop's clock-to-output. Clocking the flops early instead
+took that time from the activity logic in front of them, including the path from ``ret_valid``, and
+moved their scan neighbours' hold checks by the same amount.
+
+The register files are clocked from a branch of their own that leads the flops' mean arrival by about
+100 ps at SS. Their inputs need 50 ps of hold at every corner, while the paths into and out of them have
+several hundred picoseconds of setup slack.
 
 The picker, the return port register, ``hit_store``, ``line_buffer`` and ``ctl_regs`` are on the free
 clocks. The return port's data flops are enabled by ``ret_valid``, and the macros gate themselves through

@@ -91,9 +91,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE         := $(SDC_FILE)
 
 # Repair margins from the tree on. Repair there runs without derates, so the
-# setup margin holds the 5% of a data path that they would add.
-export SETUP_SLACK_MARGIN = 30
-export HOLD_SLACK_MARGIN  = 12
+# setup margin holds the 5% of a data path that they would add. Hold is
+# repaired in two passes, the first without derates and the second with them
+# and with reconvergence removal (tree_repair.tcl), so each margin is small.
+export SETUP_SLACK_MARGIN  = 30
+export HOLD_SLACK_MARGIN   = 4
+export SIGNOFF_HOLD_MARGIN = 3
 
 # ----------------------------------------------------------------------------
 # Routing

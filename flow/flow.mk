@@ -70,7 +70,7 @@ place: floorplan
 cts: place
 	@$(STAMP) $(FLOW_STAMPS)/cts --settings "$(FLOW_SETTINGS) $(FLOW_TOOLS)" \
 	  --inputs $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc flow/config.mk \
-	  flow/tree_prepare.tcl flow/tree_repair.tcl flow/nominal_timing.tcl $(FLOW_SDC) -- \
+	  flow/tree_prepare.tcl flow/tree_repair.tcl flow/scan_restitch.tcl flow/nominal_timing.tcl $(FLOW_SDC) -- \
 	  $(ORFS) do-cts
 
 route: cts

@@ -6,6 +6,7 @@
 # the derates.
 source [file dirname [info script]]/nominal_timing.tcl
 nominal_timing
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # ----------------------------------------------------------------------------
 # Layer adjustments

@@ -46,7 +46,8 @@ proc slow_register_mean {clock} {
 }
 
 # Lengthens the chain ending at tail until the measure reaches the target.
-# The first eight buffers give the delay of one, which sizes the rest.
+# The first two buffers give the delay of one, which sizes the rest. Two
+# keep the register files' short chain within reach of its target.
 proc tune_chain {tail prefix x y target measure} {
   set loads {}
   foreach iterm [$tail getITerms] {
@@ -55,13 +56,13 @@ proc tune_chain {tail prefix x y target measure} {
     }
   }
   set before [{*}$measure]
-  set end    [delay_chain $tail $prefix 0 8 $x $y]
+  set end    [delay_chain $tail $prefix 0 2 $x $y]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $end
   }
   set after [{*}$measure]
-  set step  [expr {($after - $before) / 8.0}]
+  set step  [expr {($after - $before) / 2.0}]
   set more  [expr {max(0, int(round(($target - $after) / $step)))}]
   if {$more > 0} {
     set driver [[$end getFirstOutput] getInst]
@@ -72,7 +73,7 @@ proc tune_chain {tail prefix x y target measure} {
   }
   set final [{*}$measure]
   puts [format "tree_repair: %s %d buffers, %.1f ps a buffer, %.1f ps for a target of %.1f ps" \
-          $prefix [expr {8 + $more}] $step $final $target]
+          $prefix [expr {2 + $more}] $step $final $target]
 }
 
 # Arrivals are measured on the propagated tree before the constraints are
@@ -89,7 +90,11 @@ set dbu [$block getDbUnitsPerMicron]
 # Register file clocks
 # ----------------------------------------------------------------------------
 # The register files hang on a branch of their own from the clock root, with
-# a buffer beside each, and the branch is delayed to the flops' mean arrival.
+# a buffer beside each. Their inputs need 50 ps of hold at every corner, and
+# the paths into them and out of them had over 300 ps of setup slack in run
+# P6, so the branch leads the flops' mean arrival by 100 ps at SS (about 55
+# ps at FF). Their input hold is then met without delay buffers.
+set macro_lead 100.0
 set root_net [$block findNet [lindex [lindex $::macro_clock_pins 0] 1]]
 set root_box [[lindex [$root_net getBTerms] 0] getBBox]
 set root_x   [$root_box xMin]
@@ -111,7 +116,7 @@ foreach entry $::macro_clock_pins {
 }
 estimate_parasitics -placement
 repair_clock_nets
-tune_chain $trunk macro_clock_delay $root_x $root_y [slow_register_mean clk] \
+tune_chain $trunk macro_clock_delay $root_x $root_y [expr {[slow_register_mean clk] - $macro_lead}] \
   [list apply {{pins} {estimate_parasitics -placement; mean_pin_arrival clk $pins}} $macro_pins]
 
 # ----------------------------------------------------------------------------
@@ -125,36 +130,6 @@ tune_chain $control_net ctl_clk_delay [$control_box xMin] [$control_box yMin] [s
   [list slow_register_mean ctl_clk]
 
 global_connect
-
-# ----------------------------------------------------------------------------
-# Root gate enables
-# ----------------------------------------------------------------------------
-# Each root gate sits near the clock root, about 350 ps ahead of the
-# registers it feeds, so an enable flop on the balanced tree would launch
-# that much after the gate samples it. Each enable flop is clocked from its
-# gate's own clock net through six buffers instead, about halfway, which
-# splits the 350 ps between the gate's enable and the activity logic.
-foreach unit {idx_in table return line_out} {
-  set gate [$block findInst u_cg_$unit.u_icg]
-  if {$gate eq "NULL"} {
-    error "tree_repair: no root gate u_cg_$unit.u_icg"
-  }
-  set gate_clock [[$gate findITerm CLK] getNet]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![string match "enable_$unit\$*" [$inst getName]]} continue
-    set location [$inst getLocation]
-    set early [delay_chain $gate_clock enable_${unit}_clock 0 6 [lindex $location 0] [lindex $location 1]]
-    set pin [$inst findITerm CLK]
-    $pin disconnect
-    $pin connect $early
-    incr moved
-  }
-  if {$moved != 1} {
-    error "tree_repair: $moved enable flops found for u_cg_$unit"
-  }
-}
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -188,10 +163,29 @@ report_clock_skew -hold  -digits 1 >> $::env(REPORTS_DIR)/4_tree.rpt
 report_slack before
 
 # ----------------------------------------------------------------------------
+# Scan chains by leaf
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/scan_restitch.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
+# The kit's hold buffers (HB*) give several times the delay of BUFx2 in the
+# same area, so hold repair may use them, while the platform bars the rest of
+# the xp cells.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 nominal_timing
 repair_timing_helper
+
+# Nominal timing gives each hold check the same margin, while the derates
+# charge a path by the length of its launch and capture branches below their
+# common point. A second pass with derates and reconvergence removal repairs
+# the paths between distant branches only.
+signoff_timing
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(SIGNOFF_HOLD_MARGIN) -verbose
 
 detailed_placement
 check_placement -verbose
