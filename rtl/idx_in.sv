@@ -119,7 +119,48 @@ module idx_in
   assign lines_open_next = lines_open_q + 7'(push && !port_half_q) - 7'(line_sent);
 
   // Ready is registered: it is raised only when a beat arriving in the next
-  // cycle still finds a free register and a window slot.
+  // cycle still finds a free register and a window slot. It is worked out
+  // for both outcomes of this cycle's transfer, so that idx_tvalid, which
+  // arrives late from the fabric, only selects between them.
+  logic                     ready_after_push;
+  logic                     ready_after_hold;
+  logic [BEATS_W-1:0]       push_left;
+  logic [BEATS_W-1:0]       hold_left;
+  logic                     push_full;
+  logic                     hold_full;
+  logic                     push_half;
+  logic                     hold_half;
+  logic [SLOT_W:0]          push_open;
+  logic [SLOT_W:0]          hold_open;
+
+  always_comb begin
+    if (job_start) begin
+      push_left = BEATS_W'((33'(job_count) + 33'd7) >> 3);
+      hold_left = push_left;
+      push_half = 1'b0;
+      hold_half = 1'b0;
+    end else begin
+      push_left = port_left_q - BEATS_W'(1);
+      hold_left = port_left_q;
+      push_half = ~port_half_q;
+      hold_half = port_half_q;
+    end
+
+    if (main_free) begin
+      push_full = skid_valid;
+      hold_full = 1'b0;
+    end else begin
+      push_full = 1'b1;
+      hold_full = skid_valid;
+    end
+
+    push_open = lines_open_q + 7'(!port_half_q) - 7'(line_sent);
+    hold_open = lines_open_q - 7'(line_sent);
+  end
+
+  assign ready_after_push = (push_left != '0) & ~push_full & (push_half | (push_open < 7'(SLOTS)));
+  assign ready_after_hold = (hold_left != '0) & ~hold_full & (hold_half | (hold_open < 7'(SLOTS)));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_left_q  <= '0;
@@ -134,8 +175,7 @@ module idx_in
       skid_valid   <= skid_valid_next;
       port_half_q  <= port_half_next;
       lines_open_q <= lines_open_next;
-      idx_tready   <= (port_left_next != '0) & ~(main_valid_next & skid_valid_next)
-                    & (port_half_next | (lines_open_next < 7'(SLOTS)));
+      idx_tready   <= push ? ready_after_push : ready_after_hold;
     end
   end
 
