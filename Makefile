@@ -19,6 +19,7 @@ include tb/tb.mk
 include formal/model.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

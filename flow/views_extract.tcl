@@ -1,0 +1,9 @@
+# ============================================================================
+# views_extract.tcl : parasitics of one corner from the routed database
+# ============================================================================
+
+read_db $::env(VIEW_DB)
+
+define_process_corner -ext_model_index 0 $::env(VIEW_CORNER)
+extract_parasitics -ext_model_file $::env(VIEW_RULES)
+write_spef $::env(VIEW_BASE)_$::env(VIEW_CORNER).spef

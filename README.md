@@ -79,10 +79,35 @@ for `make model` the Debian package `rumur`.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages in build/flow, each redone when the content of its inputs changes |
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets |
 | `make checks`, `make checks-fault` | the project's own checks on the final database, and their fault tests |
+| `make views` | the hand-off views of the final database in build/views, listed below; `VIEW_STAGE=3_place` tries them on an earlier database |
 | `make signoff` | everything from a clean checkout to GDS, the whole `signoff` run and the own checks (hours) |
 
 build/ may be a link to a folder elsewhere; every result in it is rebuilt from
 the committed files.
+
+## Hand-off views
+
+`make views` writes the views of the final database to build/views. An
+earlier stage has no GDS or SPEF view, and its timing models use the
+placement estimate. The files are listed below.
+
+| File | Contents | Written by |
+|---|---|---|
+| `gather_engine.gds` | layout | the flow's final stage |
+| `gather_engine.lef` | abstract, every occupied layer blocked | `write_abstract_lef -bloat_occupied_layers` |
+| `gather_engine.v` | netlist without supply pins or physical-only cells, as the project's own checks simulate it | `write_verilog -remove_cells` |
+| `gather_engine_pg.v` | netlist with supply pins and every placed cell | `write_verilog -include_pwr_gnd` |
+| `gather_engine_slow.lib`, `gather_engine_fast.lib` | timing model of the functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) | `write_timing_model`, one session for each corner |
+| `gather_engine_slow.spef`, `gather_engine_fast.spef` | extracted parasitics | the final report's extraction (slow) and a second one with the same rules (fast) |
+| `gather_engine_func.sdc`, `gather_engine_shift.sdc` | constraints of each mode, flat | `write_sdc` after reading constraints/func.sdc or shift.sdc |
+
+The timing models are nominal, because `write_timing_model` leaves the
+derates out. The top applies the 5% OCV derate to them, and the register
+files' further 5% is not carried into the models. The models are
+written without the ports' driving cell and with zero source latency. The
+SDC files need none of the project's scripts, since each port budget is
+written as a delay from the reference pin that the constraints chose. The
+kit has a single RC model, so the two SPEF files hold the same parasitics.
 
 ## Documents
 
