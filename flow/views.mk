@@ -84,12 +84,13 @@ $(VIEW_BASE)_%.sdc: constraints/%.sdc $(VIEW_CONSTRAINTS) $(VIEW_DB) $(VIEW_EXTR
 	$(VIEW_ENV) VIEW_MODE=$* $(VIEW_OPENROAD) flow/views_sdc.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1 || \
 	  { tail -5 $(VIEW_WORK)/sdc_$*.log; exit 1; }
 
-# The models are written without set_driving_cell, because write_timing_model
-# counts the clock port's driving cell into every arc and would hide hold at
-# the top.
-$(VIEW_WORK)/model_func.sdc: $(VIEW_BASE)_func.sdc
+# The models are written without the ports' driving cells and loads, which the
+# top brings itself. write_timing_model counts the clock port's driving cell
+# into every arc, which hides hold at the top, and adds a port's load to its
+# pin capacitance and to the output delay tables.
+$(VIEW_WORK)/model_func.sdc: $(VIEW_BASE)_func.sdc flow/views.mk
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell ' $< > $@
+	grep -v -e '^set_driving_cell ' -e '^set_load ' $< > $@
 
 # ----------------------------------------------------------------------------
 # Timing models, functional mode

@@ -104,7 +104,8 @@ placement estimate. The files are listed below.
 The timing models are nominal, because `write_timing_model` leaves the
 derates out. The top applies the 5% OCV derate to them, and the register
 files' further 5% is not carried into the models. The models are
-written without the ports' driving cell and with zero source latency. The
+written without the ports' driving cells and loads, and with zero source
+latency. The
 SDC files need none of the project's scripts, since each port budget is
 written as a delay from the reference pin that the constraints chose. The
 kit has a single RC model, so the two SPEF files hold the same parasitics.
