@@ -46,8 +46,10 @@ proc slow_register_mean {clock} {
 }
 
 # Lengthens the chain ending at tail until the measure reaches the target.
-# The first two buffers give the delay of one, which sizes the rest. Two
-# keep the register files' short chain within reach of its target.
+# The chain starts with two buffers, so that a short one stays within reach,
+# and grows in up to three rounds, each sized by the mean delay of a buffer
+# so far. A buffer's delay depends on what it drives, so one round from the
+# first two buffers fell 68 ps short on ctl_clk.
 proc tune_chain {tail prefix x y target measure} {
   set loads {}
   foreach iterm [$tail getITerms] {
@@ -61,19 +63,23 @@ proc tune_chain {tail prefix x y target measure} {
     $iterm disconnect
     $iterm connect $end
   }
-  set after [{*}$measure]
-  set step  [expr {($after - $before) / 2.0}]
-  set more  [expr {max(0, int(round(($target - $after) / $step)))}]
-  if {$more > 0} {
+  set count 2
+  set now   [{*}$measure]
+  for {set round 0} {$round < 3} {incr round} {
+    set step [expr {($now - $before) / $count}]
+    if {$step <= 0} {
+      error "tree_repair: the $prefix chain adds no delay"
+    }
+    set more [expr {int(round(($target - $now) / $step))}]
+    if {$more <= 0} break
     set driver [[$end getFirstOutput] getInst]
     set input  [[$driver findITerm A] getNet]
     [$driver findITerm A] disconnect
-    set chain_end [delay_chain $input ${prefix}_extra 0 $more $x $y]
-    [$driver findITerm A] connect $chain_end
+    [$driver findITerm A] connect [delay_chain $input ${prefix}_extra$round 0 $more $x $y]
+    incr count $more
+    set now [{*}$measure]
   }
-  set final [{*}$measure]
-  puts [format "tree_repair: %s %d buffers, %.1f ps a buffer, %.1f ps for a target of %.1f ps" \
-          $prefix [expr {2 + $more}] $step $final $target]
+  puts [format "tree_repair: %s %d buffers, %.1f ps for a target of %.1f ps" $prefix $count $now $target]
 }
 
 # Arrivals are measured on the propagated tree before the constraints are
