@@ -143,15 +143,13 @@ design as it stood, and the table gives the result and the test that now covers 
        with four hits each, so 16 reads are due, but each line comes back to the same lane pair in
        slots 1 to 3, so the lane-pair rule gives 61 reads.
      - high
-     - Open. Each reassembly macro writes one row per cycle and a return cannot be stalled, so a tag
-       with elements of one lane pair in several output lines needs those elements held until the
-       macro is free. The transpose holds about 45 elements with no return yet. Holding them needs a
-       deferral store with room reserved at merge and a path that extracts up to 15 elements of one
-       returned line, which changes the table, the hit records, the return decode and the reassembly
-       write. The limit stands in the specification, section 7.
-     - ``+test=review`` checks the design's 61 reads against the reference model.
-       ``model/merge_reach.py`` compares the design's count with the requirement's and fails on the
-       transpose (61 against 16) and on two interleaved lines (4 against 2).
+     - Fixed. Elements of a lane pair in a further output line wait in the deferral store of the
+       specification, section 7, with room reserved at merge, and drain into their macro in free
+       cycles. Section 3 of this document reviews the change. The transpose makes 16 reads and the
+       case of two interleaved lines 2.
+     - ``+test=review`` checks the transpose's 16 reads and the interleaved lines' 2 against the
+       reference model. ``model/merge_reach.py`` compares the design's counts with the requirement's
+       (``make merge-reach``).
    * - S3
      - Position 0 reads element 3 of line L and position 16 reads element 9 of L while the entry is
        open. Both need crossbar lane 0 of the same return, one for macro 0 and one for the split store.
