@@ -82,84 +82,93 @@ reason = "test_mode passes the raw resets around the synchronizers, and the test
 # ----------------------------------------------------------------------------
 # Supply feed points
 # ----------------------------------------------------------------------------
-# Bumps stand on a 25 um checkerboard over the 209.1 x 142.6 um die, so each
+# Bumps stand on a 25 um checkerboard over the 217.7 x 146.9 um die, so each
 # rail's bumps are 50 um apart along a row. Each 16 um pad feeds the M9 straps
 # of its rail that it covers, at three points. flow/bump_sources.py writes this
 # table from the floorplan database, and it changes only with the outline.
 [power]
 sources.VDD = [
-  ["M9", 8.560, 3.447], ["M9", 8.560, 8.780], ["M9", 8.560, 14.113],
-  ["M9", 51.760, 3.447], ["M9", 51.760, 8.780], ["M9", 51.760, 14.113],
-  ["M9", 105.760, 3.447], ["M9", 105.760, 8.780], ["M9", 105.760, 14.113],
-  ["M9", 148.960, 3.447], ["M9", 148.960, 8.780], ["M9", 148.960, 14.113],
-  ["M9", 159.760, 3.447], ["M9", 159.760, 8.780], ["M9", 159.760, 14.113],
-  ["M9", 202.960, 3.447], ["M9", 202.960, 8.780], ["M9", 202.960, 14.113],
-  ["M9", 30.160, 28.447], ["M9", 30.160, 33.780], ["M9", 30.160, 39.113],
-  ["M9", 73.360, 28.447], ["M9", 73.360, 33.780], ["M9", 73.360, 39.113],
-  ["M9", 84.160, 28.447], ["M9", 84.160, 33.780], ["M9", 84.160, 39.113],
-  ["M9", 127.360, 28.447], ["M9", 127.360, 33.780], ["M9", 127.360, 39.113],
-  ["M9", 181.360, 28.447], ["M9", 181.360, 33.780], ["M9", 181.360, 39.113],
-  ["M9", 8.560, 53.447], ["M9", 8.560, 58.780], ["M9", 8.560, 64.113],
-  ["M9", 51.760, 53.447], ["M9", 51.760, 58.780], ["M9", 51.760, 64.113],
-  ["M9", 105.760, 53.447], ["M9", 105.760, 58.780], ["M9", 105.760, 64.113],
-  ["M9", 148.960, 53.447], ["M9", 148.960, 58.780], ["M9", 148.960, 64.113],
-  ["M9", 159.760, 53.447], ["M9", 159.760, 58.780], ["M9", 159.760, 64.113],
-  ["M9", 202.960, 53.447], ["M9", 202.960, 58.780], ["M9", 202.960, 64.113],
-  ["M9", 30.160, 78.447], ["M9", 30.160, 83.780], ["M9", 30.160, 89.113],
-  ["M9", 73.360, 78.447], ["M9", 73.360, 83.780], ["M9", 73.360, 89.113],
-  ["M9", 84.160, 78.447], ["M9", 84.160, 83.780], ["M9", 84.160, 89.113],
-  ["M9", 127.360, 78.447], ["M9", 127.360, 83.780], ["M9", 127.360, 89.113],
-  ["M9", 181.360, 78.447], ["M9", 181.360, 83.780], ["M9", 181.360, 89.113],
-  ["M9", 8.560, 103.447], ["M9", 8.560, 108.780], ["M9", 8.560, 114.113],
-  ["M9", 51.760, 103.447], ["M9", 51.760, 108.780], ["M9", 51.760, 114.113],
-  ["M9", 105.760, 103.447], ["M9", 105.760, 108.780], ["M9", 105.760, 114.113],
-  ["M9", 148.960, 103.447], ["M9", 148.960, 108.780], ["M9", 148.960, 114.113],
-  ["M9", 159.760, 103.447], ["M9", 159.760, 108.780], ["M9", 159.760, 114.113],
-  ["M9", 202.960, 103.447], ["M9", 202.960, 108.780], ["M9", 202.960, 114.113],
-  ["M9", 30.160, 128.447], ["M9", 30.160, 133.780], ["M9", 30.160, 139.113],
-  ["M9", 73.360, 128.447], ["M9", 73.360, 133.780], ["M9", 73.360, 139.113],
-  ["M9", 84.160, 128.447], ["M9", 84.160, 133.780], ["M9", 84.160, 139.113],
-  ["M9", 127.360, 128.447], ["M9", 127.360, 133.780], ["M9", 127.360, 139.113],
-  ["M9", 181.360, 128.447], ["M9", 181.360, 133.780], ["M9", 181.360, 139.113],
+  ["M9", 8.560, 5.607], ["M9", 8.560, 10.940], ["M9", 8.560, 16.273],
+  ["M9", 51.760, 5.607], ["M9", 51.760, 10.940], ["M9", 51.760, 16.273],
+  ["M9", 62.560, 5.607], ["M9", 62.560, 10.940], ["M9", 62.560, 16.273],
+  ["M9", 105.760, 5.607], ["M9", 105.760, 10.940], ["M9", 105.760, 16.273],
+  ["M9", 116.560, 5.607], ["M9", 116.560, 10.940], ["M9", 116.560, 16.273],
+  ["M9", 159.760, 5.607], ["M9", 159.760, 10.940], ["M9", 159.760, 16.273],
+  ["M9", 202.960, 5.607], ["M9", 202.960, 10.940], ["M9", 202.960, 16.273],
+  ["M9", 213.760, 5.607], ["M9", 213.760, 10.940], ["M9", 213.760, 16.273],
+  ["M9", 30.160, 30.607], ["M9", 30.160, 35.940], ["M9", 30.160, 41.273],
+  ["M9", 40.960, 30.607], ["M9", 40.960, 35.940], ["M9", 40.960, 41.273],
+  ["M9", 84.160, 30.607], ["M9", 84.160, 35.940], ["M9", 84.160, 41.273],
+  ["M9", 127.360, 30.607], ["M9", 127.360, 35.940], ["M9", 127.360, 41.273],
+  ["M9", 138.160, 30.607], ["M9", 138.160, 35.940], ["M9", 138.160, 41.273],
+  ["M9", 181.360, 30.607], ["M9", 181.360, 35.940], ["M9", 181.360, 41.273],
+  ["M9", 8.560, 55.607], ["M9", 8.560, 60.940], ["M9", 8.560, 66.273],
+  ["M9", 51.760, 55.607], ["M9", 51.760, 60.940], ["M9", 51.760, 66.273],
+  ["M9", 62.560, 55.607], ["M9", 62.560, 60.940], ["M9", 62.560, 66.273],
+  ["M9", 105.760, 55.607], ["M9", 105.760, 60.940], ["M9", 105.760, 66.273],
+  ["M9", 116.560, 55.607], ["M9", 116.560, 60.940], ["M9", 116.560, 66.273],
+  ["M9", 159.760, 55.607], ["M9", 159.760, 60.940], ["M9", 159.760, 66.273],
+  ["M9", 202.960, 55.607], ["M9", 202.960, 60.940], ["M9", 202.960, 66.273],
+  ["M9", 213.760, 55.607], ["M9", 213.760, 60.940], ["M9", 213.760, 66.273],
+  ["M9", 30.160, 80.607], ["M9", 30.160, 85.940], ["M9", 30.160, 91.273],
+  ["M9", 40.960, 80.607], ["M9", 40.960, 85.940], ["M9", 40.960, 91.273],
+  ["M9", 84.160, 80.607], ["M9", 84.160, 85.940], ["M9", 84.160, 91.273],
+  ["M9", 127.360, 80.607], ["M9", 127.360, 85.940], ["M9", 127.360, 91.273],
+  ["M9", 138.160, 80.607], ["M9", 138.160, 85.940], ["M9", 138.160, 91.273],
+  ["M9", 181.360, 80.607], ["M9", 181.360, 85.940], ["M9", 181.360, 91.273],
+  ["M9", 8.560, 105.607], ["M9", 8.560, 110.940], ["M9", 8.560, 116.273],
+  ["M9", 51.760, 105.607], ["M9", 51.760, 110.940], ["M9", 51.760, 116.273],
+  ["M9", 62.560, 105.607], ["M9", 62.560, 110.940], ["M9", 62.560, 116.273],
+  ["M9", 105.760, 105.607], ["M9", 105.760, 110.940], ["M9", 105.760, 116.273],
+  ["M9", 116.560, 105.607], ["M9", 116.560, 110.940], ["M9", 116.560, 116.273],
+  ["M9", 159.760, 105.607], ["M9", 159.760, 110.940], ["M9", 159.760, 116.273],
+  ["M9", 202.960, 105.607], ["M9", 202.960, 110.940], ["M9", 202.960, 116.273],
+  ["M9", 213.760, 105.607], ["M9", 213.760, 110.940], ["M9", 213.760, 116.273],
+  ["M9", 30.160, 130.607], ["M9", 30.160, 135.940], ["M9", 30.160, 141.273],
+  ["M9", 40.960, 130.607], ["M9", 40.960, 135.940], ["M9", 40.960, 141.273],
+  ["M9", 84.160, 130.607], ["M9", 84.160, 135.940], ["M9", 84.160, 141.273],
+  ["M9", 127.360, 130.607], ["M9", 127.360, 135.940], ["M9", 127.360, 141.273],
+  ["M9", 138.160, 130.607], ["M9", 138.160, 135.940], ["M9", 138.160, 141.273],
+  ["M9", 181.360, 130.607], ["M9", 181.360, 135.940], ["M9", 181.360, 141.273],
 ]
 sources.VSS = [
-  ["M9", 24.760, 3.447], ["M9", 24.760, 8.780], ["M9", 24.760, 14.113],
-  ["M9", 35.560, 3.447], ["M9", 35.560, 8.780], ["M9", 35.560, 14.113],
-  ["M9", 78.760, 3.447], ["M9", 78.760, 8.780], ["M9", 78.760, 14.113],
-  ["M9", 121.960, 3.447], ["M9", 121.960, 8.780], ["M9", 121.960, 14.113],
-  ["M9", 132.760, 3.447], ["M9", 132.760, 8.780], ["M9", 132.760, 14.113],
-  ["M9", 175.960, 3.447], ["M9", 175.960, 8.780], ["M9", 175.960, 14.113],
-  ["M9", 186.760, 3.447], ["M9", 186.760, 8.780], ["M9", 186.760, 14.113],
-  ["M9", 3.160, 28.447], ["M9", 3.160, 33.780], ["M9", 3.160, 39.113],
-  ["M9", 57.160, 28.447], ["M9", 57.160, 33.780], ["M9", 57.160, 39.113],
-  ["M9", 100.360, 28.447], ["M9", 100.360, 33.780], ["M9", 100.360, 39.113],
-  ["M9", 111.160, 28.447], ["M9", 111.160, 33.780], ["M9", 111.160, 39.113],
-  ["M9", 154.360, 28.447], ["M9", 154.360, 33.780], ["M9", 154.360, 39.113],
-  ["M9", 197.560, 28.447], ["M9", 197.560, 33.780], ["M9", 197.560, 39.113],
-  ["M9", 24.760, 53.447], ["M9", 24.760, 58.780], ["M9", 24.760, 64.113],
-  ["M9", 35.560, 53.447], ["M9", 35.560, 58.780], ["M9", 35.560, 64.113],
-  ["M9", 78.760, 53.447], ["M9", 78.760, 58.780], ["M9", 78.760, 64.113],
-  ["M9", 121.960, 53.447], ["M9", 121.960, 58.780], ["M9", 121.960, 64.113],
-  ["M9", 132.760, 53.447], ["M9", 132.760, 58.780], ["M9", 132.760, 64.113],
-  ["M9", 175.960, 53.447], ["M9", 175.960, 58.780], ["M9", 175.960, 64.113],
-  ["M9", 186.760, 53.447], ["M9", 186.760, 58.780], ["M9", 186.760, 64.113],
-  ["M9", 3.160, 78.447], ["M9", 3.160, 83.780], ["M9", 3.160, 89.113],
-  ["M9", 57.160, 78.447], ["M9", 57.160, 83.780], ["M9", 57.160, 89.113],
-  ["M9", 100.360, 78.447], ["M9", 100.360, 83.780], ["M9", 100.360, 89.113],
-  ["M9", 111.160, 78.447], ["M9", 111.160, 83.780], ["M9", 111.160, 89.113],
-  ["M9", 154.360, 78.447], ["M9", 154.360, 83.780], ["M9", 154.360, 89.113],
-  ["M9", 197.560, 78.447], ["M9", 197.560, 83.780], ["M9", 197.560, 89.113],
-  ["M9", 24.760, 103.447], ["M9", 24.760, 108.780], ["M9", 24.760, 114.113],
-  ["M9", 35.560, 103.447], ["M9", 35.560, 108.780], ["M9", 35.560, 114.113],
-  ["M9", 78.760, 103.447], ["M9", 78.760, 108.780], ["M9", 78.760, 114.113],
-  ["M9", 121.960, 103.447], ["M9", 121.960, 108.780], ["M9", 121.960, 114.113],
-  ["M9", 132.760, 103.447], ["M9", 132.760, 108.780], ["M9", 132.760, 114.113],
-  ["M9", 175.960, 103.447], ["M9", 175.960, 108.780], ["M9", 175.960, 114.113],
-  ["M9", 186.760, 103.447], ["M9", 186.760, 108.780], ["M9", 186.760, 114.113],
-  ["M9", 3.160, 128.447], ["M9", 3.160, 133.780], ["M9", 3.160, 139.113],
-  ["M9", 57.160, 128.447], ["M9", 57.160, 133.780], ["M9", 57.160, 139.113],
-  ["M9", 100.360, 128.447], ["M9", 100.360, 133.780], ["M9", 100.360, 139.113],
-  ["M9", 111.160, 128.447], ["M9", 111.160, 133.780], ["M9", 111.160, 139.113],
-  ["M9", 154.360, 128.447], ["M9", 154.360, 133.780], ["M9", 154.360, 139.113],
-  ["M9", 197.560, 128.447], ["M9", 197.560, 133.780], ["M9", 197.560, 139.113],
+  ["M9", 35.560, 5.607], ["M9", 35.560, 10.940], ["M9", 35.560, 16.273],
+  ["M9", 78.760, 5.607], ["M9", 78.760, 10.940], ["M9", 78.760, 16.273],
+  ["M9", 89.560, 5.607], ["M9", 89.560, 10.940], ["M9", 89.560, 16.273],
+  ["M9", 132.760, 5.607], ["M9", 132.760, 10.940], ["M9", 132.760, 16.273],
+  ["M9", 175.960, 5.607], ["M9", 175.960, 10.940], ["M9", 175.960, 16.273],
+  ["M9", 186.760, 5.607], ["M9", 186.760, 10.940], ["M9", 186.760, 16.273],
+  ["M9", 3.160, 30.607], ["M9", 3.160, 35.940], ["M9", 3.160, 41.273],
+  ["M9", 13.960, 30.607], ["M9", 13.960, 35.940], ["M9", 13.960, 41.273],
+  ["M9", 57.160, 30.607], ["M9", 57.160, 35.940], ["M9", 57.160, 41.273],
+  ["M9", 111.160, 30.607], ["M9", 111.160, 35.940], ["M9", 111.160, 41.273],
+  ["M9", 154.360, 30.607], ["M9", 154.360, 35.940], ["M9", 154.360, 41.273],
+  ["M9", 165.160, 30.607], ["M9", 165.160, 35.940], ["M9", 165.160, 41.273],
+  ["M9", 208.360, 30.607], ["M9", 208.360, 35.940], ["M9", 208.360, 41.273],
+  ["M9", 35.560, 55.607], ["M9", 35.560, 60.940], ["M9", 35.560, 66.273],
+  ["M9", 78.760, 55.607], ["M9", 78.760, 60.940], ["M9", 78.760, 66.273],
+  ["M9", 89.560, 55.607], ["M9", 89.560, 60.940], ["M9", 89.560, 66.273],
+  ["M9", 132.760, 55.607], ["M9", 132.760, 60.940], ["M9", 132.760, 66.273],
+  ["M9", 175.960, 55.607], ["M9", 175.960, 60.940], ["M9", 175.960, 66.273],
+  ["M9", 186.760, 55.607], ["M9", 186.760, 60.940], ["M9", 186.760, 66.273],
+  ["M9", 3.160, 80.607], ["M9", 3.160, 85.940], ["M9", 3.160, 91.273],
+  ["M9", 13.960, 80.607], ["M9", 13.960, 85.940], ["M9", 13.960, 91.273],
+  ["M9", 57.160, 80.607], ["M9", 57.160, 85.940], ["M9", 57.160, 91.273],
+  ["M9", 111.160, 80.607], ["M9", 111.160, 85.940], ["M9", 111.160, 91.273],
+  ["M9", 154.360, 80.607], ["M9", 154.360, 85.940], ["M9", 154.360, 91.273],
+  ["M9", 165.160, 80.607], ["M9", 165.160, 85.940], ["M9", 165.160, 91.273],
+  ["M9", 208.360, 80.607], ["M9", 208.360, 85.940], ["M9", 208.360, 91.273],
+  ["M9", 35.560, 105.607], ["M9", 35.560, 110.940], ["M9", 35.560, 116.273],
+  ["M9", 78.760, 105.607], ["M9", 78.760, 110.940], ["M9", 78.760, 116.273],
+  ["M9", 89.560, 105.607], ["M9", 89.560, 110.940], ["M9", 89.560, 116.273],
+  ["M9", 132.760, 105.607], ["M9", 132.760, 110.940], ["M9", 132.760, 116.273],
+  ["M9", 175.960, 105.607], ["M9", 175.960, 110.940], ["M9", 175.960, 116.273],
+  ["M9", 186.760, 105.607], ["M9", 186.760, 110.940], ["M9", 186.760, 116.273],
+  ["M9", 3.160, 130.607], ["M9", 3.160, 135.940], ["M9", 3.160, 141.273],
+  ["M9", 13.960, 130.607], ["M9", 13.960, 135.940], ["M9", 13.960, 141.273],
+  ["M9", 57.160, 130.607], ["M9", 57.160, 135.940], ["M9", 57.160, 141.273],
+  ["M9", 111.160, 130.607], ["M9", 111.160, 135.940], ["M9", 111.160, 141.273],
+  ["M9", 154.360, 130.607], ["M9", 154.360, 135.940], ["M9", 154.360, 141.273],
+  ["M9", 165.160, 130.607], ["M9", 165.160, 135.940], ["M9", 165.160, 141.273],
+  ["M9", 208.360, 130.607], ["M9", 208.360, 135.940], ["M9", 208.360, 141.273],
 ]
