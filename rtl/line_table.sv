@@ -316,9 +316,13 @@ module line_table
 
   // A conflicting lane is deferred when its bank is free in the entry, it
   // repeats no earlier lane of the beat, and the bank has room. Each test is
-  // a registered bit.
+  // a registered bit. The entry's banks are selected first, since Icarus
+  // takes only one variable index per select.
   for (genvar i = 0; i < LANES; i++) begin : gen_defer
-    assign defer_free[i] = ~head_repeat[i] & ~line_deferred[lane_line[i]][head_bank[i]];
+    logic [DEFER_BANKS-1:0] lane_deferred;
+
+    assign lane_deferred = line_deferred[lane_line[i]];
+    assign defer_free[i] = ~head_repeat[i] & ~lane_deferred[head_bank[i]];
     assign defer_ok[i]   = defer_free[i] & room_q[head_bank[i]];
   end
 
@@ -894,12 +898,14 @@ module line_table
   // the deferred bit.
   for (genvar i = 0; i < LANES; i++) begin : gen_hit
     logic [RANK_W-1:0]  new_index;
+    logic [LINE_W-1:0]  line_address;
     logic [2:0]         line_bits;
     logic               odd_hit;
     logic               low_bit;
 
     assign new_index       = head_rank[i] - new_first_rank;
-    assign line_bits       = head_line[lane_line[i]][2:0];
+    assign line_address    = head_line[lane_line[i]];
+    assign line_bits       = line_address[2:0];
     assign odd_hit         = on_new[i] ? new_index[0] : lane_number[i][0];
     assign low_bit         = on_new[i] ? first_new[i] & line_bits[2] : deferred_hit[i];
     assign hit_tag_d[i]    = on_new[i] ? alloc_tag : line_tag[lane_line[i]];

@@ -186,14 +186,18 @@ module return_path
   end
 
   // line bits of hits 0 and 1, both in the macro of group 0
+  logic [63:0] group_row;
+
   always_comb begin
-    line_low = '0;
+    group_row = '0;
     for (int j = 0; j < HIT_MACROS; j++) begin
       if (ret2_rotation == 2'(j)) begin
-        line_low = {record_data[j][0], record_data[j][FIELD_W + RECORD_W - 1], record_data[j][RECORD_W - 1]};
+        group_row = record_data[j];
       end
     end
   end
+
+  assign line_low = {group_row[0], group_row[FIELD_W + RECORD_W - 1], group_row[RECORD_W - 1]};
 
   // A return's normal hits hold at most one record per lane and one slot per
   // lane pair, so every field is an OR over the sixteen records.
@@ -234,18 +238,21 @@ module return_path
   // fold position is an OR over the sixteen records too.
   for (genvar b = 0; b < DEFER_BANKS; b++) begin : g_position
     logic [MAX_HITS-1:0]  match;
+    logic [OFFSET_W-1:0]  offset;
     logic                 half;
     logic [SLOT_W-1:0]    slot;
     logic [3:0]           lane;
 
     always_comb begin
-      half = 1'b0;
-      slot = '0;
-      lane = '0;
+      offset = '0;
+      half   = 1'b0;
+      slot   = '0;
+      lane   = '0;
       for (int r = 0; r < MAX_HITS; r++) begin
-        match[r] = record_deferred[r] && record_offset[r][BANK_W-1:0] == BANK_W'(b);
+        offset   = record_offset[r];
+        match[r] = record_deferred[r] && offset[BANK_W-1:0] == BANK_W'(b);
         if (match[r]) begin
-          half = half | record_offset[r][OFFSET_W-1];
+          half = half | offset[OFFSET_W-1];
           slot = slot | record_slot[r];
           lane = lane | record_lane[r];
         end
