@@ -36,8 +36,8 @@ Open-line table            24 entries (``TABLE_DEPTH``), 24 to 40 accepted
 Reassembly window          64 output lines
 Memories                   four fakeregfile_128x64 and eight fakeregfile_64x64 macros
 Deferral store             8 banks of 8 elements, in flops
-Standard cells             63,795 in flat synthesis before the deferral store, which adds 8,534 in
-                           hierarchical synthesis, against an estimate of 52,000
+Standard cells             71,951 in flat synthesis (run P8), 63,389 before the deferral store, against
+                           an estimate of 52,000
 =========================  ==========================================================================
 
 ``TABLE_DEPTH`` is the only sizing parameter and moves the size most. The picker chooses among the
@@ -628,7 +628,8 @@ shift      1            1              scan shift, both clocks at 100 MHz
 =========  ===========  =============  ===========================================================
 
 Scan is full. Nine chains are stitched by location after global placement, eight on ``clk`` and one on
-``ctl_clk``. ``test_mode`` bypasses the reset synchronizers, whose four flops are the only flops outside
+``ctl_clk``, and each chain is reordered by clock leaf once the tree is built, so that neighbours in a
+chain share a leaf and their hold checks see no difference of branches. ``test_mode`` bypasses the reset synchronizers, whose four flops are the only flops outside
 the chains, and ``scan_en`` drives the test enable of all clock gates. With about 13,300 flops on ``clk``
 the eight chains hold about 1,700 flops each, and the ``ctl_clk`` chain holds about 160. A full load
 therefore takes about 17 µs at 100 MHz.
@@ -877,22 +878,24 @@ testbench's workload and idle runs.
 
 The core area is (cell area + macro area) / 0.46, with a core of aspect 1.5:1, long sides north and south.
 The cell area counts every flop at the area of its scan twin, because every flop is replaced by a scan
-flop. The flat synthesis of the RTL of run P1 gives 12,454 µm² before scan, including 2,930 µm² of
-macros. The outline that follows, first used in run P3, is listed below.
+flop. ``flow/floorplan.py`` computes the outline from the synthesized database at every run. For the
+frozen RTL (run P8, 71,951 cells in flat synthesis) it gives the outline below, which is held from RTL
+freeze on.
 
 =======================  ================================
 Figure                   Value
 =======================  ================================
-synthesized area         12,454 µm², macros included
-macro area               2,930 µm² (synthesis)
-core width × height      210.0 × 140.4 µm
-core area                29,484 µm²
+cell area, scan twins    10,921.9 µm²
+macro area               2,996.2 µm²
+core width × height      213.408 × 142.560 µm
+core area                30,423 µm²
 core margin              2.16 µm
-die width × height       214.3 × 144.7 µm
+die width × height       217.728 × 146.880 µm
+utilization at floorplan 45.7%
 macro share of core      10%
 =======================  ================================
 
-The outline is held from here on. Pins need no more than the edge lengths above, as section 12 shows.
+Pins need no more than the edge lengths of section 12 on this outline.
 
 15 Protocol models
 ==================

@@ -72,6 +72,46 @@ the global placer's estimate of overflowed tiles.
      - 39,474 after the first pass
      - 85,559 cells at global routing, 14,605 um2 (51.6% with taps)
      - p5_first_full_pass.rst
+   * - P6
+     - abb2794 (RTL of P5)
+     - detailed routing, first repair iteration (23,406 violations at 40%), stopped; no GDS
+     - -39.9 placed (flow timing); -104.8 after the tree, derated
+     - -0.04 placed; -8.9 after the tree
+     - -106 at FF after the tree, derated, with 12,093 hold buffers
+     - none at global routing (M2 50.9%)
+     - 30,787 after the first pass (65 min)
+     - 63,389 cells in synthesis; 14,493 um2 at global routing (51%)
+     - p6_p8_tree_rework.rst
+   * - T1
+     - abb2794, reworked tree stage on P6's placement
+     - clock tree
+     - -108.6 after the tree, derated
+     - -7.1 after the tree
+     - -5.6 at FF after the tree, derated, with 2,712 hold buffers
+     - not run
+     - not run
+     - as P6
+     - p6_p8_tree_rework.rst
+   * - P7
+     - 2bb0064 (``idx_in`` ready fix)
+     - detailed routing, 90% of the first pass (a diagnostic run), stopped
+     - +20.1 placed (flow timing); -59.2 after the tree; -69.2 at global routing, derated
+     - 0.0 placed; -16.4 after the tree; -22.4 at global routing
+     - +2.9 at FF after the tree; -3.8 at global routing, derated, with 2,085 hold buffers
+     - none at global routing (M2 49.5%)
+     - 18,381 at 90% of the first pass, when the kernel stopped the run for memory
+     - 68,201 cells without taps at global routing, 13,501 um2 (48%)
+     - p6_p8_tree_rework.rst
+   * - P8
+     - 9c81a41 (deferral store, frozen RTL)
+     - global routing; detailed routing started
+     - +20.1 placed (flow timing); -56.1 after the tree; -60.9 at global routing, derated
+     - 0.0 placed; -3.3 after the tree; -21.9 at global routing
+     - +3.0 at FF after the tree; -25.7 at FF at global routing, derated, with 1,238 hold buffers
+     - none at global routing (M2 51.5%)
+     - P8_DRT
+     - 71,951 cells in synthesis; 77,646 without taps at global routing
+     - p6_p8_tree_rework.rst
 
 Run P4 is the placement that ``.ci/run`` made in a clean clone. It carries
 the stray-return fix of commit 570f2ce on the RTL of run P3; the small
@@ -83,16 +123,20 @@ the table path is not yet robust.
 Bench mutants. On commit ae36a98, ``signoff run --only mutants`` caught 30 of
 30 mutants over all modules and 17 of 20 in control logic (8 min 24 s at four
 threads), and coverage reached 751 of 751 lines and 333 of 333 branches. The
+On commit b63e629, the frozen RTL with the deferral store, the same run
+caught 30 of 30 and 17 of 20 (448 s at six threads) with the same three
+survivors, and coverage reached 822 of 822 lines and 352 of 352 branches. The
 three survivors were analysed by reading the RTL, and the tool's proof ran
 out of time on each, so they stand as survivors, not as proved equivalent:
 
 * ``addr_gen`` ``active`` stuck at 1 only keeps the table's clock gate open.
   It changes no state that a port shows, only idle power.
 * ``line_table`` ``old_old`` stuck at 1 copies the current pairs into the old
-  pairs when the slot has not changed. A later lane of the same slot could
-  meet them only across a cut between lanes 2q and 2q+1, which exists only
-  where lane 2q+1 starts a third line, so no test was found that the
-  specification allows to catch it.
+  pairs when the slot has not changed. With the deferral store (commit
+  ``6f2ded5``) the extra conflicts that this makes are deferred instead of
+  read again, so the lines and the read counts stay the same, and only the
+  store's occupancy and the drain's cycles differ. No test was found that
+  the specification allows to catch it.
 * ``idx_in`` ``busy_q`` stuck at 0 in the young-finish branch shortens the
   busy pulse of a count-0 job by one ``clk`` cycle, which the start handshake
   still covers at every ``ctl_clk`` sample.

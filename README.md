@@ -13,63 +13,70 @@ read has for a lane pair in a second output line wait in a deferral store of
 leaves the store with the line itself. The block is one
 flat level, `gather_engine`, in ASAP7 at 1.0 GHz with twelve SRAM macros.
 
-![Layout of run P5](runs/p5_layout.png)
+![Layout of run P8](runs/p8_layout.png)
 
-*Run P5 at global routing (RTL of commit `459af40`): flops coloured by unit,
-table red, line output purple, return path green; other cells grey, macros
-hatched.*
+*Run P8 at global routing (commit `9c81a41`): flops coloured
+by unit, table red, deferral store olive, return path green, line output
+purple; other cells grey, macros hatched.*
 
 ## Status
 
-The full-size design has been taken through placement, the clock tree and
-global routing once (run P5, runs/p5_first_full_pass.rst). Its detailed
-routing did not finish in the session (39,474 violations after the first
-pass, mostly on M2), so there is no GDS and no whole `signoff` run yet, and
-the timing below is the flow's own figure at global routing, without derates
-or reconvergence removal, and not sign-off's. With them, the same database
-reads -104 ps of setup (`idx_tready_q`) and -22 ps of hold at FF. It is
-**not signed off**, and signoff/pending lists every open check. The RTL is
-not frozen: the deferral store that answers review finding S2 (section 3 of
-doc/design_review.rst) changed the table, the hit records, the return path
-and `line_out` after P5, and the flow has not been run on it. The
-figures below come from the runs named in the last column; runs/index.rst
-lists every run.
+**RTL freeze.** The RTL is frozen at commit `b63e629`, with the deferral
+store that answers review finding S2. It differs from the RTL of run P8 only
+in three selects rewritten for Icarus, which the X check needed. From here an RTL
+change needs a reason from a report, a review finding or a failing test. The
+outline that 46% starting utilization gives on this netlist (71,951 cells in
+flat synthesis) is a 217.728 x 146.880 um die with a 213.408 x 142.560 um
+core (doc/spec.rst, section 14.7).
+
+**Not signed off.** No run has reached GDS, so there is no whole `signoff`
+run yet and signoff/pending lists every check as open. Run P6 (RTL before
+the deferral store) routed in detail for 110 minutes and was stopped in the
+first repair iteration at 23,406 violations, mostly end-of-line keep-out on
+M2. Run P8 is the frozen RTL through global routing. The timing figures
+below are the flow's with 5% derates and reconvergence removal on the
+global-routing estimate of parasitics, not sign-off's. The figures come from
+the runs named in the last column; runs/index.rst lists every run, and
+runs/p6_p8_tree_rework.rst records P6 to P8.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -104 ps at global routing with derates (`idx_tready_q`), -26.2 ps in the flow's timing without them; sign-off's figure not yet measured | P5 |
-| Hold at SS and FF, 8 ps | WNS >= 0 | -22 ps at FF at global routing with derates, +11.4 ps in the flow's timing, after 13,211 hold buffers | P5 |
-| Placed setup slack (trial target) | >= -50 ps | -28.7 ps after placement repair, -112.8 ps before | P5 |
-| Dense stream, cycles per output line | <= 2.0 | 1.99; 2.04 at an odd element offset with returns 40 to 100 cycles after their commands (1.95 to 2.06 over 40 seeds) | bench `test=workload`, commit `ae36a98`; bench `test=dense` |
-| Scattered stream, reads per cycle | >= 1.0 | 1.00 | bench `test=workload`, commit `ae36a98` |
-| Merge reach: one read per line for up to 16 hits | 16 reads for the transpose case | 16; two interleaved streams of 512 indices 56 against 32 (store full, listed) | `model/merge_reach.py` |
-| Standard cells | about 52,000 (ceiling 104,000) | 63,795 in synthesis, 85,559 at global routing with taps, tree and hold buffers | P5 |
-| Outline | 1.5:1, 46% starting utilization | 209.1 x 142.6 um die, 204.8 x 138.2 um core; 45.3% at the floorplan, 51.1% at global routing | P5 |
-| Routing layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals | P5 |
-| SLVT share of cells | <= 25% | 10.7% of 80,583 cells at global routing | P5 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -60.9 ps at global routing, derated (a fine clock gate's enable; the return path's drain select at -53 ps); sign-off's figure not yet measured | P8 |
+| Hold at SS and FF, 8 ps | WNS >= 0 | -3.5 ps at SS and -25.7 ps at FF at global routing, derated, with 1,238 hold buffers; a derated second pass, now in the flow's global-routing stage, took them to +5.0 and +1.7 ps with 96 more on a copy of that database | P8 |
+| Placed setup slack (trial target) | >= -50 ps | +20.1 ps after placement repair, -65.8 ps before (flow timing) | P8 |
+| Dense stream, cycles per output line | <= 2.0 | 1.99; at an odd element offset with returns 40 to 100 cycles after their commands 2.04 (1.95 to 2.06 over 40 seeds) | `signoff run --only bench`, commit `d76f3b1`; bench `test=dense`, commit `80c7a1e` |
+| Scattered stream, reads per cycle | >= 1.0 | 1.00 | `signoff run --only bench`, commit `d76f3b1` |
+| Merge reach: one read per line for up to 16 hits | 16 reads for the transpose case | 16; two interleaved streams of 512 indices 56 against 32 (deferral store full, listed) | `model/merge_reach.py` |
+| Standard cells | about 52,000 (ceiling 104,000) | 71,951 in synthesis; 77,646 at global routing with tree, repair and hold buffers, taps left out | P8 |
+| Outline | 1.5:1, 46% starting utilization | 217.728 x 146.880 um die, 213.408 x 142.560 um core; 45.7% at the floorplan | P8 |
+| Routing layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals | P8 |
+| SLVT share of cells | <= 25% | 13.4% of 72,686 cells at placement | P8 |
 | Static IR drop per rail | <= 3% | not measured yet (needs the routed grid) | |
-| Idle power / workload power | <= 15% | 10.7% (2.99 of 28.03 mW, standard cells) on P5's global-routing netlist with the tree, placement parasitics; not yet on a final netlist | P5 |
-| Return to reassembly write | 5 cycles | 5 cycles by construction (doc/spec.rst, section 8) | |
+| Idle power / workload power | <= 15% | not measured on the frozen RTL; 10.7% on P5's global-routing netlist | P5 |
+| Return to reassembly write | 5 cycles | 5 cycles by construction, the deferral store's write at 4 (doc/spec.rst, section 8) | |
 
-What is closed: the RTL of every unit at full size, with the second
-review's cases S1, S3, S4 and S5 covered by the bench (S4 fixed); the
-reference model and the self-checking bench (11 runs, all passing on the
-deferral-store RTL, 100% line and branch coverage, 30 of 30 and 17 of 20
-mutants caught); the Murphi models
-(`make model`); the constraints of both modes; the flow scripts from
-synthesis to GDS, run so far through global routing, with placement repair,
-scan swap and nine stitched chains, and a clock tree with the register files
-and `ctl_clk` balanced to the flops' mean arrival; and the project's own
-checks (scan shift, four-state X check, utilization, SLVT share, clock skew,
-idle power), run on the P4 placement and on P5 at global routing.
+What is closed: the RTL of every unit at full size, frozen, with the review
+findings of the plan, the second review and the review of the deferral store
+covered by the bench; the reference model and the self-checking bench (11
+runs, every one of 822 lines and 352 branches covered, 30 of 30 and 17 of 20
+mutants caught, `signoff run --only lock,design,bench,coverage,mutants`
+passing on commit `b63e629`); the Murphi models (`make model`, which do not cover the deferral
+store); the constraints of both modes; the flow from synthesis to GDS, run
+through global routing on the frozen RTL, with placement repair, scan swap,
+nine chains reordered by clock leaf after the tree, the register files
+clocked 100 ps ahead of the flops and `ctl_clk` balanced to `clk`, and hold
+repaired with and without derates; the hand-off views target; and the
+project's own checks with their fault tests. On P8's global-routing
+netlist the scan shift passes through all nine chains (13,149 flops), and the
+X check passes on the frozen RTL; the clock skew check fails (420.9 ps
+against 15 ps, listed).
 
-What is open: detailed routing, GDS and the whole sign-off run of P5, setup
-and hold after routing, the hold-buffer count that scan
-paths cause, the merge reach of long interleaved streams, the cell count
-that the deferral store adds (8,534 cells, review finding D6), the timing of
-`line_out`'s read, which now waits on the store's slot search, RTL
-freeze, and the two
-ECOs. signoff/pending lists each miss with its figure.
+What is open: detailed routing (P6 left 30,787 violations after the first
+pass and P7 18,381 at 90% of it, mostly end-of-line keep-out on M2), GDS,
+the whole sign-off run, setup at global routing (-60.9 ps) and hold at FF
+(-25.7 ps), the area that the deferral store adds (review finding D6), the
+merge reach of long interleaved streams, the Murphi model of the deferral
+store, and the two ECOs. signoff/pending lists each miss with its figure.
 
 ## Building
 
