@@ -109,7 +109,7 @@ the global placer's estimate of overflowed tiles.
      - 0.0 placed; -3.3 after the tree; -21.9 at global routing
      - +3.0 at FF after the tree; -25.7 at FF at global routing, derated, with 1,238 hold buffers
      - none at global routing (M2 51.5%)
-     - P8_DRT
+     - first pass running alone as a diagnostic (6,598 at 50%)
      - 71,951 cells in synthesis; 77,646 without taps at global routing
      - p6_p8_tree_rework.rst
 

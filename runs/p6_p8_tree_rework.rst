@@ -125,7 +125,8 @@ violations, where P6 stood at 17,644. The kernel then stopped it for memory
 (27.9 GB at its peak), because P8's route had been started beside it. Two
 routes of this size do not fit the machine's 47 GB together.
 
-P8_DRT_TEXT
+P8's first pass was then run alone at 14 threads as a diagnostic, to write its markers.
+Its result is in the table of runs.
 
 Not checked in this record: sign-off's own timing, and the project's checks
 on these databases, except where the table of runs names them.
