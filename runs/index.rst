@@ -104,12 +104,12 @@ the global placer's estimate of overflowed tiles.
      - p6_p8_tree_rework.rst
    * - P8
      - 9c81a41 (deferral store, frozen RTL)
-     - global routing; detailed routing started
+     - detailed routing, first pass (a diagnostic run), stopped in the first repair iteration
      - +20.1 placed (flow timing); -56.1 after the tree; -60.9 at global routing, derated
      - 0.0 placed; -3.3 after the tree; -21.9 at global routing
      - +3.0 at FF after the tree; -25.7 at FF at global routing, derated, with 1,238 hold buffers
      - none at global routing (M2 51.5%)
-     - first pass running alone as a diagnostic (6,598 at 50%)
+     - 31,679 after the first pass (37.8 min at 14 threads)
      - 71,951 cells in synthesis; 77,646 without taps at global routing
      - p6_p8_tree_rework.rst
 

@@ -125,8 +125,21 @@ violations, where P6 stood at 17,644. The kernel then stopped it for memory
 (27.9 GB at its peak), because P8's route had been started beside it. Two
 routes of this size do not fit the machine's 47 GB together.
 
-P8's first pass was then run alone at 14 threads as a diagnostic, to write its markers.
-Its result is in the table of runs.
+P8's first pass was then run alone at 14 threads. It took 37.8 minutes and
+31.3 GB at its peak, and left the same picture on the frozen RTL::
+
+    [INFO DRT-0199]   Number of violations = 31679.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+    EOL                  0      0   1509      0    239      0    208
+    Metal Spacing      238      0    631      0   1516      0    827
+    Recheck             18      0   4940      0   3202      0   1066
+    Short                0      2   1766     69    473     31    803
+    eolKeepOut           0      0  10071      0    865      0   1161
+
+The router's end iteration of 1 runs iterations 0 and 1, so that run wrote
+no markers after its first pass and was stopped in iteration 1. The markers
+of a first pass are needed to find where the M2 end-of-line keep-out
+violations gather, and they are the next step.
 
 Not checked in this record: sign-off's own timing, and the project's checks
 on these databases, except where the table of runs names them.

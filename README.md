@@ -33,7 +33,8 @@ core (doc/spec.rst, section 14.7).
 run yet and signoff/pending lists every check as open. Run P6 (RTL before
 the deferral store) routed in detail for 110 minutes and was stopped in the
 first repair iteration at 23,406 violations, mostly end-of-line keep-out on
-M2. Run P8 is the frozen RTL through global routing. The timing figures
+M2. Run P8 is the frozen RTL through global routing, and its first pass of
+detailed routing left 31,679 violations of the same kinds. The timing figures
 below are the flow's with 5% derates and reconvergence removal on the
 global-routing estimate of parasitics, not sign-off's. The figures come from
 the runs named in the last column; runs/index.rst lists every run, and
@@ -72,7 +73,8 @@ X check passes on the frozen RTL; the clock skew check fails (420.9 ps
 against 15 ps, listed).
 
 What is open: detailed routing (P6 left 30,787 violations after the first
-pass and P7 18,381 at 90% of it, mostly end-of-line keep-out on M2), GDS,
+pass, P7 18,381 at 90% of it and P8 31,679, mostly end-of-line keep-out on
+M2), GDS,
 the whole sign-off run, setup at global routing (-60.9 ps) and hold at FF
 (-25.7 ps), the area that the deferral store adds (review finding D6), the
 merge reach of long interleaved streams, the Murphi model of the deferral
