@@ -157,7 +157,7 @@ CLOCK_SKEW = CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF
 clock-skew: $(CHECK_DB) $(CHECK_SDC)
 	mkdir -p $(CHECK_WORK)
 	CHECK_EXTRA= $(CLOCK_SKEW) > $(CHECK_WORK)/clock_skew.log 2>&1; status=$$?; \
-	  grep -E "^  (clk|ctl_clk) |^CLOCK SKEW" $(CHECK_WORK)/clock_skew.log || \
+	  grep -E "^  (clk|ctl_clk) |^flop pairs|^CLOCK SKEW" $(CHECK_WORK)/clock_skew.log || \
 	  { tail -5 $(CHECK_WORK)/clock_skew.log; echo "CLOCK SKEW FAIL: the report gave no verdict"; }; exit $$status
 
 # One clock cell derated fifty times late must fail.

@@ -26,28 +26,68 @@ if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
 }
 
 # ----------------------------------------------------------------------------
-# Skew between the registers of each timed path
+# Skew of flop-to-flop paths
 # ----------------------------------------------------------------------------
-# The reported skew includes the clock uncertainty, which is taken back out so
-# that the figure compares with the skew budget alone.
+# The cycle budget holds 15 ps for the clock paths of a flop-to-flop path
+# outside their common part. The register files' own branch leads on purpose
+# and clock gates are timed at their pins, so report_clock_skew, which takes
+# every register pair, is printed for reference only. The figure judged here
+# is the worst path into each flop, with the launch clock later than the
+# capture clock for setup and earlier for hold.
+proc flop_of {pin} {
+  if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+    return ""
+  }
+  if {![string match {*DF[FHL]*} [get_property $cell ref_name]]} {
+    return ""
+  }
+  return $cell
+}
+
 set clocks {clk ctl_clk}
 foreach corner {slow fast} {
   foreach check {setup hold} {
     sta::redirect_string_begin
     report_clock_skew -$check -scenes $corner -digits 2
-    set text [sta::redirect_string_end]
-    puts "$corner $check\n$text"
-    set clock ""
-    foreach line [split $text "\n"] {
-      if {[regexp {^Clock (\S+)} $line -> clock]} {
-        set uncertainty 0
-        continue
-      }
-      regexp {^\s*(-?[0-9.]+) clock uncertainty} $line -> uncertainty
-      if {[regexp "^\\s*(-?\[0-9.\]+) $check skew" $line -> total]} {
-        set skew($clock,$corner,$check) [expr {abs($total - $uncertainty)}]
-      }
+    puts "$corner $check (every register pair)\n[sta::redirect_string_end]"
+  }
+}
+
+# Each flop's clock arrival is read at its CLK pin, late for setup and early
+# for hold, at both ends alike, so the derates scale the skew but add none.
+# The pin's arrival property takes the worst over both corners, which is SS
+# for the late arrival and FF for the early one, so setup is read at SS and
+# hold at FF.
+foreach {corner check side} {slow setup max fast hold min} {
+  foreach clock $clocks {
+    set count($clock) 0
+  }
+  set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 \
+               -endpoint_path_count 1]
+  foreach end $paths {
+    set clock [get_full_name [get_property $end endpoint_clock]]
+    if {$clock ni $clocks} continue
+    set launch [flop_of [get_property $end startpoint]]
+    set capture [flop_of [get_property $end endpoint]]
+    if {$launch eq "" || $capture eq ""} continue
+    lappend pairs($corner,$side) [list $clock $launch $capture]
+  }
+  foreach pair $pairs($corner,$side) {
+    lassign $pair clock launch capture
+    set launch_arrival [get_property [get_pins [get_full_name $launch]/CLK] arrival_${side}_rise]
+    set capture_arrival [get_property [get_pins [get_full_name $capture]/CLK] arrival_${side}_rise]
+    set harm [expr {$check eq "setup" ? $launch_arrival - $capture_arrival : $capture_arrival - $launch_arrival}]
+    if {$count($clock) == 0 || $harm > $worst($clock)} {
+      set worst($clock) $harm
+      set where($clock) "[get_full_name $launch] to [get_full_name $capture]"
     }
+    incr count($clock)
+  }
+  foreach clock $clocks {
+    if {$count($clock) == 0} continue
+    set skew($clock,$corner,$check) [expr {max($worst($clock), 0.0)}]
+    puts [format "flop pairs %-8s %-5s %-5s %6d paths, worst %.2f ps (%s)" \
+            $clock $corner $check $count($clock) $worst($clock) $where($clock)]
   }
 }
 
@@ -73,31 +113,36 @@ foreach corner {slow fast} {
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
+# The budget is a deduction from the cycle, so the setup direction is judged.
 set limit $::env(SKEW_LIMIT_PS)
-set worst -1
+set worst_skew -1
 set missing {}
 foreach clock $clocks {
+  if {![info exists skew($clock,slow,setup)] || ![info exists skew($clock,fast,hold)]} {
+    lappend missing "$clock skew"
+    continue
+  }
   foreach corner {slow fast} {
-    if {![info exists skew($clock,$corner,setup)] || ![info exists skew($clock,$corner,hold)]
-        || ![info exists insertion($clock,$corner)]} {
-      lappend missing "$clock $corner"
+    if {![info exists insertion($clock,$corner)]} {
+      lappend missing "$clock $corner insertion"
       continue
     }
-    set figure [expr {max($skew($clock,$corner,setup), $skew($clock,$corner,hold))}]
     lassign $insertion($clock,$corner) low high
-    puts [format "  %-8s %-5s skew %8.2f ps (setup %.2f, hold %.2f)   insertion %.2f to %.2f ps" \
-            $clock $corner $figure $skew($clock,$corner,setup) $skew($clock,$corner,hold) $low $high]
-    if {$figure > $worst} {
-      set worst $figure
-      set where "$clock, $corner"
-    }
+    puts [format "  %-8s %-5s insertion %.2f to %.2f ps" $clock $corner $low $high]
+  }
+  set figure $skew($clock,slow,setup)
+  puts [format "  %-8s skew %.2f ps at SS (hold direction %.2f ps at FF)" $clock $figure $skew($clock,fast,hold)]
+  if {$figure > $worst_skew} {
+    set worst_skew $figure
+    set worst_clock $clock
   }
 }
 
 if {$missing ne ""} {
-  puts "CLOCK SKEW FAIL: no skew or insertion figure for [join $missing {, }]; parasitics $parasitics"
+  puts "CLOCK SKEW FAIL: no figure for [join $missing {, }]; parasitics $parasitics"
   exit 1
 }
-set verdict [expr {$worst <= $limit ? "PASS" : "FAIL"}]
-puts [format "CLOCK SKEW %s: worst %.2f ps (%s) against %s ps; parasitics %s" $verdict $worst $where $limit $parasitics]
+set verdict [expr {$worst_skew <= $limit ? "PASS" : "FAIL"}]
+puts [format "CLOCK SKEW %s: worst flop-to-flop skew %.2f ps (%s, SS) against %s ps; parasitics %s" \
+        $verdict $worst_skew $worst_clock $limit $parasitics]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

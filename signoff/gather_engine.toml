@@ -50,6 +50,19 @@ name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
 # ----------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["csr_bresp[0]", "csr_rresp"]
+reason = "writes answer OKAY (00) or SLVERR (10) and reads always OKAY, so these response bits are 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]"]
+reason = "the registers are 32-bit words, so the two low bits of a byte address select nothing"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
