@@ -2,8 +2,10 @@
 # flow.mk : ORFS stages of the gather engine
 # ============================================================================
 
-# Threads for every stage
+# Threads for every stage but routing. Routing runs alone on the machine and
+# takes 14; each count is fixed, so that a stage repeats exactly.
 override NUM_CORES := 8
+ROUTE_CORES := 14
 
 FLOW_DIR      := build/flow
 FLOW_RESULTS  := $(FLOW_DIR)/results/asap7/gather_engine/base
@@ -27,7 +29,7 @@ ORFS  = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
         NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 STAMP = python3 flow/stamp.py
 
-.PHONY: synth synth-units floorplan place cts route final early floorplan-check floorplan-check-fault
+.PHONY: synth synth-units floorplan place cts route eco final early floorplan-check floorplan-check-fault
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -77,7 +79,21 @@ route: cts
 	@$(STAMP) $(FLOW_STAMPS)/route --settings "$(FLOW_SETTINGS) $(FLOW_TOOLS)" \
 	  --inputs $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk \
 	  flow/route_prepare.tcl flow/route_finish.tcl flow/nominal_timing.tcl $(FLOW_SDC) -- \
-	  $(ORFS) do-route
+	  bash -c 'set -e; $(ORFS) NUM_CORES=$(ROUTE_CORES) do-route; \
+	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_drt.odb'
+
+# Timing repair on the routed database. It reads the detailed route's copy and
+# writes 5_route.odb again, so a later final stage reads it. With extracted
+# parasitics the nominal setup margin holds only the derates, about 5% of a
+# 900 ps path and of the clock paths outside their common part.
+ECO_SETUP_MARGIN := 50
+eco: route
+	@$(STAMP) $(FLOW_STAMPS)/eco --settings "$(FLOW_SETTINGS) $(FLOW_TOOLS)" \
+	  --inputs $(FLOW_RESULTS)/5_route_drt.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/flow.mk \
+	  flow/route_eco.tcl flow/route_prepare.tcl flow/nominal_timing.tcl $(FLOW_SDC) -- \
+	  bash -c 'set -e; rm -f $(FLOW_RESULTS)/5_route.odb; \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco; \
+	  test -s $(FLOW_RESULTS)/5_route.odb || { echo "eco: no repaired database"; exit 1; }'
 
 final: route
 	@$(STAMP) $(FLOW_STAMPS)/final --settings "$(FLOW_SETTINGS) $(FLOW_TOOLS)" \

@@ -1,0 +1,112 @@
+# ============================================================================
+# route_eco.tcl : timing repair on the routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_drt.odb 5_route.sdc
+source [file dirname [info script]]/nominal_timing.tcl
+set_propagated_clock [all_clocks]
+signoff_timing
+
+set block [ord::get_db_block]
+set threads $::env(NUM_CORES)
+
+# ----------------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------------
+proc extract_routed {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach scene {slow fast} {
+    read_spef -corner $scene $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+proc slack_line {label} {
+  set line $label
+  foreach {scene side} {slow max fast min slow min} {
+    set worst [expr {[sta::worst_slack_scene [sta::find_scene $scene] $side] * 1e12}]
+    set total [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side] * 1e12}]
+    append line [format "  %s %s %.1f (%.0f)" $scene $side $worst $total]
+  }
+  puts "route_eco: $line"
+}
+
+# Pins and places of every signal net, to find the nets that repair touched
+proc net_shapes {block} {
+  set shapes [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+# ----------------------------------------------------------------------------
+# Routed timing before repair
+# ----------------------------------------------------------------------------
+extract_routed 5_route_drt
+slack_line "routed"
+set before [net_shapes $block]
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+# Setup is repaired on nominal timing with the stage margin, as at the tree,
+# because every change under reconvergence removal retimes the whole tree.
+# Hold is repaired afterwards under sign-off's derates.
+remove_fillers
+
+# The routed database keeps no global routes that repair can use (RSZ-0074),
+# so they are built again with the stage's layers and adjustments.
+source $::env(FASTROUTE_TCL)
+source [file dirname [info script]]/route_prepare.tcl
+global_route -congestion_iterations 30
+global_route -start_incremental
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+nominal_timing
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer" \
+  -skip_pin_swap -verbose
+signoff_timing
+repair_timing -hold -hold_margin $::env(SIGNOFF_HOLD_MARGIN) -verbose
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# New wires for the touched nets
+# ----------------------------------------------------------------------------
+set after [net_shapes $block]
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "route_eco: $touched nets touched by repair"
+
+global_route -end_incremental
+set_thread_count $threads
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Routed timing after repair
+# ----------------------------------------------------------------------------
+extract_routed 5_route_eco
+slack_line "repaired"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
