@@ -169,6 +169,12 @@ module addr_gen
     same    = from_rest ? beat_same : add_same;
     lines   = from_rest ? beat_line : add_line;
 
+    // Every lane shares its own line. The diagonal is set here, not taken
+    // from the registers, which hold no defined value before their first write.
+    for (int i = 0; i < LANES; i++) begin
+      same[LANES*i + i] = 1'b1;
+    end
+
     first_a = lowest(pending);
     lanes_a = same_line(pending, first_a, same);
     first_b = lowest(pending & ~lanes_a);
