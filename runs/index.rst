@@ -104,14 +104,34 @@ the global placer's estimate of overflowed tiles.
      - p6_p8_tree_rework.rst
    * - P8
      - 9c81a41 (deferral store, frozen RTL)
-     - detailed routing, first pass (a diagnostic run), stopped in the first repair iteration
-     - +20.1 placed (flow timing); -56.1 after the tree; -60.9 at global routing, derated
-     - 0.0 placed; -3.3 after the tree; -21.9 at global routing
-     - +3.0 at FF after the tree; -25.7 at FF at global routing, derated, with 1,238 hold buffers
+     - GDS, with detailed routing stopped after its first pass; whole sign-off run
+     - +20.1 placed (flow timing); -56.1 after the tree; -60.9 at global routing, derated; -101.3 routed (sign-off, SS)
+     - 0.0 placed; -3.3 after the tree; -21.9 at global routing; -24.2 routed (sign-off)
+     - +3.0 at FF after the tree; -25.7 at FF at global routing, derated, with 1,238 hold buffers; -16.8 at FF routed (sign-off, 30 endpoints)
      - none at global routing (M2 51.5%)
-     - 31,679 after the first pass (37.8 min at 14 threads)
-     - 71,951 cells in synthesis; 77,646 without taps at global routing
-     - p6_p8_tree_rework.rst
+     - 31,679 after the first pass (37.8 min at 14 threads alone, 51.5 min beside other runs)
+     - 71,951 cells in synthesis; 77,646 without taps at global routing; 14,967 um2 (49%) routed
+     - p6_p8_tree_rework.rst, p8_first_full_pass.rst
+   * - P9
+     - b63e629 (frozen RTL)
+     - detailed routing (in progress when this table was written)
+     - +20.1 placed (flow timing); -54.5 after the tree (flow timing)
+     - 0.0 placed; -33.9 after the tree
+     - +2.2 at FF after the tree, derated
+     - to be read
+     - to be read
+     - as P8
+     - this table
+   * - T2
+     - b63e629, clock gate branches balanced in the tree stage, on P9's placement
+     - clock tree (in progress when this table was written)
+     - to be read
+     - to be read
+     - to be read
+     - not run
+     - not run
+     - as P9
+     - p8_first_full_pass.rst
 
 Run P4 is the placement that ``.ci/run`` made in a clean clone. It carries
 the stray-return fix of commit 570f2ce on the RTL of run P3; the small

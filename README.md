@@ -21,64 +21,69 @@ purple; other cells grey, macros hatched.*
 
 ## Status
 
-**RTL freeze.** The RTL is frozen at commit `b63e629`, with the deferral
-store that answers review finding S2. It differs from the RTL of run P8 only
-in three selects rewritten for Icarus, which the X check needed. From here an RTL
-change needs a reason from a report, a review finding or a failing test. The
-outline that 46% starting utilization gives on this netlist (71,951 cells in
-flat synthesis) is a 217.728 x 146.880 um die with a 213.408 x 142.560 um
-core (doc/spec.rst, section 14.7).
+**RTL freeze.** The RTL was frozen at commit `b63e629`, with the deferral
+store that answers review finding S2. One change has been made since, at
+commit `2f7f8a2`, for a failing sign-off check: `addr_gen` sets the diagonal
+of its lane-match bits instead of reading it from registers that have no
+reset (the `rtl` check of run P8). The outline that 46% starting utilization
+gives on the frozen netlist (71,951 cells in flat synthesis) is a
+217.728 x 146.880 um die with a 213.408 x 142.560 um core (doc/spec.rst,
+section 14.7).
 
-**Not signed off.** No run has reached GDS, so there is no whole `signoff`
-run yet and signoff/pending lists every check as open. Run P6 (RTL before
-the deferral store) routed in detail for 110 minutes and was stopped in the
-first repair iteration at 23,406 violations, mostly end-of-line keep-out on
-M2. Run P8 is the frozen RTL through global routing, and its first pass of
-detailed routing left 31,679 violations of the same kinds. The timing figures
-below are the flow's with 5% derates and reconvergence removal on the
-global-routing estimate of parasitics, not sign-off's. The figures come from
-the runs named in the last column; runs/index.rst lists every run, and
-runs/p6_p8_tree_rework.rst records P6 to P8.
+**Not signed off.** Run P8 (commit `9c81a41`, the frozen RTL before three
+selects were rewritten for Icarus) reached GDS, but its detailed route was a
+diagnostic run stopped after the first pass, with 31,679 violations. The
+whole `signoff run --record` on it ends in SIGNOFF FAIL. Beside the route's
+own shorts and spacing errors (routing, DRC, LVS), it misses setup by
+101.3 ps, port skew by 27 ps, the slew limit on 42 pins and the IR-drop
+limit, and its `rtl` and `structure` items were fixed after it. Every other
+check passes in substance, among them equivalence, gate-level simulation,
+crossings, constraints, exceptions, placement, grid, power and coverage.
+Run P9 (frozen RTL, commit `b63e629`) was in its detailed route, with the full
+repair iterations, when this was written. The figures come from the runs
+named in the last column; runs/index.rst lists every run, and
+runs/p8_first_full_pass.rst records the whole sign-off run.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -60.9 ps at global routing, derated (a fine clock gate's enable; the return path's drain select at -53 ps); sign-off's figure not yet measured | P8 |
-| Hold at SS and FF, 8 ps | WNS >= 0 | -3.5 ps at SS and -25.7 ps at FF at global routing, derated, with 1,238 hold buffers; a derated second pass, now in the flow's global-routing stage, took them to +5.0 and +1.7 ps with 96 more on a copy of that database | P8 |
-| Placed setup slack (trial target) | >= -50 ps | +20.1 ps after placement repair, -65.8 ps before (flow timing) | P8 |
-| Dense stream, cycles per output line | <= 2.0 | 1.99; at an odd element offset with returns 40 to 100 cycles after their commands 2.04 (1.95 to 2.06 over 40 seeds) | `signoff run --only bench`, commit `d76f3b1`; bench `test=dense`, commit `80c7a1e` |
-| Scattered stream, reads per cycle | >= 1.0 | 1.00 | `signoff run --only bench`, commit `d76f3b1` |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -101.3 ps in `func` (deferral store to `line_out`, 1,518 of 28,166 endpoints), about 60 ps of it skew between clock gate branches | P8, sign-off, first-pass route |
+| Hold at SS and FF, 8 ps | WNS >= 0 | -16.8 ps at FF in `func` (30 endpoints), -32.3 ps at FF in `shift` (`rst_n` into the reset synchronizer) | P8, sign-off |
+| Placed setup slack (trial target) | >= -50 ps | +20.1 ps after placement repair (flow timing) | P8, P9 |
+| Clock skew of flop-to-flop paths (cycle budget) | 15 ps | 101.7 ps for `clk`, 31.5 ps for `ctl_clk` at SS (own check) | P8 |
+| Port register skew | 50 ps from the mean | 76.9 ps at SS, 42 of 1,818 port registers over | P8, sign-off |
+| Dense stream, cycles per output line | <= 2.0 | 1.99 | P8, sign-off (bench) |
+| Scattered stream, reads per cycle | >= 1.0 | 1.00 | P8, sign-off (bench) |
 | Merge reach: one read per line for up to 16 hits | 16 reads for the transpose case | 16; two interleaved streams of 512 indices 56 against 32 (deferral store full, listed) | `model/merge_reach.py` |
-| Standard cells | about 52,000 (ceiling 104,000) | 71,951 in synthesis; 77,646 at global routing with tree, repair and hold buffers, taps left out | P8 |
-| Outline | 1.5:1, 46% starting utilization | 217.728 x 146.880 um die, 213.408 x 142.560 um core; 45.7% at the floorplan | P8 |
+| Standard cells | about 52,000 (ceiling 104,000) | 71,939 in synthesis (sign-off's count); 77,646 at global routing with tree, repair and hold buffers, taps left out | P8 |
+| Outline | 1.5:1, 46% starting utilization | 217.728 x 146.880 um die, 213.408 x 142.560 um core; 45.8% at the floorplan | P8 |
 | Routing layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals | P8 |
-| SLVT share of cells | <= 25% | 13.4% of 72,686 cells at placement | P8 |
-| Static IR drop per rail | <= 3% | not measured yet (needs the routed grid) | |
-| Idle power / workload power | <= 15% | not measured on the frozen RTL; 10.7% on P5's global-routing netlist | P5 |
+| SLVT share of cells | <= 25% | 13.8% of 77,634 cells | P8, final database |
+| Static IR drop per rail | <= 3% | VSS 5.51%, VDD 4.12%, worst at the east `line_buffer` macros | P8, sign-off |
+| Idle power / workload power | <= 15% | 7.8% (2.378 of 30.575 mW, standard cells, typical corner, extracted parasitics) | P8, final netlist |
 | Return to reassembly write | 5 cycles | 5 cycles by construction, the deferral store's write at 4 (doc/spec.rst, section 8) | |
 
 What is closed: the RTL of every unit at full size, frozen, with the review
 findings of the plan, the second review and the review of the deferral store
 covered by the bench; the reference model and the self-checking bench (11
-runs, every one of 822 lines and 352 branches covered, 30 of 30 and 17 of 20
-mutants caught, `signoff run --only lock,design,bench,coverage,mutants`
-passing on commit `b63e629`); the Murphi models (`make model`, which do not cover the deferral
-store); the constraints of both modes; the flow from synthesis to GDS, run
-through global routing on the frozen RTL, with placement repair, scan swap,
-nine chains reordered by clock leaf after the tree, the register files
-clocked 100 ps ahead of the flops and `ctl_clk` balanced to `clk`, and hold
-repaired with and without derates; the hand-off views target; and the
-project's own checks with their fault tests. On P8's global-routing
-netlist the scan shift passes through all nine chains (13,149 flops), and the
-X check passes on the frozen RTL; the clock skew check fails (420.9 ps
-against 15 ps, listed).
+runs; in P8's sign-off run every one of 822 lines and 352 branches covered
+and 30 of 30 and 17 of 20 mutants caught); the Murphi models (`make model`,
+which do not cover the deferral store); the constraints of both modes; the
+flow from synthesis to GDS, with placement repair, scan swap, nine chains
+reordered by clock leaf after the tree, the register files clocked 100 ps
+ahead of the flops and `ctl_clk` balanced to `clk`, and hold repaired with
+and without derates; the hand-off views target; and the project's own checks
+with their fault tests. On P8's final database the scan shift passes through
+all nine chains (13,149 flops), the X check, utilization, SLVT share and idle
+power pass, and the clock skew check fails (listed).
 
-What is open: detailed routing (P6 left 30,787 violations after the first
-pass, P7 18,381 at 90% of it and P8 31,679, mostly end-of-line keep-out on
-M2), GDS,
-the whole sign-off run, setup at global routing (-60.9 ps) and hold at FF
-(-25.7 ps), the area that the deferral store adds (review finding D6), the
-merge reach of long interleaved streams, the Murphi model of the deferral
-store, and the two ECOs. signoff/pending lists each miss with its figure.
+What is open: a detailed route that ends clean (P9 is the first to run the
+repair iterations to the end), setup and port skew, which need the clock gate
+branches balanced (trial T2 adds this to the tree stage), the IR drop at the
+east macros, the slew misses, the timing repair stage on the routed database
+(`make eco`, not yet run on a clean route), the area that the deferral store
+adds (review finding D6), the merge reach of long interleaved streams, the
+Murphi model of the deferral store, and the two ECOs. signoff/pending lists
+each miss with its figure.
 
 ## Building
 
@@ -94,6 +99,7 @@ for `make model` the Debian package `rumur`.
 | `make bench` | builds the testbench with Verilator and runs all its runs |
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages in build/flow, each redone when the content of its inputs changes |
+| `make eco` | timing repair on the routed database, writing the route stage's database again (not yet run on a clean route) |
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets |
 | `make checks`, `make checks-fault` | the project's own checks on the final database, and their fault tests |
 | `make views` | the hand-off views of the final database in build/views, listed below; `VIEW_STAGE=3_place` tries them on an earlier database |
