@@ -672,6 +672,13 @@ next edge, so it still has about 650 ps after the flop's clock-to-output. Clocki
 took that time from the activity logic in front of them, including the path from ``ret_valid``, and
 moved their scan neighbours' hold checks by the same amount.
 
+The tree builder balances the branch below each gate on its own, so the branches of different gates do
+not meet at the same time. In run P8 the mean arrival of the flops behind each gate ran from 457 ps to
+582 ps at SS, and the paths into ``line_out`` lost about 60 ps to it. After the tree, each gate of
+``clk`` whose flops arrive on average more than 10 ps before the mean of all ``clk`` flops therefore
+gets BUFx2 delay buffers at its clock input, added one at a time while the next one is expected to end
+nearer that mean. Branches that arrive late are left as built.
+
 The register files are clocked from a branch of their own that leads the flops' mean arrival by about
 100 ps at SS. Their inputs need 50 ps of hold at every corner, while the paths into and out of them have
 several hundred picoseconds of setup slack.
