@@ -114,23 +114,23 @@ the global placer's estimate of overflowed tiles.
      - p6_p8_tree_rework.rst, p8_first_full_pass.rst
    * - P9
      - b63e629 (frozen RTL)
-     - detailed routing (in progress when this table was written)
+     - detailed routing, in its third iteration when this table was written
      - +20.1 placed (flow timing); -54.5 after the tree (flow timing)
      - 0.0 placed; -33.9 after the tree
-     - +2.2 at FF after the tree, derated
-     - to be read
-     - to be read
+     - +2.2 at FF after the tree, derated; 149 hold buffers added by the derated pass at global routing
+     - none at global routing
+     - 33,048 after the first pass (40.0 min), 5,957 after the first repair iteration (65.4 min), at 14 threads
      - as P8
-     - this table
+     - p8_first_full_pass.rst
    * - T2
-     - b63e629, clock gate branches balanced in the tree stage, on P9's placement
-     - clock tree (in progress when this table was written)
-     - to be read
-     - to be read
-     - to be read
+     - b63e629, clock gate branches balanced in the tree stage (commit 7363499), on P9's placement
+     - clock tree
+     - -148.4 before the tree's repair, -54.8 after (flow timing)
+     - -69.6 before the tree's repair, -15.6 after
+     - +4.8 at SS and -0.3 at FF after the tree, derated
      - not run
      - not run
-     - as P9
+     - as P9, with 94 delayed gate branches
      - p8_first_full_pass.rst
 
 Run P4 is the placement that ``.ci/run`` made in a clean clone. It carries

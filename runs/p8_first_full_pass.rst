@@ -76,8 +76,19 @@ The mean arrival of the flops behind each clock gate at SS ranged from 457 ps
 520 ps (``u_cg_return``, 1,749) to 582 ps for a fine gate of 59 flops. The
 tree builder balances each gate's branch on its own, so the paths from the
 return and deferral registers into ``line_out`` lose about 60 ps to skew
-before any logic. Trial T2 runs a tree stage that delays every gate whose
-flops arrive more than 10 ps before the flops' mean.
+before any logic. The tree stage now delays every gate whose flops arrive
+more than 10 ps before the flops' mean (commit 7363499). Trial T2 ran it on
+P9's placement and delayed 94 gate branches, which moved the tree stage's
+figures as follows (flow timing, without derates in repair):
+
+=========================  ==================  ==================
+After the tree's repair    P9                  T2
+=========================  ==================  ==================
+setup WNS, TNS at SS       -54.5 ps, -33.9 ns  -54.8 ps, -15.6 ns
+hold WNS at SS, FF         +3.9 ps, +2.2 ps    +4.8 ps, -0.3 ps
+=========================  ==================  ==================
+
+The worst setup path did not move, so it is not a matter of skew.
 
 Sign-off
 --------
