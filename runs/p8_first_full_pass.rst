@@ -88,7 +88,9 @@ setup WNS, TNS at SS       -54.5 ps, -33.9 ns  -54.8 ps, -15.6 ns
 hold WNS at SS, FF         +3.9 ps, +2.2 ps    +4.8 ps, -0.3 ps
 =========================  ==================  ==================
 
-The worst setup path did not move, so it is not a matter of skew.
+The setup WNS did not move. The worst derated paths after T2's tree were not
+read for this record; in the repair's own nominal timing the last endpoint
+was a fine clock gate's enable (``_125405_/ENA``).
 
 Sign-off
 --------
