@@ -114,12 +114,12 @@ the global placer's estimate of overflowed tiles.
      - p6_p8_tree_rework.rst, p8_first_full_pass.rst
    * - P9
      - b63e629 (frozen RTL)
-     - detailed routing, in its third iteration when this table was written
+     - detailed routing, in its fifth iteration when this table was written
      - +20.1 placed (flow timing); -54.5 after the tree (flow timing)
      - 0.0 placed; -33.9 after the tree
      - +2.2 at FF after the tree, derated; 149 hold buffers added by the derated pass at global routing
      - none at global routing
-     - 33,048 after the first pass (40.0 min), 5,957 after the first repair iteration (65.4 min), at 14 threads
+     - 33,048 after the first pass (40.0 min), then 5,957, 5,272 and 232 after the first three repair iterations (65.4, 51.0 and 28.7 min), at 14 threads
      - as P8
      - p8_first_full_pass.rst
    * - T2

@@ -39,8 +39,9 @@ own shorts and spacing errors (routing, DRC, LVS), it misses setup by
 limit, and its `rtl` and `structure` items were fixed after it. Every other
 check passes in substance, among them equivalence, gate-level simulation,
 crossings, constraints, exceptions, placement, grid, power and coverage.
-Run P9 (frozen RTL, commit `b63e629`) was in its detailed route, with the full
-repair iterations, when this was written. The figures come from the runs
+Run P9 (frozen RTL, commit `b63e629`) was in its detailed route when this was
+written, down from 33,048 violations after the first pass to 232 after the
+third repair iteration. The figures come from the runs
 named in the last column; runs/index.rst lists every run, and
 runs/p8_first_full_pass.rst records the whole sign-off run.
 
