@@ -47,8 +47,10 @@ cells spread by 1.2 (density 0.60 to 0.42)  981                 not run
 Neither padding nor spreading changes the M2 keep-out count much, so the
 first pass's count is the router's usual start on this kit, and the first
 repair iteration removes more than four fifths of it. What limits the route
-is the time of the first two iterations, each about one and a half times the
-first pass.
+is the time of the first repair iterations. P9, on the frozen RTL and alone at
+14 threads, went from 33,048 violations after the first pass (40.0 min) to
+5,957, 5,272 and 232 after the first three repair iterations (65.4, 51.0 and
+28.7 min).
 
 Timing on the routed database
 -----------------------------
