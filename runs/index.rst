@@ -114,13 +114,13 @@ the global placer's estimate of overflowed tiles.
      - p6_p8_tree_rework.rst, p8_first_full_pass.rst
    * - P9
      - b63e629 (frozen RTL)
-     - detailed routing, in its fifth iteration when this table was written
-     - +20.1 placed (flow timing); -54.5 after the tree (flow timing)
-     - 0.0 placed; -33.9 after the tree
-     - +2.2 at FF after the tree, derated; 149 hold buffers added by the derated pass at global routing
-     - none at global routing
-     - 33,048 after the first pass (40.0 min), then 5,957, 5,272 and 232 after the first three repair iterations (65.4, 51.0 and 28.7 min), at 14 threads
-     - as P8
+     - detailed routing clean (0 violations), fill and final report; GDS being written at landing; not yet through sign-off
+     - +20.1 placed (flow timing); -54.5 after the tree (flow timing); -73.6 routed, extracted, derated (flow's final report)
+     - 0.0 placed; -33.9 after the tree; -41.0 routed
+     - +2.2 at FF after the tree, derated; +5.2 at SS and -9.3 at FF routed, derated (149 hold buffers added by the derated pass at global routing)
+     - none at global routing (M2 51.4%, M3 45.3%)
+     - 33,048 after the first pass (40.0 min), then 5,957, 5,272, 232, 13 and 0 after five repair iterations, 3 h 16 min at 14 threads; 0 antenna violations
+     - 15,005 um2 (49%) routed
      - p8_first_full_pass.rst
    * - T2
      - b63e629, clock gate branches balanced in the tree stage (commit 7363499), on P9's placement

@@ -39,9 +39,11 @@ own shorts and spacing errors (routing, DRC, LVS), it misses setup by
 limit, and its `rtl` and `structure` items were fixed after it. Every other
 check passes in substance, among them equivalence, gate-level simulation,
 crossings, constraints, exceptions, placement, grid, power and coverage.
-Run P9 (frozen RTL, commit `b63e629`) was in its detailed route when this was
-written, down from 33,048 violations after the first pass to 232 after the
-third repair iteration. The figures come from the runs
+Run P9 (frozen RTL, commit `b63e629`) is the first clean detailed route: 0
+violations after five repair iterations (3 h 16 min at 14 threads), with 0
+antenna violations. Its final report, from extracted parasitics with the
+derates, gives setup -73.6 ps at SS and hold -9.3 ps at FF. Its GDS and
+sign-off run are the next step. The figures come from the runs
 named in the last column; runs/index.rst lists every run, and
 runs/p8_first_full_pass.rst records the whole sign-off run.
 
@@ -77,8 +79,8 @@ with their fault tests. On P8's final database the scan shift passes through
 all nine chains (13,149 flops), the X check, utilization, SLVT share and idle
 power pass, and the clock skew check fails (listed).
 
-What is open: a detailed route that ends clean (P9 is the first to run the
-repair iterations to the end), setup and port skew, which need the clock gate
+What is open: the sign-off run of P9's clean route, setup (-73.6 ps on P9's
+route) and port skew, which need the clock gate
 branches balanced (trial T2 adds this to the tree stage), the IR drop at the
 east macros, the slew misses, the timing repair stage on the routed database
 (`make eco`, not yet run on a clean route), the area that the deferral store
