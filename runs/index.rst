@@ -114,7 +114,7 @@ the global placer's estimate of overflowed tiles.
      - p6_p8_tree_rework.rst, p8_first_full_pass.rst
    * - P9
      - b63e629 (frozen RTL)
-     - detailed routing clean (0 violations), fill and final report; GDS being written at landing; not yet through sign-off
+     - GDS, with a clean detailed route (0 violations); not yet through sign-off
      - +20.1 placed (flow timing); -54.5 after the tree (flow timing); -73.6 routed, extracted, derated (flow's final report)
      - 0.0 placed; -33.9 after the tree; -41.0 routed
      - +2.2 at FF after the tree, derated; +5.2 at SS and -9.3 at FF routed, derated (149 hold buffers added by the derated pass at global routing)

@@ -51,8 +51,9 @@ is the time of the first repair iterations. P9, on the frozen RTL and alone at
 14 threads, went from 33,048 violations after the first pass (40.0 min) to
 5,957, 5,272, 232, 13 and 0 after five repair iterations (65.4, 51.0, 28.7 and
 10.8 min for the first four), 3 h 16 min in all. Its final report, from
-extracted parasitics with the derates, gives the lines below, and its GDS
-and sign-off run are the next step::
+extracted parasitics with the derates, gives the lines below. Its GDS was
+written (``p9_routed.png`` is the flow's routing picture of it), and its
+sign-off run is the next step::
 
     final_timing: slow max   worst    -73.6 ps  total   -40958.5 ps
     final_timing: slow min   worst      5.2 ps  total        0.0 ps

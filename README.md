@@ -42,8 +42,9 @@ crossings, constraints, exceptions, placement, grid, power and coverage.
 Run P9 (frozen RTL, commit `b63e629`) is the first clean detailed route: 0
 violations after five repair iterations (3 h 16 min at 14 threads), with 0
 antenna violations. Its final report, from extracted parasitics with the
-derates, gives setup -73.6 ps at SS and hold -9.3 ps at FF. Its GDS and
-sign-off run are the next step. The figures come from the runs
+derates, gives setup -73.6 ps at SS and hold -9.3 ps at FF. Its GDS has been
+written (picture in runs/p9_routed.png), and its sign-off run is the next
+step. The figures come from the runs
 named in the last column; runs/index.rst lists every run, and
 runs/p8_first_full_pass.rst records the whole sign-off run.
 
