@@ -90,13 +90,18 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE         := $(SDC_FILE)
 
-# Repair margins from the tree on. Repair there runs without derates, so the
-# setup margin holds the 5% of a data path that they would add. Hold is
+# Repair margins from the tree on. Setup is repaired with the derates and
+# without reconvergence removal (nominal_timing.tcl), which already charges
+# about 13 ps too much, so the margin holds only what extraction adds. Hold is
 # repaired in two passes, the first without derates and the second with them
 # and with reconvergence removal (tree_repair.tcl), so each margin is small.
-export SETUP_SLACK_MARGIN  = 30
+export SETUP_SLACK_MARGIN  = 10
 export HOLD_SLACK_MARGIN   = 4
 export SIGNOFF_HOLD_MARGIN = 3
+
+# Sign-off found 23 pins of two scan-stitched nets over the 320 ps slew limit
+# in run P9, which the flow's estimates had kept under it.
+export SLEW_MARGIN = 10
 
 # ----------------------------------------------------------------------------
 # Routing

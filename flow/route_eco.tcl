@@ -54,6 +54,10 @@ proc net_shapes {block} {
 extract_routed 5_route_drt
 slack_line "routed"
 set before [net_shapes $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # ----------------------------------------------------------------------------
 # Setup and hold repair
@@ -71,13 +75,42 @@ global_route -congestion_iterations 30
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
+# Clock gate branches that arrive early are delayed towards the flops' mean,
+# as at the tree stage (clock_gates.tcl). Routed run P9 was built before the
+# tree stage did this: its worst path went from a flop at 559 ps to one at
+# 441 ps. The nets of the new buffers have no extracted parasitics until the
+# route, so each gate's count is judged on the extracted tree above it.
+source /opt/signoff/sdc.tcl
+source [file dirname [info script]]/clock_gates.tcl
+nominal_timing
+balance_gates $block 10.0 [mean_clock_arrival clk slow] eco_gate_clock
+signoff_timing
+slack_line "balanced"
+
+# Slew and capacitance first, since sign-off of run P8 found pins over the
+# limit, then setup and hold.
+repair_design -verbose
 nominal_timing
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer" \
   -skip_pin_swap -verbose
 signoff_timing
 repair_timing -hold -hold_margin $::env(SIGNOFF_HOLD_MARGIN) -verbose
 
+# Cells that repair left as they were are locked while the new and resized
+# ones are legalized, so that only the nets of those move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -2,11 +2,22 @@
 # route_prepare.tcl : timing settings for repair on the global routes
 # ============================================================================
 
-# The stage's repair runs on nominal timing, and route_finish.tcl restores
-# the derates.
+# The stage's repair runs setup on derated timing and hold on nominal timing,
+# as at the tree (nominal_timing.tcl), and route_finish.tcl repeats hold with
+# the derates. The flow calls repair_timing_helper once for both.
 source [file dirname [info script]]/nominal_timing.tcl
 nominal_timing
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+if {[info commands orfs_repair_timing_helper] eq ""} {
+  rename repair_timing_helper orfs_repair_timing_helper
+}
+proc repair_timing_helper {args} {
+  derated_timing
+  orfs_repair_timing_helper -setup {*}$args
+  nominal_timing
+  orfs_repair_timing_helper -hold {*}$args
+}
 
 # ----------------------------------------------------------------------------
 # Layer adjustments

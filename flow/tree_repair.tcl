@@ -3,23 +3,11 @@
 # ============================================================================
 
 set block [ord::get_db_block]
+source [file dirname [info script]]/clock_gates.tcl
 
 # ----------------------------------------------------------------------------
 # Clock buffers
 # ----------------------------------------------------------------------------
-# A buffer at x y driving a new clock net. The net takes a suffix, because
-# Verilator refuses an instance and a net of the same name in the netlist.
-proc clock_buffer {name cell input x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_clock]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  return $output
-}
 
 # Chain of count buffers from a net, placed at x y
 proc delay_chain {net prefix first count x y} {
@@ -29,16 +17,6 @@ proc delay_chain {net prefix first count x y} {
   return $net
 }
 
-# Mean arrival of a clock at a list of pins, in ps at the slow corner
-proc mean_pin_arrival {clock pins} {
-  sta::worst_slack_cmd max
-  set total 0.0
-  foreach name $pins {
-    set vertex [lindex [[get_pins $name] vertices] 0]
-    set total [expr {$total + [dict get [::clock_arrival::at_vertex $vertex rise] $clock slow]}]
-  }
-  return [expr {$total / [llength $pins] * 1e12}]
-}
 
 proc slow_register_mean {clock} {
   estimate_parasitics -placement
@@ -92,80 +70,10 @@ source [file dirname [info script]]/nominal_timing.tcl
 nominal_timing
 set dbu [$block getDbUnitsPerMicron]
 
-# ----------------------------------------------------------------------------
-# Clock gate branches
-# ----------------------------------------------------------------------------
-# The tree builder balances each gate's branch on its own, and in run P8 the
-# flops' mean arrival per gate ran from 457 ps (u_cg_line_out, 1,193 flops) to
-# 582 ps at SS, which put 60 to 100 ps of skew on the paths into line_out.
-# Each gate whose flops arrive more than 10 ps before the flops' mean gets a
-# delay chain at its clock input. Gates are taken from the most flops down,
-# and every group is measured again before its chain, because a chain ahead of
-# a gate also delays the gates below it. The chains sit at their gates, so
-# their short nets are left out of the arrivals until the next estimate.
-proc gate_flops {gate} {
-  set pins {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[string match {*DF[FHL]*} $master]} {
-        lappend pins "[$inst getName]/CLK"
-      }
-    }
-  }
-  return $pins
-}
 
-proc balance_gates {block lateness} {
-  set groups {}
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
-    set pins [gate_flops $inst]
-    if {[llength $pins] >= 8} {
-      lappend groups [list [llength $pins] $inst $pins]
-    }
-  }
-  set target [slow_register_mean clk]
-  set chains 0
-  foreach group [lsort -integer -decreasing -index 0 $groups] {
-    lassign $group count gate pins
-
-    # Gates of ctl_clk have no arrival of clk, and stay as built.
-    if {[catch {mean_pin_arrival clk $pins} before]} continue
-    if {$before > $target - $lateness} continue
-
-    # One buffer at a time, while the next one is likely to end nearer the target
-    set clock_pin [$gate findITerm CLK]
-    set box [$gate getBBox]
-    incr chains
-    set buffers 0
-    set mean $before
-    set step 0.0
-    while {$buffers < 8 && $target - $mean > $step / 2} {
-      set input [$clock_pin getNet]
-      $clock_pin disconnect
-      $clock_pin connect [clock_buffer gate_clock_${chains}_$buffers BUFx2_ASAP7_75t_L $input \
-                            [$box xMin] [$box yMin]]
-      incr buffers
-      set mean [mean_pin_arrival clk $pins]
-      set step [expr {($mean - $before) / $buffers}]
-    }
-    puts [format "tree_repair: %s (%d flops) from %.1f to %.1f ps with %d buffers" \
-            [$gate getName] $count $before $mean $buffers]
-  }
-  puts [format "tree_repair: %d gate branches delayed towards %.1f ps" $chains $target]
-}
-
+# Clock gate branches: see clock_gates.tcl.
 estimate_parasitics -placement
-balance_gates $block 10.0
+balance_gates $block 10.0 [slow_register_mean clk] gate_clock
 detailed_placement
 estimate_parasitics -placement
 
@@ -259,8 +167,10 @@ estimate_parasitics -placement
 # the xp cells.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
+derated_timing
+repair_timing_helper -setup
 nominal_timing
-repair_timing_helper
+repair_timing_helper -hold
 
 # Nominal timing gives each hold check the same margin, while the derates
 # charge a path by the length of its launch and capture branches below their
