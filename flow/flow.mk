@@ -72,7 +72,7 @@ place: floorplan
 cts: place
 	@$(STAMP) $(FLOW_STAMPS)/cts --settings "$(FLOW_SETTINGS) $(FLOW_TOOLS)" \
 	  --inputs $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc flow/config.mk \
-	  flow/tree_prepare.tcl flow/tree_repair.tcl flow/scan_restitch.tcl flow/nominal_timing.tcl $(FLOW_SDC) -- \
+	  flow/tree_prepare.tcl flow/tree_repair.tcl flow/clock_gates.tcl flow/scan_restitch.tcl flow/nominal_timing.tcl $(FLOW_SDC) -- \
 	  $(ORFS) do-cts
 
 route: cts
@@ -90,7 +90,7 @@ ECO_SETUP_MARGIN := 50
 eco: route
 	@$(STAMP) $(FLOW_STAMPS)/eco --settings "$(FLOW_SETTINGS) $(FLOW_TOOLS)" \
 	  --inputs $(FLOW_RESULTS)/5_route_drt.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/flow.mk \
-	  flow/route_eco.tcl flow/route_prepare.tcl flow/nominal_timing.tcl $(FLOW_SDC) -- \
+	  flow/route_eco.tcl flow/route_prepare.tcl flow/clock_gates.tcl flow/nominal_timing.tcl $(FLOW_SDC) -- \
 	  bash -c 'set -e; rm -f $(FLOW_RESULTS)/5_route.odb; \
 	  $(ORFS) NUM_CORES=$(ROUTE_CORES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco; \
 	  test -s $(FLOW_RESULTS)/5_route.odb || { echo "eco: no repaired database"; exit 1; }'
