@@ -95,9 +95,12 @@ export FLOW_SDC_FILE         := $(SDC_FILE)
 # about 13 ps too much, so the margin holds only what extraction adds. Hold is
 # repaired in two passes, the first without derates and the second with them
 # and with reconvergence removal (tree_repair.tcl), so each margin is small.
+# The second pass keeps 8 ps, since run P9's detailed route took its FF hold
+# from the global route's +3.0 to -9.3 ps (36 endpoints at sign-off, scan inputs
+# among them).
 export SETUP_SLACK_MARGIN  = 10
 export HOLD_SLACK_MARGIN   = 4
-export SIGNOFF_HOLD_MARGIN = 3
+export SIGNOFF_HOLD_MARGIN = 8
 
 # Sign-off found 23 pins of two scan-stitched nets over the 320 ps slew limit
 # in run P9, which the flow's estimates had kept under it.

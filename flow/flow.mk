@@ -83,10 +83,10 @@ route: cts
 	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_drt.odb'
 
 # Timing repair on the routed database. It reads the detailed route's copy and
-# writes 5_route.odb again, so a later final stage reads it. With extracted
-# parasitics the nominal setup margin holds only the derates, about 5% of a
-# 900 ps path and of the clock paths outside their common part.
-ECO_SETUP_MARGIN := 50
+# writes 5_route.odb again, so a later final stage reads it. Setup is repaired
+# on extracted parasitics with the derates and without reconvergence removal,
+# which charges about 13 ps too much already, so the margin is small.
+ECO_SETUP_MARGIN := 10
 eco: route
 	@$(STAMP) $(FLOW_STAMPS)/eco --settings "$(FLOW_SETTINGS) $(FLOW_TOOLS)" \
 	  --inputs $(FLOW_RESULTS)/5_route_drt.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/flow.mk \

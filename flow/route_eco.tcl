@@ -2,8 +2,12 @@
 # route_eco.tcl : timing repair on the routed database
 # ============================================================================
 
+# ECO_INPUT names the routed database (the detailed route's copy unless set),
+# and ECO_GRID = 1 builds the power grid again from pdn.tcl first.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_drt.odb 5_route.sdc
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route_drt.odb"}]
+set eco_grid  [expr {[info exists ::env(ECO_GRID)] ? $::env(ECO_GRID) : 0}]
+load_design $eco_input 5_route.sdc
 source [file dirname [info script]]/nominal_timing.tcl
 set_propagated_clock [all_clocks]
 signoff_timing
@@ -51,7 +55,7 @@ proc net_shapes {block} {
 # ----------------------------------------------------------------------------
 # Routed timing before repair
 # ----------------------------------------------------------------------------
-extract_routed 5_route_drt
+extract_routed [file rootname $eco_input]
 slack_line "routed"
 set before [net_shapes $block]
 set masters [dict create]
@@ -62,10 +66,27 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
-# Setup is repaired on nominal timing with the stage margin, as at the tree,
-# because every change under reconvergence removal retimes the whole tree.
-# Hold is repaired afterwards under sign-off's derates.
+# Setup is repaired on derated timing without reconvergence removal, as at the
+# tree (nominal_timing.tcl), because every change under reconvergence removal
+# retimes the whole tree. Hold is repaired afterwards under sign-off's timing.
 remove_fillers
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# For a database routed on an older grid. The signal wires stay; the detailed
+# route below finds where they short to or crowd the new straps and vias, and
+# routes those nets again.
+if {$eco_grid} {
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+  source $::env(PDN_TCL)
+  pdngen
+  puts "route_eco: power grid built again from [file tail $::env(PDN_TCL)]"
+}
 
 # The routed database keeps no global routes that repair can use (RSZ-0074),
 # so they are built again with the stage's layers and adjustments.
@@ -90,7 +111,7 @@ slack_line "balanced"
 # Slew and capacitance first, since sign-off of run P8 found pins over the
 # limit, then setup and hold.
 repair_design -verbose
-nominal_timing
+derated_timing
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer" \
   -skip_pin_swap -verbose
 signoff_timing
