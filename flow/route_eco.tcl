@@ -96,6 +96,13 @@ global_route -congestion_iterations 30
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
+# Repair reads the global routes' parasitics, as at the global routing stage:
+# on the extracted ones alone it estimates no net that it changes (EST-0027)
+# and can insert no buffer (RSZ-0075), as repair E1 showed.
+estimate_parasitics -global_routing
+signoff_timing
+slack_line "global routes"
+
 # Clock gate branches that arrive early are delayed towards the flops' mean,
 # as at the tree stage (clock_gates.tcl). Routed run P9 was built before the
 # tree stage did this: its worst path went from a flop at 559 ps to one at
