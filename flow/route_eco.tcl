@@ -88,34 +88,59 @@ if {$eco_grid} {
   puts "route_eco: power grid built again from [file tail $::env(PDN_TCL)]"
 }
 
-# The routed database keeps no global routes that repair can use (RSZ-0074),
-# so they are built again with the stage's layers and adjustments.
-source $::env(FASTROUTE_TCL)
-source [file dirname [info script]]/route_prepare.tcl
-global_route -congestion_iterations 30
-global_route -start_incremental
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-
-# Repair reads the global routes' parasitics, as at the global routing stage:
-# on the extracted ones alone it estimates no net that it changes (EST-0027)
-# and can insert no buffer (RSZ-0075), as repair E1 showed.
-estimate_parasitics -global_routing
-signoff_timing
-slack_line "global routes"
+# Cells that repair left as they were are locked while the new and resized
+# ones are legalized, so that only the nets of those move.
+proc legalize_new {block masters} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
 
 # Clock gate branches that arrive early are delayed towards the flops' mean,
-# as at the tree stage (clock_gates.tcl). Routed run P9 was built before the
-# tree stage did this: its worst path went from a flop at 559 ps to one at
-# 441 ps. The nets of the new buffers have no extracted parasitics until the
-# route, so each gate's count is judged on the extracted tree above it.
+# as at the tree stage (clock_gates.tcl), on the extracted parasitics. Routed
+# run P9 was built before the tree stage did this: its worst path went from a
+# flop at 559 ps to one at 441 ps. The nets of the new buffers have no
+# extracted parasitics until the route, so each gate's count is judged on the
+# extracted tree above it. On the global routes' parasitics the flops' mean
+# read 521 ps against 470 extracted, and 86 branches were delayed for it
+# (repair E2, stopped).
 source /opt/signoff/sdc.tcl
 source [file dirname [info script]]/clock_gates.tcl
 nominal_timing
 balance_gates $block 10.0 [mean_clock_arrival clk slow] eco_gate_clock
 signoff_timing
 slack_line "balanced"
+legalize_new $block $masters
 
-# Slew and capacitance first, since sign-off of run P8 found pins over the
+# The routed database keeps no global routes that repair can use (RSZ-0074),
+# so they are built again with the stage's layers and adjustments. Repair
+# estimates the nets that it changes on them, while every other net keeps its
+# extracted parasitics: on the extracted ones alone repair estimates no net
+# that it changes (EST-0027) and inserts no buffer (RSZ-0075, repair E1).
+source $::env(FASTROUTE_TCL)
+source [file dirname [info script]]/route_prepare.tcl
+global_route -congestion_iterations 30
+global_route -start_incremental
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+estimate_parasitics -global_routing
+foreach scene {slow fast} {
+  read_spef -corner $scene $::env(RESULTS_DIR)/[file rootname $eco_input].spef
+}
+signoff_timing
+slack_line "global routes"
+
+# Slew and capacitance first, since sign-off of run P9 found pins over the
 # limit, then setup and hold.
 repair_design -verbose
 derated_timing
@@ -123,23 +148,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,
   -skip_pin_swap -verbose
 signoff_timing
 repair_timing -hold -hold_margin $::env(SIGNOFF_HOLD_MARGIN) -verbose
-
-# Cells that repair left as they were are locked while the new and resized
-# ones are legalized, so that only the nets of those move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_new $block $masters
 
 # ----------------------------------------------------------------------------
 # New wires for the touched nets
