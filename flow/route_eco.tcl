@@ -53,22 +53,8 @@ proc net_shapes {block} {
 }
 
 # ----------------------------------------------------------------------------
-# Routed timing before repair
-# ----------------------------------------------------------------------------
-extract_routed [file rootname $eco_input]
-slack_line "routed"
-set before [net_shapes $block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
-# Setup is repaired on derated timing without reconvergence removal, as at the
-# tree (nominal_timing.tcl), because every change under reconvergence removal
-# retimes the whole tree. Hold is repaired afterwards under sign-off's timing.
 remove_fillers
 
 # ----------------------------------------------------------------------------
@@ -86,6 +72,19 @@ if {$eco_grid} {
   source $::env(PDN_TCL)
   pdngen
   puts "route_eco: power grid built again from [file tail $::env(PDN_TCL)]"
+}
+
+# ----------------------------------------------------------------------------
+# Routed timing before repair
+# ----------------------------------------------------------------------------
+# Extracted after the grid, since the grid's global_connect drops parasitics
+# that were read before it (repair E3 balanced on none).
+extract_routed [file rootname $eco_input]
+slack_line "routed"
+set before [net_shapes $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # Cells that repair left as they were are locked while the new and resized
@@ -123,25 +122,24 @@ signoff_timing
 slack_line "balanced"
 legalize_new $block $masters
 
-# The routed database keeps no global routes that repair can use (RSZ-0074),
-# so they are built again with the stage's layers and adjustments. Repair
-# estimates the nets that it changes on them, while every other net keeps its
-# extracted parasitics: on the extracted ones alone repair estimates no net
-# that it changes (EST-0027) and inserts no buffer (RSZ-0075, repair E1).
+# Global routes are built again with the stage's layers and adjustments, for
+# the nets that repair changes. Repair runs on the extracted parasitics, where
+# it estimates no net that it changes (EST-0027) and inserts no buffer on a
+# setup path (RSZ-0075), so setup is repaired by sizing. Estimating every net
+# on the global routes instead stopped repair E3 on RSZ-0074: global routing
+# of a routed database leaves some nets' routes short of their pins.
 source $::env(FASTROUTE_TCL)
 source [file dirname [info script]]/route_prepare.tcl
 global_route -congestion_iterations 30
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-estimate_parasitics -global_routing
-foreach scene {slow fast} {
-  read_spef -corner $scene $::env(RESULTS_DIR)/[file rootname $eco_input].spef
-}
 signoff_timing
-slack_line "global routes"
 
 # Slew and capacitance first, since sign-off of run P9 found pins over the
-# limit, then setup and hold.
+# limit, then setup and hold. Setup is repaired on derated timing without
+# reconvergence removal, as at the tree (nominal_timing.tcl), because every
+# change under reconvergence removal retimes the whole tree. Hold is repaired
+# afterwards under sign-off's timing.
 repair_design -verbose
 derated_timing
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer" \
