@@ -88,22 +88,27 @@ foreach inst [$block getInsts] {
 }
 
 # Cells that repair left as they were are locked while the new and resized
-# ones are legalized, so that only the nets of those move.
+# ones are legalized, so that only the nets of those move. The tree's cells
+# count too, whatever their status: left free, detailed placement moved 1,451
+# cells in repair E4, and their nets lost the extracted parasitics.
 proc legalize_new {block masters} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    set status [$inst getPlacementStatus]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && $status ni {LOCKED FIXED COVER}} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend locked [list $inst $status]
     }
   }
   detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
   }
   check_placement -verbose
+  puts "route_eco: [expr {[llength [$block getInsts]] - [llength $locked]}] cells free in legalization"
 }
 
 # Clock gate branches that arrive early are delayed towards the flops' mean,
@@ -121,6 +126,7 @@ balance_gates $block 10.0 [mean_clock_arrival clk slow] eco_gate_clock
 signoff_timing
 slack_line "balanced"
 legalize_new $block $masters
+slack_line "legalized"
 
 # Global routes are built again with the stage's layers and adjustments, for
 # the nets that repair changes. Repair runs on the extracted parasitics, where
@@ -133,7 +139,15 @@ source [file dirname [info script]]/route_prepare.tcl
 global_route -congestion_iterations 30
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# Legalization and global routing left repair E4 with timing that had lost the
+# extracted parasitics (no setup miss at all, and hold misses of 121 ps), so
+# they are read again; the balancing buffers' nets stay unextracted.
+foreach scene {slow fast} {
+  read_spef -corner $scene $::env(RESULTS_DIR)/[file rootname $eco_input].spef
+}
 signoff_timing
+slack_line "global routes"
 
 # Slew and capacitance first, since sign-off of run P9 found pins over the
 # limit, then setup and hold. Setup is repaired on derated timing without
