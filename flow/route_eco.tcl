@@ -108,7 +108,11 @@ proc legalize_new {block masters} {
     $inst setPlacementStatus $status
   }
   check_placement -verbose
-  puts "route_eco: [expr {[llength [$block getInsts]] - [llength $locked]}] cells free in legalization"
+  set free 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {LOCKED FIXED COVER}} { incr free }
+  }
+  puts "route_eco: [llength $locked] cells locked, [expr {$free - [llength $locked]}] new or resized cells legalized"
 }
 
 # Clock gate branches that arrive early are delayed towards the flops' mean,
