@@ -722,13 +722,18 @@ M7 gives each layer one pin every 360 nm, at least five tracks apart.
 
 The power grid is built from the layers below.
 
-========  ====================================================
+========  =========================================================================================
 Layers    Use
-========  ====================================================
+========  =========================================================================================
 M1, M2    rails along the standard-cell rows
-M5, M6    straps over the rows and the macros
+M5, M6    straps over the rows and the macros, a pair every 5.4 um; over each macro M5 straps every
+          1.08 um as well, joined to the macro's M4 supply pins and to the M6 straps
+M7        straps every 10.8 um for each net, joining M6 to M8
 M8, M9    mesh, whose M9 straps are the block's supply pins
-========  ====================================================
+========  =========================================================================================
+
+The macro straps and the M7 pitch come from the drop of the first routed layouts, where the east macros
+met one M5 strap a net and VSS reached M7 only 8 to 16 um away.
 
 Static drop must stay within 3% per rail at the sustained workload's power, with each macro taken at 1.2
 mW. The analysis runs at the typical corner (0.70 V), so each rail may drop 21 mV. Because the block is

@@ -1,0 +1,124 @@
+P9 signed off as routed, a stronger grid, and repair of the routed database
+============================================================================
+
+Run P9 (frozen RTL, commit b63e629) is the first clean detailed route. This
+record holds its whole sign-off run, the project's own checks on its final
+database, the grid trial T3 that the IR-drop miss called for, the repair
+rounds E1 to E5 on its routed database, and run P10, the first run of the
+flow with the changes that these gave.
+
+Sign-off of P9
+--------------
+
+``signoff run signoff/gather_engine.toml -j 10 --record`` on P9's GDS, with
+the configuration and RTL of commit 772eea6 (the RTL of commit 2f7f8a2, whose
+only change after the freeze sets the lane-match diagonal; the equivalence
+and ``rtl`` items compare that RTL with P9's netlist and pass). It ran from
+01:22 to 02:58 (the timing audits take most of it) and ended::
+
+    SIGNOFF FAIL gather_engine (not signed off): 19 passed; failed: rtl, structure, routing, drc, lvs;
+    open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The five failed items failed only on their pending rows, which described run
+P8's first-pass route and were no longer true: routing (7 items), DRC on the
+66 windows drawn, LVS, ``rtl`` and ``structure`` pass on P9. The rows were
+removed. The four open items are P9's real misses:
+
+======================  =====================================================================================
+Item                    P9
+======================  =====================================================================================
+slack                   setup -73.6 ps at SS in ``func`` (``ret0_tag[3]`` to ``u_line_table.line_hit[1]``,
+                        launch clock 559 ps, capture clock 441 ps), 1,952 of 28,166 endpoints, 40.96 ns in
+                        all; hold -9.3 ps at FF and -2.4 ps at TT (a scan input, 36 endpoints at FF)
+clocks                  port skew 60.5 ps at SS against 50 (150 of 1,818 port registers), 52.2 at TT, 50.3 at FF
+electrical              23 pins over the 320 ps slew limit at SS, worst 364.4 ps
+ir                      VSS 5.51% (38.6 mV), VDD 4.12% (28.8 mV) against 3%, at the east ``line_buffer`` macros
+======================  =====================================================================================
+
+Against P8's diagnostic route, setup is 27.7 ps better, hold at FF 7.5 ps
+better and the ``shift`` hold miss on ``rst_n`` is gone; port skew is better
+(60.5 against 76.9 ps) but now spread over more registers. The IR figures are
+P8's to the digit, since neither the grid nor the placement of the macros
+changed. runs/signoff.csv holds the run's figures.
+
+The project's own checks on P9's final database (``make checks``):
+
+==================  =====================================================================================
+Check               P9
+==================  =====================================================================================
+scan shift          PASS, 9 chains, 13,149 flops, every chain shifted at its table length
+X check             PASS, control outputs known on all 885 cycles after reset
+utilization         PASS, 45.8% at the floorplan
+SLVT share          PASS, 14.7% of 78,136 cells
+clock skew          FAIL, 100.57 ps for ``clk`` at SS (``enable_line_out`` to ``u_line_out.last_keep[1]``),
+                    38.36 ps for ``ctl_clk``; insertion of ``clk`` 319 to 567 ps at SS
+idle power          PASS, 2.436 mW idle against 30.836 mW of the workload (7.9%)
+merge reach         MISSED, ``two_streams_512`` (the model, unchanged)
+==================  =====================================================================================
+
+Trial T3: the grid over the register files
+------------------------------------------
+
+Sign-off's drop map of P8 put the worst nodes at the macros ``g_ram[6]`` and
+``g_ram[7]`` on the east edge (VSS) and ``g_ram[2]`` and ``g_ram[3]`` (VDD).
+Two causes were read from the grid. The M7 straps stood every 21.6 um for
+each net, so the nearest VSS M7 straps to the east macros were at x = 198.3
+um, 8 to 16 um from them along the 0.288 um M6 straps. And the core's M5
+straps, every 5.4 um, crossed each 8.36 um wide macro once for each net or
+only at its edge, where pdngen placed no via (88 PDN-0110 warnings).
+
+The trial took P8's tree database, removed the grid, built it again with
+pdngen from each variant of flow/pdn.tcl, and solved it with OpenROAD's
+``analyze_power_grid`` under the settings of P8's sign-off run (its bump
+points, layer resistances and cell powers). The unchanged grid gave P8's
+sign-off figures to the digit, so the trial measures what sign-off measures:
+
+==============================================  ===============  ===============  =================================
+Grid                                            VSS              VDD              Worst node
+==============================================  ===============  ===============  =================================
+as in P8 and P9                                 5.51% (38.6 mV)  4.12% (28.8 mV)  ``g_ram[7]``, ``g_ram[3]``
+M5 straps every 1.08 um over the macros         5.76% (40.3 mV)  3.13% (21.9 mV)  ``g_ram[6]``, ``g_ram[2]``
+M7 straps every 10.8 um                         2.82% (19.7 mV)  2.66% (18.6 mV)  ``g_ram[5]``, ``g_ram[3]``
+both                                            1.98% (13.9 mV)  2.06% (14.4 mV)  ``macro_clock_10`` (197.4, 87.5)
+==============================================  ===============  ===============  =================================
+
+Both changes went into flow/pdn.tcl (commit 35d1466). The M7 straps take
+10% of M7's tracks instead of 5%. On P9's routed database the new shapes
+overlap the wires of 328 signal nets (213 M5, 113 M7 and 37 M6 shapes).
+
+Repair of P9's routed database
+------------------------------
+
+flow/route_eco.tcl repairs a routed database and routes again only what it
+changed. Its rounds on P9's route (``FLOW_VARIANT=eco9``), in order:
+
+* E1 (the script of commit 35d1466): gate branches balanced on the extracted
+  parasitics (57 branches towards the flops' mean of 470.0 ps; TNS from
+  -40.96 to -30.76 ns, WNS -74.3 ps), then setup repair on nominal timing
+  with a 50 ps margin. Repair estimated no net that it changed (EST-0027) and
+  inserted no buffer (RSZ-0075 on every try), so it only resized 520 cells;
+  79 hold buffers followed. Its detailed route went through every region at
+  about 12 minutes for each tenth at six threads, and was stopped so that the
+  grid could go into the same route.
+* E2: the grid built again, then parasitics estimated on the global routes
+  for every net. The flops' mean then read 521.3 ps, 86 branches were
+  delayed for it, and repair stopped on EST-0104 because the balancing edits
+  were left unestimated.
+* E3: balancing on the extracted parasitics, but read before the grid, whose
+  ``global_connect`` dropped them: the mean read 316.3 ps. Repair then
+  stopped on RSZ-0074, since global routing of a routed database leaves some
+  nets' routes short of their pins.
+* E4: extraction after the grid. Legalization and global routing dropped the
+  extracted parasitics again, so setup repair found no miss and hold repair
+  inserted over 1,000 buffers against misses of up to 121 ps that were not
+  there. It was stopped before its route.
+* E5: the extracted parasitics read again after global routing. The lines
+  that the script prints::
+
+      route_eco: routed         slow max -74.5 (-40263)  fast min -9.1 (-124)   slow min 5.4 (0)
+      route_eco: balanced       slow max -75.2 (-31004)  fast min -16.3 (-114)  slow min -12.1 (-37)
+      route_eco: legalized      slow max -75.2 (-31004)  fast min -16.3 (-114)  slow min -12.1 (-37)
+      route_eco: global routes  slow max -74.5 (-30233)  fast min -18.2 (-149)  slow min -15.9 (-55)
+
+  (worst slack and, in brackets, total negative slack in ps, with sign-off's
+  derates and reconvergence removal).
