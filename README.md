@@ -30,40 +30,41 @@ gives on the frozen netlist (71,951 cells in flat synthesis) is a
 217.728 x 146.880 um die with a 213.408 x 142.560 um core (doc/spec.rst,
 section 14.7).
 
-**Not signed off.** Run P8 (commit `9c81a41`, the frozen RTL before three
-selects were rewritten for Icarus) reached GDS, but its detailed route was a
-diagnostic run stopped after the first pass, with 31,679 violations. The
-whole `signoff run --record` on it ends in SIGNOFF FAIL. Beside the route's
-own shorts and spacing errors (routing, DRC, LVS), it misses setup by
-101.3 ps, port skew by 27 ps, the slew limit on 42 pins and the IR-drop
-limit, and its `rtl` and `structure` items were fixed after it. Every other
-check passes in substance, among them equivalence, gate-level simulation,
-crossings, constraints, exceptions, placement, grid, power and coverage.
-Run P9 (frozen RTL, commit `b63e629`) is the first clean detailed route: 0
-violations after five repair iterations (3 h 16 min at 14 threads), with 0
-antenna violations. Its final report, from extracted parasitics with the
-derates, gives setup -73.6 ps at SS and hold -9.3 ps at FF. Its GDS has been
-written (picture in runs/p9_routed.png), and its sign-off run is the next
-step. The figures come from the runs
-named in the last column; runs/index.rst lists every run, and
-runs/p8_first_full_pass.rst records the whole sign-off run.
+**Not signed off.** Run P9 (frozen RTL, commit `b63e629`) is the first
+clean detailed route (0 violations, 0 antenna violations) and has been through
+the whole `signoff run --record` (runs/p9_signoff_and_repair.rst). It ends in
+SIGNOFF FAIL with four items open: setup misses by 73.6 ps at SS (1,952 of
+28,166 endpoints) and hold by 9.3 ps at FF, port skew is 60.5 ps against 50,
+23 pins are over the slew limit, and static IR drop is 5.51% (VSS) and 4.12%
+(VDD) against 3%. Everything else passes, routing, DRC on the drawn windows
+and LVS among it. The figures below come from the runs named in the last
+column; runs/index.rst lists every run.
+
+Since P9 the flow has changed for each open item, and no sign-off run has
+judged the changes yet: the grid has M7 straps every 10.8 um and M5 straps
+over the register files (trial T3 puts the drop at 1.98% and 2.06%), the tree
+stage delays early clock gate branches towards the flops' mean, setup is
+repaired on derated timing, and slew with a 10% margin. Run P10 takes these
+changes from synthesis; a repair of P9's routed database (round E5 of `make
+eco`'s script, with the new grid) is the other route to a sign-off run.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -101.3 ps in `func` (deferral store to `line_out`, 1,518 of 28,166 endpoints), about 60 ps of it skew between clock gate branches | P8, sign-off, first-pass route |
-| Hold at SS and FF, 8 ps | WNS >= 0 | -16.8 ps at FF in `func` (30 endpoints), -32.3 ps at FF in `shift` (`rst_n` into the reset synchronizer) | P8, sign-off |
-| Placed setup slack (trial target) | >= -50 ps | +20.1 ps after placement repair (flow timing) | P8, P9 |
-| Clock skew of flop-to-flop paths (cycle budget) | 15 ps | 101.7 ps for `clk`, 31.5 ps for `ctl_clk` at SS (own check) | P8 |
-| Port register skew | 50 ps from the mean | 76.9 ps at SS, 42 of 1,818 port registers over | P8, sign-off |
-| Dense stream, cycles per output line | <= 2.0 | 1.99 | P8, sign-off (bench) |
-| Scattered stream, reads per cycle | >= 1.0 | 1.00 | P8, sign-off (bench) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -73.6 ps in `func` (`ret0_tag[3]` to `u_line_table.line_hit[1]`, launch clock 559 ps against capture 441 ps), 1,952 of 28,166 endpoints | P9, sign-off |
+| Hold at SS and FF, 8 ps | WNS >= 0 | -9.3 ps at FF in `func` and `shift` (36 endpoints, a scan input the worst), -2.4 ps at TT | P9, sign-off |
+| Placed setup slack (trial target) | >= -50 ps | +20.1 ps after placement repair (flow timing) | P9 |
+| Clock skew of flop-to-flop paths (cycle budget) | 15 ps | 100.6 ps for `clk`, 38.4 ps for `ctl_clk` at SS (own check) | P9, final database |
+| Port register skew | 50 ps from the mean | 60.5 ps at SS, 150 of 1,818 port registers over | P9, sign-off |
+| Dense stream, cycles per output line | <= 2.0 | 1.99 | P9, sign-off (bench) |
+| Scattered stream, reads per cycle | >= 1.0 | 1.00 | P9, sign-off (bench) |
 | Merge reach: one read per line for up to 16 hits | 16 reads for the transpose case | 16; two interleaved streams of 512 indices 56 against 32 (deferral store full, listed) | `model/merge_reach.py` |
-| Standard cells | about 52,000 (ceiling 104,000) | 71,939 in synthesis (sign-off's count); 77,646 at global routing with tree, repair and hold buffers, taps left out | P8 |
-| Outline | 1.5:1, 46% starting utilization | 217.728 x 146.880 um die, 213.408 x 142.560 um core; 45.8% at the floorplan | P8 |
-| Routing layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals | P8 |
-| SLVT share of cells | <= 25% | 13.8% of 77,634 cells | P8, final database |
-| Static IR drop per rail | <= 3% | VSS 5.51%, VDD 4.12%, worst at the east `line_buffer` macros | P8, sign-off |
-| Idle power / workload power | <= 15% | 7.8% (2.378 of 30.575 mW, standard cells, typical corner, extracted parasitics) | P8, final netlist |
+| Standard cells | about 52,000 (ceiling 104,000) | 72,095 in synthesis (sign-off's count); 78,136 in the final database with tree, repair and hold buffers | P9 |
+| Outline | 1.5:1, 46% starting utilization | 217.728 x 146.880 um die, 213.408 x 142.560 um core; 45.8% at the floorplan | P9 |
+| Routing layers | M1 to M7, M8 and M9 for power | M2 to M7 for signals | P9 |
+| Slew at every pin | 320 ps | 23 pins over at SS, worst 364.4 ps | P9, sign-off |
+| SLVT share of cells | <= 25% | 14.7% of 78,136 cells | P9, final database |
+| Static IR drop per rail | <= 3% | VSS 5.51%, VDD 4.12%, worst at the east `line_buffer` macros; 1.98% and 2.06% with the new grid on P8's tree database (trial, not sign-off) | P9, sign-off; T3 |
+| Idle power / workload power | <= 15% | 7.9% (2.436 of 30.836 mW, standard cells, typical corner, extracted parasitics) | P9, final netlist |
 | Return to reassembly write | 5 cycles | 5 cycles by construction, the deferral store's write at 4 (doc/spec.rst, section 8) | |
 
 What is closed: the RTL of every unit at full size, frozen, with the review
@@ -76,18 +77,19 @@ flow from synthesis to GDS, with placement repair, scan swap, nine chains
 reordered by clock leaf after the tree, the register files clocked 100 ps
 ahead of the flops and `ctl_clk` balanced to `clk`, and hold repaired with
 and without derates; the hand-off views target; and the project's own checks
-with their fault tests. On P8's final database the scan shift passes through
+with their fault tests. On P9's final database the scan shift passes through
 all nine chains (13,149 flops), the X check, utilization, SLVT share and idle
-power pass, and the clock skew check fails (listed).
+power pass, and the clock skew check fails (listed). P9's route is clean in
+routing, DRC and LVS at sign-off.
 
-What is open: the sign-off run of P9's clean route, setup (-73.6 ps on P9's
-route) and port skew, which need the clock gate
-branches balanced (trial T2 adds this to the tree stage), the IR drop at the
-east macros, the slew misses, the timing repair stage on the routed database
-(`make eco`, not yet run on a clean route), the area that the deferral store
-adds (review finding D6), the merge reach of long interleaved streams, the
-Murphi model of the deferral store, and the two ECOs. signoff/pending lists
-each miss with its figure.
+What is open: setup (-73.6 ps on P9's route), hold at FF, port skew and the
+slew misses, for which the tree and repair changes since P9 have not yet been
+judged by sign-off; the IR drop, whose grid change has not yet been judged by
+sign-off; the repair of a routed database (`make eco`), whose rounds on P9
+are recorded in runs/p9_signoff_and_repair.rst; the area that the deferral
+store adds (review finding D6); the merge reach of long interleaved streams;
+the Murphi model of the deferral store; and the two ECOs. signoff/pending
+lists each miss with its figure.
 
 ## Building
 
@@ -103,7 +105,7 @@ for `make model` the Debian package `rumur`.
 | `make bench` | builds the testbench with Verilator and runs all its runs |
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages in build/flow, each redone when the content of its inputs changes |
-| `make eco` | timing repair on the routed database, writing the route stage's database again (not yet run on a clean route) |
+| `make eco` | repair of the routed database (gate branches, slew, setup, hold; `ECO_GRID=1` builds the grid again first), routing only what it changed, writing the route stage's database again |
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets |
 | `make checks`, `make checks-fault` | the project's own checks on the final database, and their fault tests |
 | `make views` | the hand-off views of the final database in build/views, listed below; `VIEW_STAGE=3_place` tries them on an earlier database |
