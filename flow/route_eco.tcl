@@ -37,7 +37,11 @@ proc slack_line {label} {
   puts "route_eco: $line"
 }
 
-# Pins and places of every signal net, to find the nets that repair touched
+# Pins, places and footprints of every signal net, to find the nets that
+# repair touched. A cell sized up has its pins elsewhere, so its nets count as
+# touched too; repair E5 left the footprint out and kept the old wires of
+# 1,167 cells that were sized up. The kit's threshold flavours of a cell share
+# one layout, so a change of flavour alone touches nothing.
 proc net_shapes {block} {
   set shapes [dict create]
   foreach net [$block getNets] {
@@ -45,7 +49,8 @@ proc net_shapes {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+      set footprint [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/$footprint"
     }
     dict set shapes [$net getName] [lsort $pins]
   }
