@@ -4,9 +4,11 @@ Runs
 Every run of the flow that decided something is listed below, newest last.
 Slack is setup slack at the SS corner with 5% derates and 30 ps uncertainty,
 with ideal clocks up to placement; TNS is in ns. From the clock tree on, the
-flow repairs and reports with derates and reconvergence removal off and a
-30 ps setup margin in their place, so those figures are the flow's and not
-sign-off's. Runs P1 to P4 ended at placement, where the overflow column gives
+flow of runs P5 to P9 repairs and reports with derates and reconvergence
+removal off and a 30 ps setup margin in their place, so those figures are the
+flow's and not sign-off's. From run P10 on, setup is repaired with the
+derates and without reconvergence removal and a 10 ps margin, and the tree
+stage reports with both. Runs P1 to P4 ended at placement, where the overflow column gives
 the global placer's estimate of overflowed tiles.
 
 .. list-table::
@@ -114,14 +116,14 @@ the global placer's estimate of overflowed tiles.
      - p6_p8_tree_rework.rst, p8_first_full_pass.rst
    * - P9
      - b63e629 (frozen RTL)
-     - GDS, with a clean detailed route (0 violations); not yet through sign-off
-     - +20.1 placed (flow timing); -54.5 after the tree (flow timing); -73.6 routed, extracted, derated (flow's final report)
+     - GDS, with a clean detailed route (0 violations); whole sign-off run (SIGNOFF FAIL: ir, slack, clocks, electrical open)
+     - +20.1 placed (flow timing); -54.5 after the tree (flow timing); -73.6 routed, extracted, derated (flow's final report and sign-off)
      - 0.0 placed; -33.9 after the tree; -41.0 routed
-     - +2.2 at FF after the tree, derated; +5.2 at SS and -9.3 at FF routed, derated (149 hold buffers added by the derated pass at global routing)
+     - +2.2 at FF after the tree, derated; +5.2 at SS and -9.3 at FF routed, derated (149 hold buffers added by the derated pass at global routing); sign-off the same, 36 endpoints at FF
      - none at global routing (M2 51.4%, M3 45.3%)
      - 33,048 after the first pass (40.0 min), then 5,957, 5,272, 232, 13 and 0 after five repair iterations, 3 h 16 min at 14 threads; 0 antenna violations
-     - 15,005 um2 (49%) routed
-     - p8_first_full_pass.rst
+     - 15,005 um2 (49%) routed; 72,095 cells in synthesis (sign-off's count)
+     - p8_first_full_pass.rst, p9_signoff_and_repair.rst
    * - T2
      - b63e629, clock gate branches balanced in the tree stage (commit 7363499), on P9's placement
      - clock tree
@@ -132,6 +134,26 @@ the global placer's estimate of overflowed tiles.
      - not run
      - as P9, with 94 delayed gate branches
      - p8_first_full_pass.rst
+   * - T3
+     - grid trial on P8's tree database, sign-off's IR settings of run P8
+     - power grid only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - VSS 1.98%, VDD 2.06% with M7 every 10.8 um and M5 over the macros, against 5.51% and 4.12%
+     - p9_signoff_and_repair.rst
+   * - E1 to E5
+     - repairs of P9's routed database (flow/route_eco.tcl, commits 35d1466 to 4ec1028)
+     - E1 to E4 stopped (see the record); E5 in detailed routing
+     - -74.5 routed with the new grid; -75.2 after balancing 57 gate branches (sign-off timing, extracted)
+     - -40.26 routed; -31.00 after balancing
+     - -18.2 at FF before hold repair, 519 hold buffers
+     - not run
+     - see the record
+     - 2,178 cells resized
+     - p9_signoff_and_repair.rst
 
 Run P4 is the placement that ``.ci/run`` made in a clean clone. It carries
 the stray-return fix of commit 570f2ce on the RTL of run P3; the small

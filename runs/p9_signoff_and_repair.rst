@@ -112,8 +112,8 @@ changed. Its rounds on P9's route (``FLOW_VARIANT=eco9``), in order:
   extracted parasitics again, so setup repair found no miss and hold repair
   inserted over 1,000 buffers against misses of up to 121 ps that were not
   there. It was stopped before its route.
-* E5: the extracted parasitics read again after global routing. The lines
-  that the script prints::
+* E5 (the script of commit 4ec1028): the extracted parasitics read again
+  after global routing. The lines that the script prints::
 
       route_eco: routed         slow max -74.5 (-40263)  fast min -9.1 (-124)   slow min 5.4 (0)
       route_eco: balanced       slow max -75.2 (-31004)  fast min -16.3 (-114)  slow min -12.1 (-37)
