@@ -122,3 +122,68 @@ changed. Its rounds on P9's route (``FLOW_VARIANT=eco9``), in order:
 
   (worst slack and, in brackets, total negative slack in ps, with sign-off's
   derates and reconvergence removal).
+
+  Setup repair then resized 2,178 cells (1,167 up, 1,011 to another
+  threshold flavour) and inserted no buffer; it ended at -59.9 ps on its own
+  view (derates without reconvergence removal), with 1,784 endpoints short
+  of the 10 ps margin. Hold repair inserted 519 buffers, and 2,149 nets lost
+  their wires. Its detailed route read 0 violations at 10% and 20% of the
+  first pass and 1,191,922 at 30% and 40%, so it was stopped. The cause was
+  not found. Two faults of the script are known: it kept the old wires of
+  the cells sized up, whose pins lie elsewhere (fixed in commit def565c), and
+  the signal wires under the new straps were left for the router to find.
+  Rebuilding the grid of a routed database is not pursued further: run P10
+  has the grid from its floorplan.
+
+Repair view
+-----------
+
+The flow's setup repair moved from nominal timing with a 30 ps margin to the
+derates without reconvergence removal and a 10 ps margin (commit 35d1466).
+Timing of P10's tree database on the placement estimates, read four ways:
+
+==================================================  ===========  ============
+View                                                WNS (ps)     TNS (ns)
+==================================================  ===========  ============
+sign-off: derates and reconvergence removal         -74.4        -12.00
+derates without reconvergence removal               -74.4        -64.28
+nominal                                             -0.6         -0.00
+late derate on the data paths only                  -23.4        -0.71
+==================================================  ===========  ============
+
+The view without reconvergence removal finds the worst path right, but
+charges the derate on the clock path that launch and capture share, which
+for flops of one gate branch is 300 to 450 ps long. It puts five times
+sign-off's total on the design, so repair works on thousands of endpoints
+that sign-off passes. At P10's global routing it found 3,575 endpoints and
+ended at -100.9 ps on its own view with 2,058 cells resized and 460 buffers
+added, where sign-off's view read -23.6 ps afterwards. The view is kept for
+now and listed as open: neither of the others is right either, nominal by
+74 ps and the data derate by 51 ps on the worst path.
+
+Run P10
+-------
+
+P10 is the flow of commit f1cf699 from synthesis, in a worktree of its own:
+the new grid, gate branches balanced at the tree (66 branches towards the
+flops' mean of 491.1 ps), setup repair on the derated view, a derated hold
+margin of 8 ps and a slew margin of 10%. The tree stage's and global route's
+lines::
+
+    place_repair: after  setup WNS     -4.8 ps  TNS       -4.8 ps  hold WNS slow     7.4 ps  fast   -12.6 ps
+    tree_repair: before setup slow -144.8 / -22563.7 ps  hold slow -85.8 / -57052.5 ps  hold fast -67.9 / -56093.6 ps
+    tree_repair: after  setup slow -64.3 / -3460.6 ps  hold slow 9.1 / 0.0 ps  hold fast 7.0 / 0.0 ps
+    route_finish: 0 nets over the antenna ratio after global routing
+    global route report_wns: wns max -23.64     (P9: -12.78)
+    global route report_tns: tns max -72.44     (P9: -36.02)
+    Design area 15133 um^2 50% utilization.
+
+Global routing has no overflow (M2 52.7%, M3 47.6%, M7 5.6% with the
+doubled straps). The tree stage added 2,513 hold buffers in its two passes
+(P9: 2,126) and global routing 116 more (P9: 154). On P9 the same report read
+-12.8 ps at global routing and sign-off -73.6 ps on the route, so the global
+routes' estimate missed about 60 ps there. Part of it is the tree: on the
+extracted parasitics of P9's route, repair E1 found gate branches whose flops
+arrive 20 to 57 ps before the flops' mean. P10's tree was balanced on the
+placement estimate, and whether the route keeps that balance is not yet
+known.
