@@ -184,6 +184,6 @@ doubled straps). The tree stage added 2,513 hold buffers in its two passes
 -12.8 ps at global routing and sign-off -73.6 ps on the route, so the global
 routes' estimate missed about 60 ps there. Part of it is the tree: on the
 extracted parasitics of P9's route, repair E1 found gate branches whose flops
-arrive 20 to 57 ps before the flops' mean. P10's tree was balanced on the
+arrive 13 to 57 ps before the flops' mean. P10's tree was balanced on the
 placement estimate, and whether the route keeps that balance is not yet
 known.
