@@ -45,8 +45,10 @@ judged the changes yet: the grid has M7 straps every 10.8 um and M5 straps
 over the register files (trial T3 puts the drop at 1.98% and 2.06%), the tree
 stage delays early clock gate branches towards the flops' mean, setup is
 repaired on derated timing, and slew with a 10% margin. Run P10 takes these
-changes from synthesis; a repair of P9's routed database (round E5 of `make
-eco`'s script, with the new grid) is the other route to a sign-off run.
+changes from synthesis and has reached global routing without overflow
+(-23.6 ps there, where P9 read -12.8 ps and then -73.6 ps routed). Repairing
+P9's routed database with the new grid built into it did not route (1.19
+million violations part way through the first pass), and was given up.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
