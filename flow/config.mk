@@ -90,15 +90,18 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE         := $(SDC_FILE)
 
-# Repair margins from the tree on. Setup is repaired with the derates and
-# without reconvergence removal (nominal_timing.tcl), which already charges
-# about 13 ps too much, so the margin holds only what extraction adds. Hold is
+# Repair margins from the tree on. Setup is repaired on nominal timing with
+# each register's derate charge as a setup uncertainty on its clock pin, on
+# top of the clocks' 30 ps (nominal_timing.tcl), so the margin holds only what
+# extraction adds. Hold is
 # repaired in two passes, the first without derates and the second with them
 # and with reconvergence removal (tree_repair.tcl), so each margin is small.
 # The second pass keeps 8 ps, since run P9's detailed route took its FF hold
 # from the global route's +3.0 to -9.3 ps (36 endpoints at sign-off, scan inputs
 # among them).
 export SETUP_SLACK_MARGIN  = 10
+# The clocks' setup uncertainty (constraints/clocks.sdc), in ps, under the charges.
+export SETUP_UNCERTAINTY   = 30
 export HOLD_SLACK_MARGIN   = 4
 export SIGNOFF_HOLD_MARGIN = 8
 

@@ -84,8 +84,8 @@ route: cts
 
 # Timing repair on the routed database. It reads the detailed route's copy and
 # writes 5_route.odb again, so a later final stage reads it. Setup is repaired
-# on extracted parasitics with the derates and without reconvergence removal,
-# which charges about 13 ps too much already, so the margin is small.
+# on extracted parasitics with each register's derate charge, so the margin is
+# small.
 ECO_SETUP_MARGIN := 10
 eco: route
 	@$(STAMP) $(FLOW_STAMPS)/eco --settings "$(FLOW_SETTINGS) $(FLOW_TOOLS)" \

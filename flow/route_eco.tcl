@@ -159,14 +159,15 @@ signoff_timing
 slack_line "global routes"
 
 # Slew and capacitance first, since sign-off of run P9 found pins over the
-# limit, then setup and hold. Setup is repaired on derated timing without
-# reconvergence removal, as at the tree (nominal_timing.tcl), because every
+# limit, then setup and hold. Setup is repaired on nominal timing with each
+# register's derate charge, as at the tree (nominal_timing.tcl), because every
 # change under reconvergence removal retimes the whole tree. Hold is repaired
 # afterwards under sign-off's timing.
 repair_design -verbose
-derated_timing
+penalty_timing
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer" \
   -skip_pin_swap -verbose
+clear_penalties
 signoff_timing
 repair_timing -hold -hold_margin $::env(SIGNOFF_HOLD_MARGIN) -verbose
 legalize_new $block $masters

@@ -2,8 +2,8 @@
 # route_prepare.tcl : timing settings for repair on the global routes
 # ============================================================================
 
-# The stage's repair runs setup on derated timing and hold on nominal timing,
-# as at the tree (nominal_timing.tcl), and route_finish.tcl repeats hold with
+# The stage's repair runs setup on nominal timing with each register's derate
+# charge and hold on nominal timing, as at the tree (nominal_timing.tcl), and route_finish.tcl repeats hold with
 # the derates. The flow calls repair_timing_helper once for both.
 source [file dirname [info script]]/nominal_timing.tcl
 nominal_timing
@@ -13,8 +13,9 @@ if {[info commands orfs_repair_timing_helper] eq ""} {
   rename repair_timing_helper orfs_repair_timing_helper
 }
 proc repair_timing_helper {args} {
-  derated_timing
+  penalty_timing
   orfs_repair_timing_helper -setup {*}$args
+  clear_penalties
   nominal_timing
   orfs_repair_timing_helper -hold {*}$args
 }

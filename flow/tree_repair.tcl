@@ -167,8 +167,9 @@ estimate_parasitics -placement
 # the xp cells.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
-derated_timing
+penalty_timing
 repair_timing_helper -setup
+clear_penalties
 nominal_timing
 repair_timing_helper -hold
 

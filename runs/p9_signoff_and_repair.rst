@@ -157,9 +157,28 @@ for flops of one gate branch is 300 to 450 ps long. It puts five times
 sign-off's total on the design, so repair works on thousands of endpoints
 that sign-off passes. At P10's global routing it found 3,575 endpoints and
 ended at -100.9 ps on its own view with 2,058 cells resized and 460 buffers
-added, where sign-off's view read -23.6 ps afterwards. The view is kept for
-now and listed as open: neither of the others is right either, nominal by
-74 ps and the data derate by 51 ps on the worst path.
+added, where sign-off's view read -23.6 ps afterwards. Nominal timing misses
+the worst path by 74 ps and the data derate by 51 ps.
+
+Trial T4 measured, once on sign-off's view, what the derates and
+reconvergence removal take from each register's inputs (the worst slack of
+each data pin and clock gate enable, nominal minus sign-off), and put the
+largest charge of each register on its clock pin as a setup uncertainty
+above the clocks' 30 ps, on nominal timing. On P10's tree database that view
+reads::
+
+    flowview: sign-off                       WNS   -74.4 ps  TNS   -11998.6 ps
+    penalty_timing: 13309 capture clock pins charged
+    flowview: penalty                        WNS   -75.1 ps  TNS   -20158.8 ps
+    flowview: cleared (nominal)              WNS    -0.6 ps  TNS       -0.6 ps
+    flowview: sign-off again                 WNS   -74.4 ps  TNS   -11998.6 ps
+
+The worst slack is sign-off's within 1 ps and the total is 1.7 times
+sign-off's, against 5.4 times without reconvergence removal; the measure
+takes about three minutes. The charges are fixed while repair runs, so they
+drift as it changes paths. The flow's setup repair uses this view from
+commit 3d0e1f4 on (``penalty_timing`` in flow/nominal_timing.tcl); no run has
+used it yet. Run P10 was built with the view without reconvergence removal.
 
 Run P10
 -------
