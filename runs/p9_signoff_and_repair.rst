@@ -177,7 +177,7 @@ The worst slack is sign-off's within 1 ps and the total is 1.7 times
 sign-off's, against 5.4 times without reconvergence removal; the measure
 takes about three minutes. The charges are fixed while repair runs, so they
 drift as it changes paths. The flow's setup repair uses this view from
-commit 3d0e1f4 on (``penalty_timing`` in flow/nominal_timing.tcl); no run has
+commit a73f51a on (``penalty_timing`` in flow/nominal_timing.tcl); no run has
 used it yet. Run P10 was built with the view without reconvergence removal.
 
 Run P10
