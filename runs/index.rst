@@ -6,9 +6,10 @@ Slack is setup slack at the SS corner with 5% derates and 30 ps uncertainty,
 with ideal clocks up to placement; TNS is in ns. From the clock tree on, the
 flow of runs P5 to P9 repairs and reports with derates and reconvergence
 removal off and a 30 ps setup margin in their place, so those figures are the
-flow's and not sign-off's. From run P10 on, setup is repaired with the
-derates and without reconvergence removal and a 10 ps margin, and the tree
-stage reports with both. Runs P1 to P4 ended at placement, where the overflow column gives
+flow's and not sign-off's. Run P10 repairs setup with the derates and
+without reconvergence removal and a 10 ps margin, and its tree stage reports
+with both; from commit a73f51a on, setup is repaired on nominal timing with
+each register's derate charge on its clock pin (trial T4). Runs P1 to P4 ended at placement, where the overflow column gives
 the global placer's estimate of overflowed tiles.
 
 .. list-table::
@@ -153,6 +154,26 @@ the global placer's estimate of overflowed tiles.
      - not run
      - see the record
      - 2,178 cells resized
+     - p9_signoff_and_repair.rst
+   * - P10
+     - f1cf699 (RTL of 2f7f8a2; new grid, balanced gate branches, derated setup repair)
+     - detailed routing (first pass 32,110 violations in 44 min at 14 threads)
+     - -4.8 placed (flow timing); -64.3 after the tree (sign-off view, placement estimate); -23.6 at global routing (sign-off view)
+     - 0.0 placed; -3.46 after the tree; -0.07 at global routing
+     - +7.0 at FF after the tree, derated, with 2,513 hold buffers; 116 more at global routing
+     - none at global routing (M2 52.7%, M3 47.6%)
+     - 32,110 after the first pass
+     - 15,133 um2 (50%) at global routing
+     - p9_signoff_and_repair.rst
+   * - T4
+     - repair views on P10's tree database
+     - timing only
+     - -74.4 sign-off view; -75.1 with per-register charges; -74.4 without reconvergence removal
+     - -12.00; -20.16; -64.28
+     - not run
+     - not run
+     - not run
+     - not run
      - p9_signoff_and_repair.rst
 
 Run P4 is the placement that ``.ci/run`` made in a clean clone. It carries
