@@ -13,11 +13,12 @@ read has for a lane pair in a second output line wait in a deferral store of
 leaves the store with the line itself. The block is one
 flat level, `gather_engine`, in ASAP7 at 1.0 GHz with twelve SRAM macros.
 
-![Layout of run P8](runs/p8_layout.png)
+![Routing of run P9](runs/p9_routed.png)
 
-*Run P8 at global routing (commit `9c81a41`): flops coloured
-by unit, table red, deferral store olive, return path green, line output
-purple; other cells grey, macros hatched.*
+*Run P9's clean detailed route (frozen RTL, commit `b63e629`), the flow's
+routing picture of M2 to M7. The pale blocks on the east edge are the line
+buffer's register files; the pins of the index and line streams are on the
+north edge, the read port's on the south edge and control on the west edge.*
 
 ## Status
 
