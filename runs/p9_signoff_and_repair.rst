@@ -206,3 +206,22 @@ extracted parasitics of P9's route, repair E1 found gate branches whose flops
 arrive 13 to 57 ps before the flops' mean. P10's tree was balanced on the
 placement estimate, and whether the route keeps that balance is not yet
 known.
+
+How these were run
+------------------
+
+The repairs ran the script through ORFS's ``run`` target in a flow variant
+of their own, after copying P9's ``5_route_drt.odb`` and ``5_route.sdc`` to
+``build/flow/results/asap7/gather_engine/eco9``::
+
+    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/config.mk FLOW_VARIANT=eco9 NUM_CORES=8 \
+      DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" SKIP_REPORT_METRICS=1 \
+      FLOW_SDC_FILE=$PWD/constraints/flow.sdc ECO_SETUP_MARGIN=10 ECO_GRID=1 \
+      run RUN_SCRIPT=$PWD/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
+
+(E1 ran at six threads with a 50 ps margin and without ``ECO_GRID``.) Run
+P10 ran ``make cts`` and then ORFS's ``do-grt`` in a worktree at commit
+f1cf699, and its detailed route ORFS's ``do-5_2_route do-5_3_fillcell
+do-5_route do-5_route.sdc`` at ``NUM_CORES=14``, alone on the machine. The
+flow's stage stamps include flow/config.mk, so ``make`` at a later commit
+starts P10 again from synthesis.
