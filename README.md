@@ -45,7 +45,8 @@ Since P9 the flow has changed for each open item, and no sign-off run has
 judged the changes yet: the grid has M7 straps every 10.8 um and M5 straps
 over the register files (trial T3 puts the drop at 1.98% and 2.06%), the tree
 stage delays early clock gate branches towards the flops' mean, setup is
-repaired on derated timing, and slew with a 10% margin. Run P10 takes these
+repaired against each register's derate charge (trial T4; P10 used the
+derates without reconvergence removal), and slew with a 10% margin. Run P10 takes these
 changes from synthesis and has reached global routing without overflow
 (-23.6 ps there, where P9 read -12.8 ps and then -73.6 ps routed). Repairing
 P9's routed database with the new grid built into it did not route (1.19
@@ -73,7 +74,7 @@ million violations part way through the first pass), and was given up.
 What is closed: the RTL of every unit at full size, frozen, with the review
 findings of the plan, the second review and the review of the deferral store
 covered by the bench; the reference model and the self-checking bench (11
-runs; in P8's sign-off run every one of 822 lines and 352 branches covered
+runs; in P9's sign-off run every one of 826 lines and 352 branches covered
 and 30 of 30 and 17 of 20 mutants caught); the Murphi models (`make model`,
 which do not cover the deferral store); the constraints of both modes; the
 flow from synthesis to GDS, with placement repair, scan swap, nine chains
