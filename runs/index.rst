@@ -157,12 +157,12 @@ the global placer's estimate of overflowed tiles.
      - p9_signoff_and_repair.rst
    * - P10
      - f1cf699 (RTL of 2f7f8a2; new grid, balanced gate branches, derated setup repair)
-     - detailed routing (first pass 32,110 violations in 44 min at 14 threads)
+     - detailed routing, third repair iteration running (32,110, 5,748 and 4,758 violations after the first pass and two iterations, 2 h 26 min at 14 threads)
      - -4.8 placed (flow timing); -64.3 after the tree (sign-off view, placement estimate); -23.6 at global routing (sign-off view)
      - 0.0 placed; -3.46 after the tree; -0.07 at global routing
      - +7.0 at FF after the tree, derated, with 2,513 hold buffers; 116 more at global routing
      - none at global routing (M2 52.7%, M3 47.6%)
-     - 32,110 after the first pass
+     - 32,110 after the first pass, 4,758 after the second repair iteration
      - 15,133 um2 (50%) at global routing
      - p9_signoff_and_repair.rst
    * - T4

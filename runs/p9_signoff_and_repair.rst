@@ -207,6 +207,12 @@ arrive 13 to 57 ps before the flops' mean. P10's tree was balanced on the
 placement estimate, and whether the route keeps that balance is not yet
 known.
 
+P10's detailed route ran alone at 14 threads from 04:18. Its first pass left
+32,110 violations (44 min; P9: 33,048 in 40 min), the first repair iteration
+5,748 (55 min; P9: 5,957) and the second 4,758 (47 min; P9: 5,272), so the
+doubled M7 straps and the macro straps route as the old grid did. At 06:51,
+when this record was written, the third iteration was running.
+
 How these were run
 ------------------
 

@@ -48,7 +48,9 @@ stage delays early clock gate branches towards the flops' mean, setup is
 repaired against each register's derate charge (trial T4; P10 used the
 derates without reconvergence removal), and slew with a 10% margin. Run P10 takes these
 changes from synthesis and has reached global routing without overflow
-(-23.6 ps there, where P9 read -12.8 ps and then -73.6 ps routed). Repairing
+(-23.6 ps there, where P9 read -12.8 ps and then -73.6 ps routed); its
+detailed route was down to 4,758 violations after two repair iterations, as
+P9's was, when this README was written. Repairing
 P9's routed database with the new grid built into it did not route (1.19
 million violations part way through the first pass), and was given up.
 
