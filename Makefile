@@ -8,7 +8,7 @@ export TMPDIR ?= /tmp
 CONFIG      := signoff/gather_engine.toml
 BUILD       := build
 
-.PHONY: all ci ci-signoff ci-flow signoff signoff-run clean
+.PHONY: all ci ci-signoff ci-flow ci-proof signoff signoff-run clean
 
 all: ci
 
@@ -22,6 +22,7 @@ include scripts/checks.mk
 include flow/views.mk
 include eco/bench.mk
 include eco/eco.mk
+include eco/proof.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -29,10 +30,13 @@ include eco/eco.mk
 # The sign-off checks and the flow share nothing but the sources, so CI runs
 # them side by side (make -j2 ci). The flow stops after global placement,
 # which stitches the scan chains, and the checks judge that database.
-ci: ci-signoff ci-flow
+ci: ci-signoff ci-flow ci-proof
 
 ci-signoff:
 	signoff run $(CONFIG) -j 6 --only lock,design,bench,coverage,mutants
+
+ci-proof:
+	$(MAKE) eco1-picker-proof eco1-picker-proof-fault
 
 ci-flow:
 	$(MAKE) place-global

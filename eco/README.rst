@@ -100,6 +100,22 @@ clock gates, and enters that register's scan chain just ahead of it, so the chai
 revision (``scan_chains_tree.tsv`` in its results) is written again. No clock cell is added, moved
 or resized.
 
+Before legalization the new logic's timing is repaired on sign-off's view at the slow corner
+(derates and reconvergence removal, the base's constraints, placement estimates of every net), where
+a new cell lies on a path short of ``ECO_REPAIR_MARGIN`` (20 ps). A new net of more than eight loads
+gets one buffer for each group of eight loads, by place; then, with every base cell and every
+untouched net held by ``dont_touch``, ``repair_timing`` sizes the new cells and changes their
+threshold flavours; then, on each path through the new logic still short of the margin, the cell
+with the longest delay that is not yet SLVT, new or base, takes its SLVT flavour, round after round,
+before legalization and again after it. A change of flavour keeps a cell's layout and pins, so no
+base cell moves and no base wire changes; the base cells that change flavour are listed in the
+revision's ``cells.json``. The resizer's own buffering on setup paths is left out, since on ECO 1 it
+strung 14 buffers in a row on one net, and ``repair_design`` cannot buffer a net whose loads are
+``dont_touch``. The buffers count among the added cells, and the edited database is proved against
+the revised netlist after all of it. The sites of removed cells are filled as the gaps beside new
+cells are, since a gap in a row breaks its n-well (ECO 1's first LVS on R1 found 3 n-wells without a
+tap).
+
 The touched nets lose their wires and are routed in windows around them, in which every other
 net is held as fixed wiring. A held net that a new pin shorts against is released and routed
 again. The new wires are then copied into the whole database. The router does not apply every rule

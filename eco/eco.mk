@@ -59,6 +59,20 @@ ECO_LIBERTY  := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, \
                 asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib)
 ECO_OPENROAD := openroad -python -no_splash -exit -threads $(ECO_THREADS)
 
+# The new logic's timing repair (eco_apply.py) runs on sign-off's view at the
+# slow corner: the kit's SS views of the three flavours, the register files'
+# one view, the base's constraints with the derates, and the platform's wire
+# parasitics with the flow's clock and signal layers. ECO_REPAIR_MARGIN is
+# its setup margin in ps.
+ECO_NLDM           := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_TIMING_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(ECO_NLDM)/asap7sc7p5t_, \
+                        AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                        OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib \
+                        SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
+                      $(ECO_NLDM)/fakeregfile_128x64.lib $(ECO_NLDM)/fakeregfile_64x64.lib
+ECO_WIRE_RC        := $(FLOW_HOME)/platforms/asap7/setRC.tcl
+ECO_REPAIR_MARGIN  ?= 20
+
 # ORFS in a revision's own work folder and flow variant
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
            NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" SKIP_REPORT_METRICS=1
@@ -140,8 +154,9 @@ ECO_PADDING := 1
 
 $(1)-apply: $(1)-synth eco-base-named
 	@mkdir -p $$($(1)_RESULTS)
-	@$$(STAMP) $$($(1)_STAMPS)/apply --settings "$$(BASE_RESULTS) $$(ECO_BASE_DB) $$(ECO_CHAINS) $$(ECO_LIMIT) $$(ECO_PADDING)" \
-	  --inputs $$(ECO_BASE_DB) $$(BASE_RESULTS)/1_2_yosys.v $$(ECO_CHAINS) \
+	@$$(STAMP) $$($(1)_STAMPS)/apply --settings "$$(BASE_RESULTS) $$(ECO_BASE_DB) $$(ECO_CHAINS) $$(ECO_LIMIT) $$(ECO_PADDING) \
+	  $$(ECO_REPAIR_MARGIN) $$(FLOW_DONT_USE)" \
+	  --inputs $$(ECO_BASE_DB) $$(BASE_RESULTS)/1_2_yosys.v $$(ECO_CHAINS) $$(ECO_BASE_SDC) constraints/environment.sdc \
 	  $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_NAMED) $$(ECO_BASE_NAMED) \
 	  eco/eco_apply.py eco/eco_netlist.py -- \
 	  bash -c 'set -o pipefail; $$(ECO_OPENROAD) eco/eco_apply.py --database $$(ECO_BASE_DB) \
@@ -149,6 +164,8 @@ $(1)-apply: $(1)-synth eco-base-named
 	  --base-named $$(ECO_BASE_NAMED) --revised-named $$($(1)_NAMED) \
 	  --lef $$(ECO_LEFS) --liberty $$(ECO_LIBERTY) \
 	  --chains $$(ECO_CHAINS) --name $(1) --limit $$(ECO_LIMIT) --padding $$(ECO_PADDING) \
+	  --timing-liberty $$(ECO_TIMING_LIBERTY) --sdc $$(ECO_BASE_SDC) constraints/environment.sdc \
+	  --wire-rc $$(ECO_WIRE_RC) --dont-use "$$(FLOW_DONT_USE)" --repair-margin $$(ECO_REPAIR_MARGIN) \
 	  --out $$($(1)_DIR)/placed.odb --out-chains $$($(1)_RESULTS)/scan_chains_tree.tsv \
 	  --touched $$($(1)_DIR)/touched.txt --report $$($(1)_DIR)/cells.json 2>&1 | tee $$($(1)_DIR)/apply.log'
 

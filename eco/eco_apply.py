@@ -26,6 +26,36 @@ def fail(message):
     sys.exit(f"eco_apply: {message}")
 
 
+def tcl_names(names):
+    """Names for a braced Tcl list of exact STA patterns, with the brackets
+    that the database's names do not already escape escaped."""
+    return " ".join(re.sub(r"(?<!\\)([\[\]])", r"\\\1", name) for name in names)
+
+
+def clusters(points, count):
+    """count groups of (x, y, item) by a few rounds of k-means from an even
+    spread along x, so that the result does not depend on chance."""
+    points = sorted(points, key=lambda point: (point[0], point[1]))
+    size = len(points) / count
+    centres = [points[int(size * group + size / 2)][:2] for group in range(count)]
+    for _ in range(10):
+        groups = [[] for _ in range(count)]
+        for point in points:
+            nearest = min(range(count), key=lambda group: distance(point[:2], centres[group]))
+            groups[nearest].append(point)
+        groups = [group for group in groups if group]
+        centres = [(sum(p[0] for p in group) // len(group), sum(p[1] for p in group) // len(group))
+                   for group in groups]
+        count = len(groups)
+    return groups
+
+
+def span(inst):
+    """The row sites that a cell takes: (left, right, row, orientation)."""
+    box = inst.getBBox()
+    return (box.xMin(), box.xMax(), box.yMin(), inst.getOrient())
+
+
 def centre(inst):
     box = inst.getBBox()
     return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
@@ -74,6 +104,7 @@ class Edit:
         self.prefix = prefix
         self.added = []
         self.removed = []
+        self.spans = []
         self.suspects = []
         self.nets = {}
         self.insts = {}
@@ -210,6 +241,7 @@ class Edit:
                 self.added = [added for added in self.added if added.getName() != inst.getName()]
             else:
                 self.removed.append(inst.getName())
+                self.spans.append(span(inst))
             nets = [iterm.getNet() for iterm in inst.getITerms() if iterm.getNet() is not None]
             odb.dbInst_destroy(inst)
             for net in nets:
@@ -260,6 +292,13 @@ def main():
     parser.add_argument("--out-chains", required=True)
     parser.add_argument("--touched", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--timing-liberty", nargs="*", default=[])
+    parser.add_argument("--sdc", nargs="*", default=[])
+    parser.add_argument("--wire-rc")
+    parser.add_argument("--dont-use", default="")
+    parser.add_argument("--repair-margin", type=float, default=0.0)
+    parser.add_argument("--max-fanout", type=int, default=8)
+    parser.add_argument("--fanout-buffer", default="BUFx4f_ASAP7_75t_SL")
     args = parser.parse_args()
 
     comparison = Comparison.of_files(args.base_netlist, args.revised_netlist, args.lef, args.liberty)
@@ -381,6 +420,7 @@ def main():
                 edit.suspects += [other.getInst().getName() for other in iterm.getNet().getITerms()
                                   if other.isOutputSignal() and other.getInst().getName() != inst.getName()]
         edit.removed.append(inst.getName())
+        edit.spans.append(span(inst))
         odb.dbInst_destroy(inst)
     edit.sweep()
     print(f"eco_apply: {len(edit.removed)} cells removed")
@@ -505,6 +545,170 @@ def main():
     print(f"eco_apply: {retapped} new loads moved to the nearest buffer of their base signal")
 
     # ------------------------------------------------------------------
+    # Timing repair of the new logic
+    # ------------------------------------------------------------------
+    # The new cells come from the revised netlist's synthesis at its smallest
+    # sizes, and nothing has buffered their nets: ECO 1's first sign-off on R1
+    # missed setup by 329.5 ps through them, where an X1 cell drove 25 loads
+    # with 224 ps of slew. With every base cell and every untouched net held
+    # (dont_touch), the resizer sizes, re-flavours and buffers only the new
+    # cells and the nets whose pins changed, on sign-off's view (slow corner,
+    # derates, reconvergence removal) with placement estimates of every net.
+    # A new net of more than --max-fanout loads gets one buffer for each
+    # group of that many loads, by place (on ECO 1 an OAI21x1, the largest
+    # OAI21 that the flow may use, drove the select of 24 entries with 224 ps
+    # of slew, and a new register 26 loads with 381 ps). repair_design cannot
+    # do it here, since it buffers no net whose loads are dont_touch
+    # (RSZ-3006). repair_timing then sizes and re-flavours. Its own
+    # buffering is left out: on ECO 1 it strung 14 buffers in a row on one
+    # net and lost 320 ps. The buffers count among the added cells.
+    for inst in edit.added:
+        x, y = places[inst.getName()]
+        inst.setLocation(x - inst.getMaster().getWidth() // 2, y - inst.getMaster().getHeight() // 2)
+        inst.setPlacementStatus("PLACED")
+    flavour_changed = []
+    swapped = None
+    if args.timing_liberty:
+        run = design.evalTclString
+        for liberty in args.timing_liberty:
+            run(f"read_liberty {liberty}")
+        for sdc in args.sdc:
+            run(f"read_sdc {sdc}")
+        run("set_propagated_clock [all_clocks]")
+        run("sta::set_crpr_enabled 1")
+        run(f"source {args.wire_rc}")
+        run("set_wire_rc -clock -layer M5")
+        run("set_wire_rc -signal -layers {M2 M3 M4 M5 M6 M7}")
+        if args.dont_use:
+            run(f"set_dont_use [get_lib_cells {{{args.dont_use}}}]")
+        run("estimate_parasitics -placement")
+        names = {inst.getName() for inst in block.getInsts()}
+        changed_nets = [net.getName() for net in block.getNets()
+                        if not net.isSpecial() and connections.get(net.getName()) != pins_of(net)]
+        free_cells = sorted(added)
+
+        def report(label):
+            worst = run("set worst {}; foreach pin [get_pins -of_objects [get_cells {%s}] "
+                        "-filter \"direction == output\"] { set slack [get_property $pin slack_max]; "
+                        "if {$slack ne {} && ($worst eq {} || $slack < $worst)} { set worst $slack } }; "
+                        "set worst" % tcl_names(sorted(added)))
+            if not worst:
+                fail(f"no setup slack through the new cells {label}")
+            print(f"eco_apply: {label}: worst setup slack through the new cells {float(worst):.1f} ps "
+                  f"(slow corner, derated, placement estimates)")
+            return float(worst)
+
+        masters_before = {inst.getName(): inst.getMaster().getName() for inst in edit.added}
+        if report("before repair") < args.repair_margin:
+            # before any dont_touch, which forbids reconnecting a base cell's pin
+            buffered = 0
+            for inst in list(edit.added):
+                for iterm in inst.getITerms():
+                    net = iterm.getNet()
+                    if not iterm.isOutputSignal() or net is None or net.getBTerms():
+                        continue
+                    loads = [other for other in net.getITerms() if other.isInputSignal()]
+                    if len(loads) <= args.max_fanout:
+                        continue
+                    count = -(-len(loads) // args.max_fanout)
+                    for group in clusters([(*centre(load.getInst()), load) for load in loads], count):
+                        buffered += 1
+                        buffer = edit.new_inst(args.fanout_buffer, f"{args.name}_fanout_{buffered}")
+                        branch = odb.dbNet_create(block, f"{args.name}_fanout_net_{buffered}")
+                        for _, _, load in group:
+                            load.disconnect()
+                            load.connect(branch)
+                        buffer.findITerm("A").connect(net)
+                        buffer.findITerm("Y").connect(branch)
+                        x = (sum(point[0] for point in group) // len(group) + centre(inst)[0]) // 2
+                        y = (sum(point[1] for point in group) // len(group) + centre(inst)[1]) // 2
+                        buffer.setLocation(x - buffer.getMaster().getWidth() // 2,
+                                           y - buffer.getMaster().getHeight() // 2)
+                        buffer.setPlacementStatus("PLACED")
+                        added.add(buffer.getName())
+                        places[buffer.getName()] = centre(buffer)
+            print(f"eco_apply: {buffered} buffers on new nets of more than {args.max_fanout} loads")
+            free_cells = sorted(added)
+            changed_nets = [net.getName() for net in block.getNets()
+                            if not net.isSpecial() and connections.get(net.getName()) != pins_of(net)]
+            run("set_dont_touch [get_cells *]")
+            run(f"unset_dont_touch [get_cells {{{tcl_names(free_cells)}}}]")
+            run("set_dont_touch [get_nets *]")
+            run(f"unset_dont_touch [get_nets {{{tcl_names(changed_nets)}}}]")
+            run("estimate_parasitics -placement")
+            run(f"repair_timing -setup -setup_margin {args.repair_margin} -sequence \"sizeup,swap,vt_swap\" "
+                f"-skip_pin_swap -verbose")
+            report("after repair")
+
+            # The paths through the new logic run on through base cells,
+            # which repair may not touch. Where a path is still short of the
+            # margin, the cell on it with the longest delay that is not yet
+            # SLVT, new or base (no clock gate or hold buffer), takes its
+            # SLVT flavour, round after round. A change of flavour keeps a
+            # cell's layout and pins, so no base cell moves and no base wire
+            # changes.
+            run("""proc eco_swaps {through margin rounds} {
+  set swapped {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -through $through -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
+    if {[llength $paths] == 0} break
+    set chosen [dict create]
+    foreach path $paths {
+      set best ""
+      set longest 0.0
+      set previous ""
+      foreach point [get_property $path points] {
+        set arrival [get_property $point arrival]
+        set pin [get_property $point pin]
+        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+          set cell [get_cells -of_objects $pin]
+          set master [get_property $cell ref_name]
+          set delay [expr {$arrival - $previous}]
+          if {![string match *_SL $master] && ![string match ICG* $master]
+              && ![string match HB* $master] && $delay > $longest
+              && [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_SL]] ne "NULL"} {
+            set best $cell
+            set longest $delay
+          }
+        }
+        set previous $arrival
+      }
+      if {$best ne ""} { dict set chosen [get_full_name $best] $best }
+    }
+    if {[dict size $chosen] == 0} break
+    dict for {name cell} $chosen {
+      unset_dont_touch $cell
+      set master [get_property $cell ref_name]
+      replace_cell $cell [lindex [get_lib_cells [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_SL]] 0]
+      lappend swapped $name
+    }
+  }
+  return $swapped
+}""")
+            outputs = (f"[get_pins -of_objects [get_cells {{{tcl_names(sorted(added))}}}] "
+                       f"-filter \"direction == output\"]")
+            swapped = run(f"join [eco_swaps {outputs} {args.repair_margin} 30] \"\\n\"").splitlines()
+            plain = {name.replace("\\", "") for name in added}
+            flavour_changed = sorted(name for name in swapped if name.replace("\\", "") not in plain)
+            print(f"eco_apply: {len(swapped)} cells on paths through the new logic took their SLVT flavour, "
+                  f"{len(flavour_changed)} of them base cells")
+            report("after flavour changes")
+        listed = {inst.getName() for inst in edit.added}
+        new_cells = [inst for inst in block.getInsts() if inst.getName() not in names and inst.getName() not in listed]
+        gone = [name for name in added if block.findInst(name) is None]
+        if gone:
+            fail(f"repair removed new cells, such as {gone[0]}")
+        for inst in new_cells:
+            edit.added.append(inst)
+            added.add(inst.getName())
+            places[inst.getName()] = centre(inst)
+        resized = sum(1 for inst in edit.added
+                      if inst.getName() in masters_before and inst.getMaster().getName() != masters_before[inst.getName()])
+        print(f"eco_apply: repair added {len(new_cells)} buffers and changed the master of {resized} new cells")
+        for inst in edit.added:
+            places[inst.getName()] = centre(inst)
+
+    # ------------------------------------------------------------------
     # Legalization with every cell of the base locked
     # ------------------------------------------------------------------
     for inst in edit.added:
@@ -531,6 +735,19 @@ def main():
     if moved:
         fail(f"{len(moved)} cells of the base moved in legalization, such as {moved[0]}")
 
+    # The flavour changes once more on the legalized places: on ECO 1, a new
+    # session's timing of the legalized database read the worst path through
+    # the new logic 40 ps worse than the repair's last figure.
+    if args.timing_liberty and swapped is not None:
+        run("estimate_parasitics -placement")
+        if report("legalized") < args.repair_margin:
+            more = run(f"join [eco_swaps {outputs} {args.repair_margin} 30] \"\\n\"").splitlines()
+            flavour_changed = sorted(set(flavour_changed) | {name for name in more
+                                                             if name.replace("\\", "") not in plain})
+            print(f"eco_apply: {len(more)} more cells took their SLVT flavour on the legalized places, "
+                  f"{len(flavour_changed)} base cells in all")
+            report("legalized, after flavour changes")
+
     # ------------------------------------------------------------------
     # Fill again
     # ------------------------------------------------------------------
@@ -556,6 +773,11 @@ def main():
         inst.setLocation(x, y)
         inst.setPlacementStatus("PLACED")
         restored += 1
+    # The sites of removed cells are filled too, since a gap in a row breaks
+    # its n-well and can leave a piece of it without a tap (ECO 1's first LVS
+    # on R1: 3 n-wells without tap).
+    for left, right, y, orient in edit.spans:
+        freed[y].append((left, right, orient))
     widths = sorted(kinds.values(), key=lambda master: -master.getWidth())
     refilled = 0
     for y, spans in freed.items():
@@ -617,6 +839,7 @@ def main():
         "endpoints": [f"{name}{'/' + pin if pin else ''}" for _, name, pin, _ in comparison.endpoints],
         "named_nets_driven_anew": sorted(patch.redriven),
         "nets_touched": len(touched),
+        "base_flavour_changed": flavour_changed,
         "fill_removed": len(fillers) - restored,
         "fill_added": refilled,
         "added": sorted(inst.getName() + " " + inst.getMaster().getName() for inst in edit.added),
