@@ -455,16 +455,21 @@ its chains are the base's with those flops added, as its own chain table records
 ``make eco1`` and ``make eco2`` apply the two changes to run R1's final database. The cells that each
 edit changed are listed below.
 
-========  ===========  =============  ===========  ===============
-Revision  Cells added  Cells removed  Cells moved  Registers added
-========  ===========  =============  ===========  ===============
-ECO 1     139          94             0            1
-ECO 2     20           5              0            3
-========  ===========  =============  ===========  ===============
+========  ===========  =============  ===========  ===============  ===================================
+Revision  Cells added  Cells removed  Cells moved  Registers added  Base cells whose flavour changed
+========  ===========  =============  ===========  ===============  ===================================
+ECO 1     242          95             0            3                177, to SLVT, on paths through the
+                                                                    new logic (same layout and pins)
+ECO 2     20           5              0            3                none
+========  ===========  =============  ===========  ===============  ===================================
 
+ECO 1's added cells include 14 buffers on its new nets of more than eight loads. The new logic is
+sized on sign-off's view before legalization, and paths through it that are still short of 20 ps at
+SS take SLVT flavours, base cells included (Dromedary-GE engineering changes, section Database edit).
 The nets that an edit touches are routed again in windows around them. The router's own rule check then
 runs in those windows on the revision and on the base, and only markers that the base does not have
-count against the revision (Dromedary-GE engineering changes, section Database edit).
+count against the revision; the router does not apply every rule between its new wires and the wiring
+that it holds, so sign-off has found violations there (see the README).
 
 Each revision is proved in the steps listed below.
 
@@ -482,6 +487,13 @@ Each revision is proved in the steps listed below.
        on the base's picker, where it must fail.
      - ``make eco2-bench``, the whole testbench on the patched copy. ``make eco2-bench-fault`` runs it
        with the hold of POISON removed, where it must fail.
+   * - RTL form
+     - none
+     - ``make eco1-picker-proof``: k-induction that the picker of the patch, with the last read's bank
+       group in a register of its own, gives the same commands as the rule's direct form
+       (``eco/eco1/reference.patch``). ``make eco1-picker-proof-fault`` runs it on a mutated register,
+       where it must fail.
+     - none
    * - Equivalence
      - final netlist against the base's RTL, in sign-off
      - the revision's netlist against the patched RTL, in its sign-off run

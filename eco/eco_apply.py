@@ -748,6 +748,14 @@ def main():
                   f"{len(flavour_changed)} base cells in all")
             report("legalized, after flavour changes")
 
+    # The repair's dont_touch marks are stored in the database, where they
+    # would stop the route from cutting its windows and global_connect from
+    # joining the supplies, so they go before the fill.
+    for inst in block.getInsts():
+        inst.setDoNotTouch(False)
+    for net in block.getNets():
+        net.setDoNotTouch(False)
+
     # ------------------------------------------------------------------
     # Fill again
     # ------------------------------------------------------------------
