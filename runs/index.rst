@@ -265,6 +265,26 @@ the global placer's estimate of overflowed tiles.
      - DRC (11 corner-to-corner spacings) and LVS (3 shorts) fail; routing (31: 25 corner spacings, 3 end-of-line keep-outs, 3 shorts, run alone)
      - 20 cells added, 5 removed, 0 moved
      - r1_routed_repair.rst
+   * - ECO 1 on R1, run R1-E
+     - 910e6bc base, patches in eco/eco1 of c8bcc7b
+     - route target failed on its check (196 new markers); final stage by hand; whole sign-off: SIGNOFF FAIL (routing, DRC, LVS; setup and clock slew open as the base's)
+     - -59.1 (sign-off, the base's path, 992 endpoints)
+     - -13.39
+     - passes in sign-off
+     - none
+     - routing 190 (174 corner spacings, 8 end-of-line rules, 8 shorts), DRC 41 corner-to-corner spacings, LVS 3 shorts
+     - 242 cells added, 95 removed, 0 moved; 177 base cells to SLVT
+     - r1_eco_rework.rst
+   * - ECO 2 on R1, run R1-E
+     - 910e6bc base, patches in eco/eco2 of c8bcc7b
+     - route target failed on its check (31 new markers); final stage by hand; whole sign-off: SIGNOFF FAIL (routing, DRC, LVS; setup and clock slew open as the base's)
+     - -59.1 (sign-off, 942 endpoints)
+     - -11.66
+     - passes in sign-off
+     - none
+     - routing 31 (25 corner spacings, 3 end-of-line keep-outs, 3 shorts), DRC 11 corner-to-corner spacings, LVS 3 shorts
+     - 20 cells added, 5 removed, 0 moved
+     - r1_eco_rework.rst
 
 Run P4 is the placement that ``.ci/run`` made in a clean clone. It carries
 the stray-return fix of commit 570f2ce on the RTL of run P3; the small

@@ -69,64 +69,70 @@ in the south-west, and padding those masters is the next trial, not yet run.
 
 **The ECO revisions, not signed off.** ECO 1 (bank-group rule) and ECO 2
 (sticky poison status) are applied to R1's final database by `make eco1` and
-`make eco2` (eco/README.rst): ECO 1 adds 139 cells (one flop) and ECO 2 20
-cells (three flops), each proved against its patched RTL by ABC, with no base
-cell moved and no clock cell added, moved or resized. Their touched nets are
-routed in windows with every other wire held, and the router's own rule check
-then compares the windows with the base's. That check found 86 new markers
-after ECO 1's route and 31 after ECO 2's (corner spacing and end-of-line
-rules against held wiring, and held wires across new flops' pins, which the
-router does not see), so both `make eco1` and `make eco2` stop at their route,
-as they must. The final stages of both were run by hand on those routes so
-that sign-off could judge them (runs/r1_routed_repair.rst). Both revisions' whole sign-off runs end
-SIGNOFF FAIL. Each passes placement, size, structure, the frozen outline,
-pins, pin order and clock tree, equivalence with its patched RTL (every
-output and register), the bench, coverage, the mutants, gate simulation,
-power, IR drop, electrical rules and its goal (139 and 20 cells changed,
-against at most 400). Each carries the base's setup and clock slew misses,
-and fails routing, DRC and LVS: ECO 2 on 3 held wires across its new flops'
-pins, 25 corner spacings and 3 end-of-line keep-outs, ECO 1 on 83 corner
-spacings and 2 shorts in sign-off's routing check, 21 corner-to-corner
-spacings in DRC, and 3 n-wells that its new fill leaves without a tap. ECO 1
-also misses setup by 329.5 ps (`cmd_valid_q` to `cmd_addr[10]`, through the
-new picker logic). ECO 2's routing item stopped once when a tile check was
-killed for memory beside the other runs, and was run again on its own
-(`--only routing`): 25 corner spacings, 3 end-of-line keep-outs and the 3
-shorts, 31 in all, the same count, rules and layers as the new markers that the
-route's own check reported. The `record` item of each revision fails because
-runs/signoff.csv has no row for it yet; a row is to be recorded once a
-revision's route is clean. The project's own checks pass on both revisions
-but for clock skew (ECO 1: 123.18 ps, 449.78 ps, 24.26 ps; ECO 2: 123.52 ps,
-447.41 ps, 24.59 ps); scan shift passes through all nine chains with the new
-flops (13,152 and 13,154), and idle power is 7.9% on both. The views of both
-revisions were built (`make views` with each revision's results, since their
-`make ecoN-views` stops at the failed route).
+`make eco2` (eco/README.rst), each proved against its patched RTL by ABC,
+with no base cell moved and no clock cell added, moved or resized. Since
+R1's first ECO runs, the edit repairs the new logic's timing and fills the
+sites of removed cells, and ECO 1's patch keeps the last read's bank group in
+a register of its own, proved to give the same commands as the rule's direct
+form (`make eco1-picker-proof`, k-induction; runs/r1_eco_rework.rst). ECO 1
+now adds 242 cells (three flops and 14 fanout buffers among them), removes
+95 and changes 177 base cells to their SLVT flavour on paths through the new
+logic; ECO 2 adds 20 cells (three flops) and removes 5. The touched nets are
+still routed in windows with every other wire held, and the router's own rule
+check then compares the windows with the base's: ECO 2 reads 31 new markers,
+as on R1's first run, so both `make eco1` and `make eco2` stop at their
+route, as they must, and their final stages were run by hand so that sign-off
+could judge them. A route of the whole database, which applies every rule,
+was tried for ECO 2 and stopped: the router visits every tile of the die in
+each pass (about 50 minutes at 8 threads and 34 GB here) and mends markers on
+wires that it did not route only from its fourth pass on
+(runs/r1_eco_rework.rst). Both revisions' whole sign-off runs (run R1-E,
+recorded in runs/signoff.csv) end SIGNOFF FAIL on routing, DRC and LVS, with
+setup and the clock slew at TT open as the base's listed misses. ECO 1's
+setup is now the base's worst path (-59.1 ps, 992 endpoints short, 13.39 ns
+in all, against the base's 938 and 11.48 ns), where its first run on R1 had
+missed by 329.5 ps through the new logic, and its LVS no longer finds n-wells
+without a tap. ECO 1 fails routing on 190 violations (174 corner spacings on M2 to M5, 8 end-of-line rules, 8 shorts), DRC on 41 corner-to-corner spacings and LVS on 3 shorts, held wires across its new flops among them. ECO 2 fails as on R1's first run: 13, 11 and 1
+corner spacings on M2 to M4, 3 end-of-line keep-outs and 3 shorts in routing,
+11 corner-to-corner spacings in DRC, and the 3 shorts in LVS, held wires
+across its new flops' pins. Each passes placement, size, structure, the
+frozen outline, pins, pin order and clock tree, equivalence with its patched
+RTL, the bench, coverage, the mutants, gate simulation, power, IR drop,
+electrical rules and its goal (242 and 20 cells added or moved, against at
+most 400). The project's own checks pass on both but for clock skew (ECO 1:
+124.97 ps, 453.02 ps, 24.07 ps, two of its re-routed nets being clock leaves;
+ECO 2: 123.52 ps, 447.41 ps, 24.59 ps); scan shift passes through all nine
+chains with the new flops (13,154 on each), and idle power is 7.9% (2.583 of 32.700 mW) on
+ECO 1 and 7.9% on ECO 2. The views of both revisions were built again
+(`make views` with each revision's results, since their `make ecoN-views`
+stops at the failed route).
 
 **Release 1.0 is not declared.** The base is not signed off, the ECO routes
-fail their own rule check, and `make signoff` from a clean checkout was not
-run (the base reuses P12's stages by their stamps, and the revisions' final
-stages were run by hand).
+fail their own rule check and sign-off's routing, DRC and LVS, and `make
+signoff` from a clean checkout was not run (the base reuses P12's stages by
+their stamps, and the revisions' final stages were run by hand).
 
 The table gives R1's figures from its whole `signoff run` and the project's
-own checks on its final database, and each revision's from its own.
+own checks on its final database, and each revision's from its own (run R1-E, made with the scripts and patches of commit `c8bcc7b` on R1's
+database; this commit adds only documents, records and the pending list).
 
-| Target (the specification's) | Limit | Base, run R1 | ECO 1 on R1 | ECO 2 on R1 |
+| Target (the specification's) | Limit | Base, run R1 | ECO 1 on R1 (run R1-E) | ECO 2 on R1 (run R1-E) |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -59.1 ps in `func` (`lb_read_slot[0]` to `u_return_path.pair_slot3[15]`), 938 of 28,146 endpoints, 11.48 ns in all (sign-off) | -329.5 ps in `func` (`cmd_valid_q` to `cmd_addr[10]`), 997 endpoints, 26.8 ns in all (sign-off), far worse than the base | -59.1 ps, the base's worst path; 942 endpoints, 11.66 ns in all (sign-off) |
-| Hold at SS and FF, 8 ps | WNS >= 0 | passes at every corner and mode (sign-off); +26.8 ps at SS, +2.5 ps at FF in the flow's final report | passes (sign-off) | passes (sign-off) |
-| Clock charge of flop-to-flop paths, insertion, spread of branch means (section 14.1) | 57 ps, 440 ps, 15 ps | 123.46 ps, 447.38 ps, 24.58 ps (own check, extracted) | 123.18 ps, 449.78 ps, 24.26 ps (own check) | 123.52 ps, 447.41 ps, 24.59 ps (own check) |
-| Port register skew | 50 ps from the mean | passes in sign-off: `clk` 47.9 ps (`cmd_addr[12]`) against 50, `ctl_clk` 7.3 ps against 100 | passes in sign-off | passes in sign-off |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -59.1 ps in `func` (`lb_read_slot[0]` to `u_return_path.pair_slot3[15]`), 938 of 28,146 endpoints, 11.48 ns in all (sign-off) | -59.1 ps, the base's worst path; 992 endpoints, 13.39 ns in all (sign-off, run R1-E; R1's first ECO 1: -329.5 ps through the new logic) | -59.1 ps, the base's worst path; 942 endpoints, 11.66 ns in all (sign-off, run R1-E) |
+| Hold at SS and FF, 8 ps | WNS >= 0 | passes at every corner and mode (sign-off); +26.8 ps at SS, +2.5 ps at FF in the flow's final report | passes, +2.5 ps at FF (sign-off) | passes, +2.5 ps at FF (sign-off) |
+| Clock charge of flop-to-flop paths, insertion, spread of branch means (section 14.1) | 57 ps, 440 ps, 15 ps | 123.46 ps, 447.38 ps, 24.58 ps (own check, extracted) | 124.97 ps, 453.02 ps, 24.07 ps (own check) | 123.52 ps, 447.41 ps, 24.59 ps (own check) |
+| Port register skew | 50 ps from the mean | passes in sign-off: `clk` 47.9 ps (`cmd_addr[12]`) against 50, `ctl_clk` 7.3 ps against 100 | passes in sign-off (49.04 ps) | passes in sign-off (47.96 ps) |
 | Clock slew at register clock pins, TT | 60 ps | 60.055 ps at 1 of 13,155 pins (`defer_lane[15]`), listed (sign-off; P12: 60.955 ps at 7 pins) | 60.055 ps at 1 pin, the base's (sign-off) | 60.054 ps at 1 pin, the base's (sign-off) |
 | Slew at every pin | 320 ps | passes at every corner and mode (sign-off; P12: 13 pins over, worst 326.7 ps) | passes (sign-off) | passes (sign-off) |
 | Dense stream, cycles per line | <= 2.0 | bench passes in sign-off (16 of 16 items) | bench passes in sign-off (16 of 16 items) | bench passes in sign-off (16 of 16 items) |
 | Scattered stream, reads per cycle | >= 1.0 | bench passes in sign-off | bench passes in sign-off | bench passes in sign-off |
 | Merge reach: one read per line for up to 16 hits | 16 reads for the transpose case | 16 for the transpose case; two interleaved streams of 512 indices 56 against 32, listed (own check, `model/merge_reach.py`) | as the base (ECO 1 leaves the table) | as the base |
-| Standard cells | about 72,000 planned (ceiling 104,000) | 72,886 in synthesis (sign-off's count; the flow's log reads 72,898); 81,848 in the final database | 139 added, 0 moved, 94 removed | 20 added, 0 moved, 5 removed |
+| Standard cells | about 72,000 planned (ceiling 104,000) | 72,886 in synthesis (sign-off's count; the flow's log reads 72,898); 81,848 in the final database | 242 added (3 flops, 14 fanout buffers), 0 moved, 95 removed; 177 base cells to SLVT | 20 added (3 flops), 0 moved, 5 removed |
 | Outline | 1.5:1, 46% starting utilization | 217.728 x 146.880 um die; 46.2% at the floorplan (own check) | held (sign-off `frozen`) (passes) | held (passes) |
-| Routing layers, routing, DRC, LVS | M1 to M7, M8 and M9 for power | M2 to M7 for signals; routing, DRC and LVS pass in sign-off | fail in sign-off: routing (83 corner spacings, 2 shorts), DRC (21 corner-to-corner spacings), LVS (3 n-wells without tap, 1 short) | fail in sign-off: routing (25 corner spacings, 3 end-of-line keep-outs, 3 shorts, in a run of the item alone), DRC (11 corner-to-corner spacings), LVS (3 held wires across the new flops' pins) |
-| SLVT share of cells | <= 25% | 17.7% of 81,848 cells (own check) | 17.7% of 81,893 cells (own check) | 17.7% of 81,863 cells (own check) |
-| Static IR drop per rail | <= 3% | passes in sign-off: VDD 1.85% (13.0 mV), VSS 1.70% (11.9 mV) | passes in sign-off: VDD 1.85%, VSS 1.70% | passes in sign-off: VDD 1.85%, VSS 1.70% |
-| Idle power / workload power | <= 15% | 7.9% (2.569 of 32.591 mW, standard cells, typical corner, extracted) (own check) | 7.9% (2.573 of 32.621 mW) (own check) | 7.9% (2.572 of 32.594 mW) (own check) |
+| Routing layers, routing, DRC, LVS | M1 to M7, M8 and M9 for power | M2 to M7 for signals; routing, DRC and LVS pass in sign-off | fail in sign-off: routing (190: 50, 112, 11 and 1 corner spacings on M2 to M5, 8 end-of-line rules on M2 and M4, 8 shorts on M2), DRC (16 and 25 corner-to-corner spacings on M2 and M3), LVS (3 shorts, held wires across the new flops among them; no n-well without a tap) | fail in sign-off: routing (13, 11 and 1 corner spacings on M2 to M4, 3 end-of-line keep-outs and 3 shorts on M2), DRC (11 corner-to-corner spacings on M2 and M3), LVS (3 held wires across the new flops' pins) |
+| SLVT share of cells | <= 25% | 17.7% of 81,848 cells (own check) | 18.1% of 81,995 cells (own check) | 17.7% of 81,863 cells (own check) |
+| Static IR drop per rail | <= 3% | passes in sign-off: VDD 1.85% (13.0 mV), VSS 1.70% (11.9 mV) | passes in sign-off: worst rail 1.85% (13.0 mV) | passes in sign-off: worst rail 1.85% (13.0 mV) |
+| Idle power / workload power | <= 15% | 7.9% (2.569 of 32.591 mW, standard cells, typical corner, extracted) (own check) | 7.9% (2.583 of 32.700 mW) (own check) | 7.9% (2.572 of 32.594 mW) (own check) |
 | Return to reassembly write | 5 cycles | 5 cycles by construction (doc/spec.rst, section 8) | same (the patch leaves the data path) | same (the poison status is taken beside the data path) |
 
 What is closed: the RTL of every unit at full size, with the review findings
@@ -143,17 +149,18 @@ views targets of the base and both revisions; the project's own checks with
 their fault tests; the RTL, bench and reference-model patches of both ECOs in
 eco/, whose benches pass all twelve runs each (`make eco1-bench`, `make
 eco2-bench`, `make eco12-bench`); and slew, LVS, routing and hold of the base.
-CI (`bash .ci/run` in a clean clone of commit `61cfe79`, empty HOME) passed
-in 36 minutes beside the ECO runs, against an aim of 20 (30 minutes alone at
-commit `931ad74`); the commits since change no target that CI runs.
+CI (`bash .ci/run` in a clean clone of commit `c8bcc7b`, empty HOME) passed
+in 27 minutes beside the ECO runs, against an aim of 20, with ECO 1's picker
+proof and its fault target among its targets; the commits since change no
+target that CI runs.
 
 What is open: the clock tree, whose per-path charge, insertion and branch
 spread fail the project's clock skew check on every structure tried; setup,
 which the tree limits (-59.1 ps in R1); the clock slew at TT at one register clock pin (60.055 ps against 60), which needs its leaf buffer moved and so a wire change; the detailed route's
 time (3 h 0 min against about 90 minutes); the ECO route, whose windows hold
 the other wires as special wiring against which the router does not apply
-every rule, so both revisions fail LVS; ECO 1's setup (-329.5 ps through the
-new picker logic) and the n-wells that its new fill leaves without a tap; the merge reach of long interleaved streams, after two attempts
+every rule, so both revisions fail routing, DRC and LVS, while a route of the
+whole database takes over three hours a revision here; the merge reach of long interleaved streams, after two attempts
 (a lane-pair rule, then the 64-element deferral store; best figure 56 reads
 against 32); the Murphi model of the deferral store; and release 1.0.
 signoff/pending lists each sign-off miss with its figure.
@@ -173,7 +180,8 @@ for `make model` the Debian package `rumur`.
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place-global`, `place`, `cts`, `route`, `final` | flow stages in build/flow; `place-global` stops after global placement and scan stitching. A stage is redone when its own settings in flow/config.mk, the files they name or the result of the stage before it change, and `STAMP_DRY_RUN=1` tells which stages would run and why |
 | `make eco` | the routed repair of the base (flow/route_eco.tcl), by threshold flavour alone so that no wire changes: the drivers of pins near the slew limit, the buffer of a clock leaf near the clock slew limit, setup by repair_timing's flavour swaps, and hold by undoing swaps; `make final` runs it after `route` |
-| `make eco1`, `make eco2` | each functional ECO on the base's final database, in build/eco1 or build/eco2: patched copy, its own synthesis, a patch proved by ABC, placement, routing of the touched nets in windows checked by the router's rule check against the base, and GDS (eco/README.rst) |
+| `make eco1`, `make eco2` | each functional ECO on the base's final database, in build/eco1 or build/eco2: patched copy, its own synthesis, a patch proved by ABC, placement with the new logic's timing repaired, routing of the touched nets in windows checked by the router's rule check against the base, and GDS (eco/README.rst) |
+| `make eco1-picker-proof`, `make eco1-picker-proof-fault` | k-induction (sby) that ECO 1's picker gives the same commands as the rule's direct form, and the same proof on a mutated picker, which must fail |
 | `make eco1-signoff`, `make eco1-checks`, `make eco1-views` (and for `eco2`) | the whole `signoff` run of a revision, the project's own checks on its database, and its hand-off views in build/views/eco1 |
 | `make floorplan-check`, `make early` | the floorplan and scan targets, and `signoff run --early`, on the placed database; `PLACED_STAGE=3_3_place_gp` takes the globally placed one, as CI does |
 | `make checks`, `make checks-fault` | the project's own checks on the final database, and their fault tests |
