@@ -285,6 +285,16 @@ the global placer's estimate of overflowed tiles.
      - routing 31 (25 corner spacings, 3 end-of-line keep-outs, 3 shorts), DRC 11 corner-to-corner spacings, LVS 3 shorts
      - 20 cells added, 5 removed, 0 moved
      - r1_eco_rework.rst
+   * - R2
+     - 36f3c4a (flow inputs of 910e6bc), rebuilt from an empty build folder on a new machine
+     - final stage and whole sign-off: SIGNOFF FAIL (setup open; clocks failed only on R1's pending row, removed)
+     - -54.3 (sign-off: -54.3, 862 endpoints)
+     - -9.65
+     - +26.1 at SS, +2.4 at FF; passes in sign-off
+     - none
+     - routing, DRC and LVS pass in sign-off; detailed route 55 min at 14 threads
+     - 81,848 cells; 264 cells changed flavour
+     - r2_rebuild.rst
 
 Run P4 is the placement that ``.ci/run`` made in a clean clone. It carries
 the stray-return fix of commit 570f2ce on the RTL of run P3; the small

@@ -1,0 +1,154 @@
+# ============================================================================
+# eco_route_whole.py : touched nets routed again in the whole database
+# ============================================================================
+
+# The detailed route runs on the whole placed revision, so that it applies
+# every rule against every wire. Untouched nets keep their wires and the
+# base's guides; the router then works incrementally, routing the nets that
+# have no wire and ripping up a neighbour only where a violation asks for it.
+# A held net whose wire crosses a new cell on M1, V1 or M2 would short a new
+# pin or block its access, so it is released: its wire goes and it is routed
+# again with the touched nets.
+
+import argparse
+import json
+import re
+import sys
+import time
+from pathlib import Path
+
+import odb
+from openroad import Design, Tech
+
+PIN_LAYERS = {"M1", "V1", "M2"}
+
+
+def fail(message):
+    sys.exit(f"eco_route: {message}")
+
+
+def overlaps(a, b):
+    return a.xMin() < b.xMax() and a.xMax() > b.xMin() and a.yMin() < b.yMax() and a.yMax() > b.yMin()
+
+
+def wire_shapes(wire):
+    """Rectangles of a routed wire by layer, vias broken into their layers."""
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                outline = via.getBBox()
+                dx = shape.xMin() - outline.xMin()
+                dy = shape.yMin() - outline.yMin()
+                for box in via.getBoxes():
+                    shapes.append((box.getTechLayer(), odb.Rect(box.xMin() + dx, box.yMin() + dy,
+                                                                box.xMax() + dx, box.yMax() + dy)))
+            else:
+                shapes.append((shape.getTechLayer(), shape.getBox()))
+    return shapes
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--database", required=True)
+    parser.add_argument("--touched", required=True)
+    parser.add_argument("--cells", required=True, help="the edit's report, whose 'added' list names the new cells")
+    parser.add_argument("--threads", type=int, required=True)
+    parser.add_argument("--iterations", type=int, default=30)
+    parser.add_argument("--drc", required=True)
+    parser.add_argument("--released", required=True, help="file for the released nets' names")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    started = time.time()
+
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(args.database)
+    block = design.getBlock()
+    touched = set(Path(args.touched).read_text().split())
+    for name in touched:
+        if block.findNet(name) is None:
+            fail(f"touched net {name} is not in the database")
+
+    # ------------------------------------------------------------------
+    # Held nets across the new cells
+    # ------------------------------------------------------------------
+    added = [entry.split()[0] for entry in json.loads(Path(args.cells).read_text())["added"]]
+    outlines = []
+    for name in added:
+        inst = block.findInst(name)
+        if inst is None:
+            fail(f"new cell {name} is not in the database")
+        outlines.append(inst.getBBox())
+    if not outlines:
+        fail("the edit's report names no new cell")
+    released = set()
+    for net in block.getNets():
+        if net.isSpecial() or net.getName() in touched or net.getWire() is None:
+            continue
+        # The guides cover the wire, in coarse boxes, and sift the nets first.
+        if not any(overlaps(guide.getBox(), box) for guide in net.getGuides() for box in outlines):
+            continue
+        if any(layer.getName() in PIN_LAYERS and overlaps(shape, box)
+               for layer, shape in wire_shapes(net.getWire()) for box in outlines):
+            released.add(net.getName())
+    Path(args.released).write_text("".join(f"{name}\n" for name in sorted(released)))
+    print(f"eco_route: {len(touched)} touched nets, {len(released)} held nets released across "
+          f"{len(outlines)} new cells: {' '.join(sorted(released))}", flush=True)
+
+    # ------------------------------------------------------------------
+    # Guides: new ones for the routed nets, the base's for the rest
+    # ------------------------------------------------------------------
+    routed = touched | released
+    kept = {}
+    for net in block.getNets():
+        if net.isSpecial() or net.getName() in routed:
+            continue
+        kept[net.getName()] = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
+                                guide.isJumper(), guide.isConnectedToTerm()) for guide in net.getGuides()]
+    for name in routed:
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        net.clearGuides()
+
+    design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
+    design.evalTclString("set_global_routing_layer_adjustment M2-M7 0.25")
+    design.evalTclString("global_route -allow_congestion -verbose")
+    for name, guides in kept.items():
+        net = block.findNet(name)
+        net.clearGuides()
+        for layer, via_layer, box, congested, jumper, to_term in guides:
+            guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
+            guide.setIsJumper(jumper)
+            guide.setIsConnectedToTerm(to_term)
+    print(f"eco_route: global route of {len(routed)} nets, guides of {len(kept)} nets restored "
+          f"({(time.time() - started) / 60:.1f} min)", flush=True)
+
+    # ------------------------------------------------------------------
+    # Detailed route of the whole database
+    # ------------------------------------------------------------------
+    design.evalTclString(f"set_thread_count {args.threads}")
+    design.evalTclString(f"detailed_route -output_drc {args.drc} -droute_end_iter {args.iterations} -verbose 1")
+
+    report = Path(args.drc).read_text() if Path(args.drc).exists() else None
+    if report is None:
+        fail(f"the router wrote no marker report ({args.drc})")
+    violations = len(re.findall(r"^\s*violation type", report, re.MULTILINE))
+    unrouted = sorted(name for name in routed if block.findNet(name).getWire() is None)
+    odb.write_db(block.getDb(), args.out if not (violations or unrouted) else args.out + ".failed")
+    print(f"eco_route: {violations} violations after the detailed route, {len(released)} held nets released, "
+          f"{len(unrouted)} touched nets without wires ({(time.time() - started) / 60:.1f} min)")
+    if unrouted:
+        fail(f"unrouted: {' '.join(unrouted[:20])}")
+    if violations:
+        fail(f"{violations} violations left, listed in {args.drc}")
+
+
+main()

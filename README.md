@@ -13,13 +13,13 @@ read has for a lane pair in a second output line wait in a deferral store of
 leaves the store with the line itself. The block is one
 flat level, `gather_engine`, in ASAP7 at 1.0 GHz with twelve SRAM macros.
 
-![Routing of run P12](runs/p12_routed.png)
+![Routing of run R2](runs/r2_routed.png)
 
-*Run P12's clean detailed route (commit `233a846`), the flow's routing
-picture of M2 to M7. Run R1, the base, keeps this route and changes only
-264 cells' threshold flavour. The pale blocks on the east edge are the line
-buffer's register files; the pins of the index and line streams are on the
-north edge, the read port's on the south edge and control on the west edge.*
+*Run R2's clean detailed route, the base (flow inputs of commit `36f3c4a`),
+the flow's final routing picture. The pale blocks on the east edge are the
+line buffer's register files; the pins of the index and line streams are on
+the north edge, the read port's on the south edge and control on the west
+edge.*
 
 ## Status
 
@@ -36,38 +36,44 @@ netlist moves it (doc/spec.rst, section 14.7). The planned size is about
 72,000 cells (71,964 in flat synthesis of run P11), of which the deferral
 store is 8,534 (doc/spec.rst, section 1).
 
-**The base: run R1, not signed off.** Run R1 (commit `910e6bc`) is P12's
-clean detailed route (runs/p12_base_route.rst) with the flow's routed repair
-(`make eco`, flow/route_eco.tcl), which changes threshold flavours only, so
-no wire changes: 260 cells to SLVT on the worst setup paths, the 3 drivers of
-the pins that were over the slew limit and the one clock leaf buffer whose
-sinks were over the clock slew limit (runs/r1_routed_repair.rst). `make
-final` rebuilds it; its stages up to `route` are P12's, whose stamps held, so
-they were not run again. R1's whole `signoff run` ends SIGNOFF FAIL with
-setup open at SS (-59.1 ps, 938 endpoints, 11.48 ns in all; P12 -63.0 ps,
-1,073 endpoints, 16.14 ns) and the clock slew at TT open at one register
-clock pin by 0.055 ps (60.055 ps against 60; P12: 7 pins, up to 60.955 ps).
-Its one failed item, `electrical`, failed only on the pending row of P12's
-slew misses: slew at every pin now passes, the row is removed, and
-`--only electrical,slack` then read electrical as passed. Hold, port skew,
+**The base: run R2, not signed off.** Run R2 is `make final` from an empty
+build folder on the flow inputs of commit `36f3c4a` (unchanged since run R1's
+commit `910e6bc`), made on a new machine after the build cache of runs P12
+and R1 was lost with the old one (runs/r2_rebuild.rst). The whole flow took
+about two hours, the detailed route 55 minutes at 14 threads (P12: 3 h 0 min
+on the old machine, with nearly the same violations in each pass). R2 is not
+P12's database to the bit: its route's first pass read 30,283 violations
+against P12's 30,392, and which stage differs was not found. R2's whole
+`signoff run` ends SIGNOFF FAIL with setup open at SS (-54.3 ps, 862
+endpoints, 9.65 ns in all; R1 -59.1 ps, 938 endpoints, 11.48 ns); its one
+failed item, `clocks`, failed only on the pending row of R1's clock slew
+miss, since the clock slew at TT now passes at every register clock pin
+(59.299 ps against 60), and the row is removed. Hold, port skew, slew,
 static IR drop, routing, DRC, LVS, equivalence, power, the bench, coverage,
-the mutants and gate simulation pass. The project's own checks on
-R1 pass but for clock skew (123.46 ps of per-path clock charge against 57,
-insertion 447.38 ps against 440, branch spread 24.58 ps against 15) and the
+the mutants and gate simulation pass. The project's own checks on R2 pass
+but for clock skew (124.05 ps of per-path clock charge against 57,
+insertion 448.06 ps against 440, branch spread 24.70 ps against 15) and the
 merge reach of two interleaved streams (listed), and every fault target
-refuses its bad input. The
-final database is build/flow/results/asap7/gather_engine/base/6_final.odb.
+refuses its bad input. The final database is
+build/flow/results/asap7/gather_engine/base/6_final.odb.
 
 Three tree structures have been measured (P9's, P11 and P12's, and trial
 T10's with one shared tree and the root gates cloned at its leaves), and
 none meets section 14.1's clock share; setup follows from the tree, since the
 worst paths run between root-gate branches that share no tree below the root
-(runs/p12_base_route.rst). P12's detailed route converged to 0 violations in
-3 h 0 min at 14 threads, against an aim of 90 minutes; most of its first
-pass's markers were M2 end-of-line keep-outs at complex cells and scan flops
-in the south-west, and padding those masters is the next trial, not yet run.
+(runs/p12_base_route.rst). The first pass of the detailed route still leaves
+most of its markers as M2 end-of-line keep-outs at the complex cells with
+five and six inputs on adjacent M1 tracks (AO221x1 above all); padding those
+masters was prepared and not run.
 
-**The ECO revisions, not signed off.** ECO 1 (bank-group rule) and ECO 2
+**The ECO revisions, not signed off.** The figures of this paragraph and of
+the table's ECO columns are those of run R1-E on R1's database, which was lost
+with the old machine. On R2, both edits were made again (`make eco1-apply`,
+`make eco2-apply`: 242 cells added, 95 removed, and 20 added, 5 removed, each
+proved by ABC at the patch's endpoints), and a route of the whole database
+with the touched nets and the held nets across new cells routed again
+(eco/eco_route_whole.py) is being tried on ECO 2; neither revision has been
+routed or signed off on R2. ECO 1 (bank-group rule) and ECO 2
 (sticky poison status) are applied to R1's final database by `make eco1` and
 `make eco2` (eco/README.rst), each proved against its patched RTL by ABC,
 with no base cell moved and no clock cell added, moved or resized. Since
@@ -108,21 +114,23 @@ ECO 1 and 7.9% on ECO 2. The views of both revisions were built again
 stops at the failed route).
 
 **Release 1.0 is not declared.** The base is not signed off, the ECO routes
-fail their own rule check and sign-off's routing, DRC and LVS, and `make
-signoff` from a clean checkout was not run (the base reuses P12's stages by
-their stamps, and the revisions' final stages were run by hand).
+on R1 failed their own rule check and sign-off's routing, DRC and LVS, and
+the revisions are not yet routed on R2. `make final` from an empty build
+folder rebuilt the base (run R2), but `make signoff` as a whole was not run.
 
-The table gives R1's figures from its whole `signoff run` and the project's
-own checks on its final database, and each revision's from its own (run R1-E, made with the scripts and patches of commit `c8bcc7b` on R1's
-database; this commit adds only documents, records and the pending list).
+The table gives R2's figures from its whole `signoff run` and the project's
+own checks on its final database (flow inputs of commit `36f3c4a`), and each
+revision's from its own on R1 (run R1-E, made with the scripts and patches of
+commit `c8bcc7b` on R1's database, whose base figures were setup -59.1 ps
+and a clock slew of 60.055 ps at one pin).
 
-| Target (the specification's) | Limit | Base, run R1 | ECO 1 on R1 (run R1-E) | ECO 2 on R1 (run R1-E) |
+| Target (the specification's) | Limit | Base, run R2 | ECO 1 on R1 (run R1-E) | ECO 2 on R1 (run R1-E) |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -59.1 ps in `func` (`lb_read_slot[0]` to `u_return_path.pair_slot3[15]`), 938 of 28,146 endpoints, 11.48 ns in all (sign-off) | -59.1 ps, the base's worst path; 992 endpoints, 13.39 ns in all (sign-off, run R1-E; R1's first ECO 1: -329.5 ps through the new logic) | -59.1 ps, the base's worst path; 942 endpoints, 11.66 ns in all (sign-off, run R1-E) |
-| Hold at SS and FF, 8 ps | WNS >= 0 | passes at every corner and mode (sign-off); +26.8 ps at SS, +2.5 ps at FF in the flow's final report | passes, +2.5 ps at FF (sign-off) | passes, +2.5 ps at FF (sign-off) |
-| Clock charge of flop-to-flop paths, insertion, spread of branch means (section 14.1) | 57 ps, 440 ps, 15 ps | 123.46 ps, 447.38 ps, 24.58 ps (own check, extracted) | 124.97 ps, 453.02 ps, 24.07 ps (own check) | 123.52 ps, 447.41 ps, 24.59 ps (own check) |
-| Port register skew | 50 ps from the mean | passes in sign-off: `clk` 47.9 ps (`cmd_addr[12]`) against 50, `ctl_clk` 7.3 ps against 100 | passes in sign-off (49.04 ps) | passes in sign-off (47.96 ps) |
-| Clock slew at register clock pins, TT | 60 ps | 60.055 ps at 1 of 13,155 pins (`defer_lane[15]`), listed (sign-off; P12: 60.955 ps at 7 pins) | 60.055 ps at 1 pin, the base's (sign-off) | 60.054 ps at 1 pin, the base's (sign-off) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -54.3 ps in `func` (`lb_read_slot[0]` to `u_return_path.pair_slot3[15]`), 862 of 28,146 endpoints, 9.65 ns in all (sign-off; R1 -59.1 ps) | -59.1 ps, the base's worst path; 992 endpoints, 13.39 ns in all (sign-off, run R1-E; R1's first ECO 1: -329.5 ps through the new logic) | -59.1 ps, the base's worst path; 942 endpoints, 11.66 ns in all (sign-off, run R1-E) |
+| Hold at SS and FF, 8 ps | WNS >= 0 | passes at every corner and mode (sign-off, +2.4 ps at FF); +26.1 ps at SS, +2.4 ps at FF in the flow's final report | passes, +2.5 ps at FF (sign-off) | passes, +2.5 ps at FF (sign-off) |
+| Clock charge of flop-to-flop paths, insertion, spread of branch means (section 14.1) | 57 ps, 440 ps, 15 ps | 124.05 ps, 448.06 ps, 24.70 ps (own check, extracted) | 124.97 ps, 453.02 ps, 24.07 ps (own check) | 123.52 ps, 447.41 ps, 24.59 ps (own check) |
+| Port register skew | 50 ps from the mean | passes in sign-off: `clk` 48.68 ps (`cmd_addr[12]`) against 50, `ctl_clk` 7.34 ps against 100 | passes in sign-off (49.04 ps) | passes in sign-off (47.96 ps) |
+| Clock slew at register clock pins, TT | 60 ps | passes: 59.299 ps at `defer_lane[15]` (sign-off; R1: 60.055 ps at 1 of 13,155 pins) | 60.055 ps at 1 pin, the base's (sign-off) | 60.054 ps at 1 pin, the base's (sign-off) |
 | Slew at every pin | 320 ps | passes at every corner and mode (sign-off; P12: 13 pins over, worst 326.7 ps) | passes (sign-off) | passes (sign-off) |
 | Dense stream, cycles per line | <= 2.0 | bench passes in sign-off (16 of 16 items) | bench passes in sign-off (16 of 16 items) | bench passes in sign-off (16 of 16 items) |
 | Scattered stream, reads per cycle | >= 1.0 | bench passes in sign-off | bench passes in sign-off | bench passes in sign-off |
@@ -132,14 +140,14 @@ database; this commit adds only documents, records and the pending list).
 | Routing layers, routing, DRC, LVS | M1 to M7, M8 and M9 for power | M2 to M7 for signals; routing, DRC and LVS pass in sign-off | fail in sign-off: routing (190: 50, 112, 11 and 1 corner spacings on M2 to M5, 8 end-of-line rules on M2 and M4, 8 shorts on M2), DRC (16 and 25 corner-to-corner spacings on M2 and M3), LVS (3 shorts, held wires across the new flops among them; no n-well without a tap) | fail in sign-off: routing (13, 11 and 1 corner spacings on M2 to M4, 3 end-of-line keep-outs and 3 shorts on M2), DRC (11 corner-to-corner spacings on M2 and M3), LVS (3 held wires across the new flops' pins) |
 | SLVT share of cells | <= 25% | 17.7% of 81,848 cells (own check) | 18.1% of 81,995 cells (own check) | 17.7% of 81,863 cells (own check) |
 | Static IR drop per rail | <= 3% | passes in sign-off: VDD 1.85% (13.0 mV), VSS 1.70% (11.9 mV) | passes in sign-off: worst rail 1.85% (13.0 mV) | passes in sign-off: worst rail 1.85% (13.0 mV) |
-| Idle power / workload power | <= 15% | 7.9% (2.569 of 32.591 mW, standard cells, typical corner, extracted) (own check) | 7.9% (2.583 of 32.700 mW) (own check) | 7.9% (2.572 of 32.594 mW) (own check) |
+| Idle power / workload power | <= 15% | 7.9% (2.569 of 32.588 mW, standard cells, typical corner, extracted) (own check) | 7.9% (2.583 of 32.700 mW) (own check) | 7.9% (2.572 of 32.594 mW) (own check) |
 | Return to reassembly write | 5 cycles | 5 cycles by construction (doc/spec.rst, section 8) | same (the patch leaves the data path) | same (the poison status is taken beside the data path) |
 
 What is closed: the RTL of every unit at full size, with the review findings
 of the plan, the later reviews and the picker finding covered by the bench;
 the reference model and the self-checking bench (12 runs, the picker run
 among them; every one of 826 lines and 352 branches covered and 30 of 30 and
-17 of 20 mutants caught in R1's sign-off run); the Murphi models (`make
+17 of 20 mutants caught in R2's sign-off run); the Murphi models (`make
 model`, which do not cover the deferral store); the constraints of both
 modes; the flow from synthesis to GDS, with placement repair, scan swap, nine
 chains reordered by clock leaf after the tree, the register files clocked
@@ -148,7 +156,7 @@ without derates, and the routed repair by threshold flavour; the hand-off
 views targets of the base and both revisions; the project's own checks with
 their fault tests; the RTL, bench and reference-model patches of both ECOs in
 eco/, whose benches pass all twelve runs each (`make eco1-bench`, `make
-eco2-bench`, `make eco12-bench`); and slew, LVS, routing and hold of the base.
+eco2-bench`, `make eco12-bench`); slew, clock slew, port skew, LVS, routing and hold of the base; and the detailed route's time (55 minutes in R2, against an aim of about 90).
 CI (`bash .ci/run` in a clean clone of commit `c8bcc7b`, empty HOME) passed
 in 27 minutes beside the ECO runs, against an aim of 20, with ECO 1's picker
 proof and its fault target among its targets; the commits since change no
@@ -156,8 +164,7 @@ target that CI runs.
 
 What is open: the clock tree, whose per-path charge, insertion and branch
 spread fail the project's clock skew check on every structure tried; setup,
-which the tree limits (-59.1 ps in R1); the clock slew at TT at one register clock pin (60.055 ps against 60), which needs its leaf buffer moved and so a wire change; the detailed route's
-time (3 h 0 min against about 90 minutes); the ECO route, whose windows hold
+which the tree limits (-54.3 ps in R2); the ECO route, whose windows hold
 the other wires as special wiring against which the router does not apply
 every rule, so both revisions fail routing, DRC and LVS, while a route of the
 whole database takes over three hours a revision here; the merge reach of long interleaved streams, after two attempts
