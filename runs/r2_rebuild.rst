@@ -134,5 +134,20 @@ wires and the base's guides, the touched nets and every held net whose wire
 crosses a new cell on M1, V1 or M2 lose theirs and get new guides, and the
 detailed route runs on the whole database at 14 threads. On ECO 2 it
 released 32 held nets, one clock leaf net (``clknet_3_7_0__067269_``) among
-them, and its first pass left 1,101 violations. Its outcome is not in this
-record.
+them, and its first pass left 1,101 violations and its second 719 (201 metal spacings
+on M1 and 505 on M2 among them). The third pass, the first that may rip up
+held wires, stopped 4 min in (at 70% of its tiles, 718 violations) with::
+
+    [ERROR DRT-1231] Pin entry_line\[350\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin lb_write_slot\[15\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_line_out.g_slot\[52\].written\[12\]$_SDFF_PP0_/D does not have access point
+    eco_route: the router wrote no marker report (build/eco2/route_drc.rpt)
+
+so the script failed, as it must, and wrote no database. The three pins are
+on nets that the edit did not touch: the router has no access points for
+pins whose nets it did not route in its first passes. The next attempt
+releases those nets too (their wires destroyed and routed again) and keeps
+the route going; where the 201 M1 and 505 M2 spacings of the second pass
+lie was not read, since the router writes its marker report only at the
+end. The attempt took 1 h 40 min at 14 threads (39 GB) up to the stop, so
+a whole route of a revision costs about as much as the base's own.

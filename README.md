@@ -72,8 +72,10 @@ with the old machine. On R2, both edits were made again (`make eco1-apply`,
 `make eco2-apply`: 242 cells added, 95 removed, and 20 added, 5 removed, each
 proved by ABC at the patch's endpoints), and a route of the whole database
 with the touched nets and the held nets across new cells routed again
-(eco/eco_route_whole.py) is being tried on ECO 2; neither revision has been
-routed or signed off on R2. ECO 1 (bank-group rule) and ECO 2
+(eco/eco_route_whole.py) was tried on ECO 2: it stopped in its third pass
+on three untouched scan flop pins without access points (DRT-1231), with 718
+violations left (runs/r2_rebuild.rst); neither revision has been routed or
+signed off on R2. ECO 1 (bank-group rule) and ECO 2
 (sticky poison status) are applied to R1's final database by `make eco1` and
 `make eco2` (eco/README.rst), each proved against its patched RTL by ABC,
 with no base cell moved and no clock cell added, moved or resized. Since
