@@ -77,8 +77,8 @@ Target                Step
                       to logic mapping with the RTL's names kept (``synth_named.tcl``)
 ``ecoN-compare``      the patch against the base's synthesized netlist, in ``build/ecoN/compare.txt``
 ``ecoN-apply``        the patch placed into a copy of the base's final database (``eco_apply.py``)
-``ecoN-route``        the touched nets routed again (``eco_route.py``) and checked (``eco_check.tcl``,
-                      ``eco_markers.py``)
+``ecoN-route``        global route of the touched nets and detailed route of the whole database
+                      (``eco_route_whole.py``)
 ``ecoN``              ORFS's final report, netlist, parasitics and GDS of the edited database
 ``ecoN-signoff``      the whole sign-off of ``signoff/gather_engine_ecoN.toml`` in ``build/signoff/ecoN``
 ``ecoN-checks``       scan shift, X check, SLVT share, clock skew and idle power of the revision
@@ -116,20 +116,18 @@ the revised netlist after all of it. The sites of removed cells are filled as th
 cells are, since a gap in a row breaks its n-well (ECO 1's first LVS on R1 found 3 n-wells without a
 tap).
 
-The touched nets lose their wires and are routed in windows around them, in which every other
-net is held as fixed wiring. A held net that a new pin shorts against is released and routed
-again. The new wires are then copied into the whole database. The router does not apply every rule
-between its wires and held wiring: ECO 2 on run P12 was routed with no violation reported, and
-sign-off's routing check then found 61 (corner spacing and end-of-line rules against held wires,
-and three held wires across the new flops' pins). So the router's own rule check
-(``drt::check_drc``) then runs in the windows on the revision and on the base side by side, and
-each untouched net in a marker that the base does not have is released, and the route runs again,
-for ``ECO_CHECK_ROUNDS`` checks in all (one by default, so that the target fails on the markers of
-its first check). The check of a whole database reads some markers that sign-off's check does not
-(168 in ECO 2's window on P12's base, whose route sign-off passes), which is why only markers new
-against the base count. A whole detailed route of the edited database, which works incrementally
-where nets have wires, was tried for the routed repair of the base instead and went from 0
-violations at 20% of its first pass to 1,417,268 at 30% and 39 GB (run R1, trial A), so it is not used.
+The touched nets get a new global route, and every other net keeps the base's guides. The
+detailed route then runs on the whole edited database: with ``ECO_ROUTE_MODE = all`` (the default)
+every signal and clock wire is removed first and drawn again inside the guides, as the flow's own
+detailed route does after its global route, so the untouched nets keep their layers and corridors
+but not their exact tracks. The route is accepted only with no violation in the router's report
+and no net without wires. Two earlier ways were tried and dropped, each recorded in ``runs/``:
+routing the touched nets in windows with every other wire held, then splicing them into the
+database, left violations against held wires that the router did not see (ECO 2 on run P12: 61 in
+sign-off's routing check) and still failed routing, DRC and LVS on run R1-E; and a whole detailed
+route that kept the untouched wires (``ECO_ROUTE_MODE = touched``, releasing held wires across new
+cells) stopped in its third pass on ECO 2 of run R2 with 718 violations left, on pins of untouched
+nets without an access point (DRT-1231), after 1 h 40 min.
 ``BASE_RESULTS`` names another
 routed run as the base, and a trial of the edit can name an earlier database, chain table and
 constraints in ``ECO_BASE_DB``, ``ECO_CHAINS`` and ``ECO_BASE_SDC``.

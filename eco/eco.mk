@@ -21,29 +21,15 @@ ECO_NAMES    := eco1 eco2 $(ECO_EXTRA)
 ECO_THREADS  ?= 4
 ECO_LIMIT    := 400
 
-# Room kept free before a detailed route, in GB, and the longest wait for it
-# in minutes
-ECO_ROUTE_MEMORY := 20
-ECO_ROUTE_WAIT   ?= 180
-
-# Detailed route iterations. Violations that the held wires leave no room to
-# mend stay through every later iteration, so the route stops early.
-ECO_ROUTE_ITERATIONS ?= 12
-
-# Margin of the windows around groups of touched nets, which alone the
-# detailed route sees, in um
-ECO_WINDOW_MARGIN ?= 12
-
-# Width of the strips in which the router's rule check reads each window, in um
-ECO_CHECK_STRIP ?= 30
-
-# Rounds of the rule check of a revision, each after a route with the held
-# nets that the one before released. On P12, ECO 2's check read 31 new
-# markers after the first route and 29 after the second, which had released
-# 28 held nets, so one round is the default and the target fails on its
-# markers. The route's own releases (held nets that a new pin shorts against)
-# are repeated up to three times apart from these.
-ECO_CHECK_ROUNDS ?= 1
+# The revision's route (eco/eco_route_whole.py): the touched nets get a new
+# global route, every other net keeps the base's guides, and the detailed
+# route draws the whole database again inside them (ECO_ROUTE_MODE = all), as
+# the flow's own detailed route does, with the flow's iteration limit. One
+# route at a time holds the lock, since each takes most of the machine; the
+# thread count is pinned, so that a route repeats exactly.
+ECO_ROUTE_MODE       ?= all
+ECO_ROUTE_THREADS    ?= 14
+ECO_ROUTE_ITERATIONS ?= 64
 
 ECO_COMMIT      ?=
 ECO_BASE_COMMIT ?= $(ECO_COMMIT)
@@ -169,38 +155,15 @@ $(1)-apply: $(1)-synth eco-base-named
 	  --out $$($(1)_DIR)/placed.odb --out-chains $$($(1)_RESULTS)/scan_chains_tree.tsv \
 	  --touched $$($(1)_DIR)/touched.txt --report $$($(1)_DIR)/cells.json 2>&1 | tee $$($(1)_DIR)/apply.log'
 
-# Touched nets routed again in windows, then spliced into the database, and
-# the router's rule check run in the windows on the revision and then on the
-# base (eco_check.tcl), one after the other, since each takes about 8 GB. A
-# route that releases held nets, or whose check finds markers that the base
-# has not (eco_markers.py), ends with status 3 and runs again with those nets
-# among the touched ones, for ECO_CHECK_ROUNDS checks.
-$(1)_CHECK = CHECK_WINDOWS=$$($(1)_DIR)/windows.txt CHECK_THREADS=$$(ECO_THREADS) CHECK_STRIP=$$(ECO_CHECK_STRIP) \
-            openroad -exit -no_init -no_splash -threads $$(ECO_THREADS) eco/eco_check.tcl
-
 $(1)-route: $(1)-apply
-	@$$(STAMP) $$($(1)_STAMPS)/route --settings "$$(ECO_WINDOW_MARGIN) $$(ECO_ROUTE_MEMORY) $$(ECO_ROUTE_ITERATIONS) $$(ECO_CHECK_STRIP) $$(ECO_CHECK_ROUNDS)" \
-	  --inputs $$($(1)_DIR)/placed.odb $$($(1)_DIR)/touched.txt $$(ECO_BASE_DB) \
-	  eco/eco_route.py eco/eco_check.tcl eco/eco_markers.py -- \
-	  bash -c 'set -o pipefail; rm -f $$($(1)_DIR)/released.txt $$($(1)_DIR)/route.log; \
-	  routes=0; checks=0; while [ $$$$routes -lt 3 ]; do routes=$$$$((routes + 1)); \
-	    $$(ECO_OPENROAD) eco/eco_route.py --database $$($(1)_DIR)/placed.odb --touched $$($(1)_DIR)/touched.txt \
-	    --released $$($(1)_DIR)/released.txt --margin $$(ECO_WINDOW_MARGIN) --threads $$(ECO_THREADS) \
-	    --memory $$(ECO_ROUTE_MEMORY) --wait $$(ECO_ROUTE_WAIT) --iterations $$(ECO_ROUTE_ITERATIONS) \
-	    --windows $$($(1)_DIR)/windows.txt \
-	    --drc $$($(1)_DIR)/route_drc.rpt --out $$($(1)_RESULTS)/5_route.odb 2>&1 | tee -a $$($(1)_DIR)/route.log; \
-	    status=$$$$?; [ $$$$status -eq 3 ] && continue; [ $$$$status -eq 0 ] || exit $$$$status; \
-	    routes=0; checks=$$$$((checks + 1)); \
-	    CHECK_DB=$$($(1)_RESULTS)/5_route.odb CHECK_REPORT=$$($(1)_DIR)/check.rpt $$($(1)_CHECK) \
-	      > $$($(1)_DIR)/check.log 2>&1 || { tail -5 $$($(1)_DIR)/check.log; exit 1; }; \
-	    CHECK_DB=$$(ECO_BASE_DB) CHECK_REPORT=$$($(1)_DIR)/check_base.rpt $$($(1)_CHECK) \
-	      > $$($(1)_DIR)/check_base.log 2>&1 || { tail -5 $$($(1)_DIR)/check_base.log; exit 1; }; \
-	    grep -h "eco_check: .* markers in" $$($(1)_DIR)/check.log $$($(1)_DIR)/check_base.log | tee -a $$($(1)_DIR)/route.log; \
-	    python3 eco/eco_markers.py --revision $$($(1)_DIR)/check.rpt --base $$($(1)_DIR)/check_base.rpt \
-	      --touched $$($(1)_DIR)/touched.txt --released $$($(1)_DIR)/released.txt 2>&1 | tee -a $$($(1)_DIR)/route.log; \
-	    status=$$$$?; [ $$$$status -eq 3 ] || exit $$$$status; \
-	    [ $$$$checks -lt $$(ECO_CHECK_ROUNDS) ] || { echo "eco_route: markers left after $$$$checks checks"; exit 1; }; \
-	  done; echo "eco_route: held nets still released after three routes"; exit 1'
+	@$$(STAMP) $$($(1)_STAMPS)/route --settings "$$(ECO_ROUTE_MODE) $$(ECO_ROUTE_THREADS) $$(ECO_ROUTE_ITERATIONS)" \
+	  --inputs $$($(1)_DIR)/placed.odb $$($(1)_DIR)/touched.txt $$($(1)_DIR)/cells.json eco/eco_route_whole.py -- \
+	  bash -c 'set -o pipefail; rm -f $$($(1)_RESULTS)/5_route.odb; \
+	  flock $$(BUILD)/eco-route.lock openroad -python -no_splash -exit -threads $$(ECO_ROUTE_THREADS) \
+	  eco/eco_route_whole.py --database $$($(1)_DIR)/placed.odb --touched $$($(1)_DIR)/touched.txt \
+	  --cells $$($(1)_DIR)/cells.json --threads $$(ECO_ROUTE_THREADS) --iterations $$(ECO_ROUTE_ITERATIONS) \
+	  --reroute $$(ECO_ROUTE_MODE) --released $$($(1)_DIR)/released.txt --drc $$($(1)_DIR)/route_drc.rpt \
+	  --out $$($(1)_RESULTS)/5_route.odb 2>&1 | tee $$($(1)_DIR)/route.log'
 
 # ORFS's final stages: report, netlist, parasitics and GDS
 $(1): $(1)-route
@@ -211,7 +174,7 @@ $(1): $(1)-route
 	@python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); print("%s: %d cells added, %d moved, %d removed, " \
 	  "%d nets routed again" % (sys.argv[2], r["cells_added"], r["cells_moved"], r["cells_removed"], r["nets_touched"]))' \
 	  $$($(1)_DIR)/cells.json $(1)
-	@grep -e "eco_route: .* violations" -e "eco_markers: the route" $$($(1)_DIR)/route.log | tail -2
+	@grep -e "eco_route: .* violations" $$($(1)_DIR)/route.log | tail -1
 
 # The whole sign-off of the revision, at the base's limits
 $(1)-signoff: $(1)

@@ -3,12 +3,22 @@
 # ============================================================================
 
 # The detailed route runs on the whole placed revision, so that it applies
-# every rule against every wire. Untouched nets keep their wires and the
-# base's guides; the router then works incrementally, routing the nets that
-# have no wire and ripping up a neighbour only where a violation asks for it.
-# A held net whose wire crosses a new cell on M1, V1 or M2 would short a new
-# pin or block its access, so it is released: its wire goes and it is routed
-# again with the touched nets.
+# every rule against every wire. Untouched nets keep the base's guides, and
+# the touched nets get new ones from a global route. Two ways of treating
+# the untouched nets' wires (--reroute):
+#   touched  they keep their wires, and the router works incrementally,
+#            routing the nets that have no wire and ripping up a neighbour
+#            only where a violation asks for it. A held net whose wire
+#            crosses a new cell on M1, V1 or M2 would short a new pin or
+#            block its access, so it is released: its wire goes and it is
+#            routed again with the touched nets. On ECO 2 of run R2 this
+#            stopped in its third pass on pins of untouched nets without an
+#            access point (DRT-1231), after 1 h 40 min.
+#   all      every signal and clock wire goes, and the detailed route draws
+#            them all again inside the base's guides, as the flow's own
+#            detailed route does after global routing. The untouched nets
+#            keep their global routes, so their layers and corridors, but
+#            not their exact tracks.
 
 import argparse
 import json
@@ -61,6 +71,7 @@ def main():
     parser.add_argument("--cells", required=True, help="the edit's report, whose 'added' list names the new cells")
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--iterations", type=int, default=30)
+    parser.add_argument("--reroute", choices=["touched", "all"], default="all")
     parser.add_argument("--drc", required=True)
     parser.add_argument("--released", required=True, help="file for the released nets' names")
     parser.add_argument("--out", required=True)
@@ -117,11 +128,28 @@ def main():
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
         net.clearGuides()
+    if args.reroute == "all":
+        cleared = 0
+        for net in block.getNets():
+            if not net.isSpecial() and net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+                cleared += 1
+        print(f"eco_route: wires of {cleared} untouched nets removed, to be drawn again in their guides", flush=True)
 
+    # The layers and adjustments of the flow's global route
+    # (flow/config.mk, flow/route_prepare.tcl)
     design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
-    design.evalTclString("set_global_routing_layer_adjustment M2-M7 0.25")
+    design.evalTclString("set_global_routing_layer_adjustment M2 0.55")
+    design.evalTclString("set_global_routing_layer_adjustment M3 0.35")
+    design.evalTclString("set_global_routing_layer_adjustment M4-M7 0.20")
     design.evalTclString("global_route -allow_congestion -verbose")
+    unguided = sorted(name for name, guides in kept.items() if not guides and block.findNet(name).getGuides())
+    if unguided:
+        print(f"eco_route: {len(unguided)} untouched nets had no guides in the base and keep the new "
+              f"global route's: {' '.join(unguided[:20])}", flush=True)
     for name, guides in kept.items():
+        if not guides:
+            continue
         net = block.findNet(name)
         net.clearGuides()
         for layer, via_layer, box, congested, jumper, to_term in guides:
@@ -141,10 +169,11 @@ def main():
     if report is None:
         fail(f"the router wrote no marker report ({args.drc})")
     violations = len(re.findall(r"^\s*violation type", report, re.MULTILINE))
-    unrouted = sorted(name for name in routed if block.findNet(name).getWire() is None)
+    unrouted = sorted(net.getName() for net in block.getNets()
+                      if not net.isSpecial() and net.getWire() is None and net.getGuides())
     odb.write_db(block.getDb(), args.out if not (violations or unrouted) else args.out + ".failed")
     print(f"eco_route: {violations} violations after the detailed route, {len(released)} held nets released, "
-          f"{len(unrouted)} touched nets without wires ({(time.time() - started) / 60:.1f} min)")
+          f"{len(unrouted)} nets with guides but without wires ({(time.time() - started) / 60:.1f} min)")
     if unrouted:
         fail(f"unrouted: {' '.join(unrouted[:20])}")
     if violations:
