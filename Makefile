@@ -64,7 +64,7 @@ signoff-eco1 signoff-eco2: signoff-%:
 	$(MAKE) -k $*-signoff $*-checks $*-views
 
 signoff-run:
-	signoff run $(CONFIG) -j 8
+	signoff run $(CONFIG) -j 8 --record
 
 clean:
 	rm -rf $(BUILD)/*

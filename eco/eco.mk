@@ -178,7 +178,7 @@ $(1): $(1)-route
 
 # The whole sign-off of the revision, at the base's limits
 $(1)-signoff: $(1)
-	signoff run signoff/gather_engine_$(1).toml -j $$(ECO_THREADS) -D base=$$(BASE_RESULTS) --out $$(BUILD)/signoff/$(1)
+	signoff run signoff/gather_engine_$(1).toml -j $$(ECO_THREADS) -D base=$$(BASE_RESULTS) --out $$(BUILD)/signoff/$(1) --record
 
 # The project's own checks on the revision's database, chains, RTL and bench
 $(1)-checks: $(1)
