@@ -21,13 +21,15 @@ ECO_NAMES    := eco1 eco2 $(ECO_EXTRA)
 ECO_THREADS  ?= 4
 ECO_LIMIT    := 400
 
-# The revision's route (eco/eco_route_whole.py): the touched nets get a new
-# global route, every other net keeps the base's guides, and the detailed
-# route draws the whole database again inside them (ECO_ROUTE_MODE = all), as
-# the flow's own detailed route does, with the flow's iteration limit. One
-# route at a time holds the lock, since each takes most of the machine; the
-# thread count is pinned, so that a route repeats exactly.
-ECO_ROUTE_MODE       ?= all
+# The revision's route (eco/eco_route_whole.py, run by eco/eco_route_run.py):
+# the touched nets and the held nets across new cells get a new global route,
+# every other net keeps the base's guides and wires, and one detailed route
+# runs on the whole database with the fill cells out, as in the flow
+# (ECO_ROUTE_MODE = touched). ECO_ROUTE_MODE = all draws every wire again
+# inside the guides instead. One route at a time holds the lock, since each
+# takes most of the machine's memory; the thread count is pinned, so that a
+# route repeats exactly.
+ECO_ROUTE_MODE       ?= touched
 ECO_ROUTE_THREADS    ?= 14
 ECO_ROUTE_ITERATIONS ?= 64
 
@@ -157,13 +159,15 @@ $(1)-apply: $(1)-synth eco-base-named
 
 $(1)-route: $(1)-apply
 	@$$(STAMP) $$($(1)_STAMPS)/route --settings "$$(ECO_ROUTE_MODE) $$(ECO_ROUTE_THREADS) $$(ECO_ROUTE_ITERATIONS)" \
-	  --inputs $$($(1)_DIR)/placed.odb $$($(1)_DIR)/touched.txt $$($(1)_DIR)/cells.json eco/eco_route_whole.py -- \
-	  bash -c 'set -o pipefail; rm -f $$($(1)_RESULTS)/5_route.odb; \
-	  flock $$(BUILD)/eco-route.lock openroad -python -no_splash -exit -threads $$(ECO_ROUTE_THREADS) \
-	  eco/eco_route_whole.py --database $$($(1)_DIR)/placed.odb --touched $$($(1)_DIR)/touched.txt \
+	  --inputs $$($(1)_DIR)/placed.odb $$($(1)_DIR)/touched.txt $$($(1)_DIR)/cells.json \
+	  eco/eco_route_whole.py eco/eco_route_run.py -- \
+	  bash -c 'rm -f $$($(1)_RESULTS)/5_route.odb; flock $$(BUILD)/eco-route.lock \
+	  python3 eco/eco_route_run.py --openroad "openroad -python -no_splash -exit -threads $$(ECO_ROUTE_THREADS)" \
+	  --log $$($(1)_DIR)/route.log --access-pins $$($(1)_DIR)/access_pins.txt -- \
+	  --database $$($(1)_DIR)/placed.odb --touched $$($(1)_DIR)/touched.txt \
 	  --cells $$($(1)_DIR)/cells.json --threads $$(ECO_ROUTE_THREADS) --iterations $$(ECO_ROUTE_ITERATIONS) \
 	  --reroute $$(ECO_ROUTE_MODE) --released $$($(1)_DIR)/released.txt --drc $$($(1)_DIR)/route_drc.rpt \
-	  --out $$($(1)_RESULTS)/5_route.odb 2>&1 | tee $$($(1)_DIR)/route.log'
+	  --out $$($(1)_RESULTS)/5_route.odb'
 
 # ORFS's final stages: report, netlist, parasitics and GDS
 $(1): $(1)-route

@@ -11,9 +11,13 @@
 #            only where a violation asks for it. A held net whose wire
 #            crosses a new cell on M1, V1 or M2 would short a new pin or
 #            block its access, so it is released: its wire goes and it is
-#            routed again with the touched nets. On ECO 2 of run R2 this
-#            stopped in its third pass on pins of untouched nets without an
-#            access point (DRT-1231), after 1 h 40 min.
+#            routed again with the touched nets. The touched nets' guides
+#            come from an incremental global route (global_route
+#            -start_incremental and -end_incremental with those nets marked
+#            dirty), which keeps every other net's guides as the base left
+#            them. A pin for which the router finds no access point
+#            (DRT-1231) stops the route; the nets of the pins named in
+#            --access-pins are released too, so a rerun gets past them.
 #   all      every signal and clock wire goes, and the detailed route draws
 #            them all again inside the base's guides, as the flow's own
 #            detailed route does after global routing. The untouched nets
@@ -72,6 +76,8 @@ def main():
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--iterations", type=int, default=30)
     parser.add_argument("--reroute", choices=["touched", "all"], default="all")
+    parser.add_argument("--access-pins", help="file of pins (instance/pin) that the router found no access "
+                        "point for in an earlier attempt, whose nets are released")
     parser.add_argument("--drc", required=True)
     parser.add_argument("--released", required=True, help="file for the released nets' names")
     parser.add_argument("--out", required=True)
@@ -109,6 +115,16 @@ def main():
         if any(layer.getName() in PIN_LAYERS and overlaps(shape, box)
                for layer, shape in wire_shapes(net.getWire()) for box in outlines):
             released.add(net.getName())
+    if args.access_pins and Path(args.access_pins).exists():
+        for pin in Path(args.access_pins).read_text().split():
+            # The router's messages escape the brackets of a name.
+            inst_name, _, term_name = pin.rpartition("/")
+            inst = block.findInst(inst_name) or block.findInst(inst_name.replace("\\", ""))
+            iterm = inst.findITerm(term_name) if inst else None
+            if iterm is None or iterm.getNet() is None:
+                fail(f"pin {pin} of --access-pins is not a connected pin of the database")
+            if iterm.getNet().getName() not in touched:
+                released.add(iterm.getNet().getName())
     Path(args.released).write_text("".join(f"{name}\n" for name in sorted(released)))
     print(f"eco_route: {len(touched)} touched nets, {len(released)} held nets released across "
           f"{len(outlines)} new cells: {' '.join(sorted(released))}", flush=True)
@@ -117,53 +133,98 @@ def main():
     # Guides: new ones for the routed nets, the base's for the rest
     # ------------------------------------------------------------------
     routed = touched | released
-    kept = {}
-    for net in block.getNets():
-        if net.isSpecial() or net.getName() in routed:
-            continue
-        kept[net.getName()] = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
-                                guide.isJumper(), guide.isConnectedToTerm()) for guide in net.getGuides()]
-    for name in routed:
-        net = block.findNet(name)
-        if net.getWire() is not None:
-            odb.dbWire_destroy(net.getWire())
-        net.clearGuides()
-    if args.reroute == "all":
-        cleared = 0
-        for net in block.getNets():
-            if not net.isSpecial() and net.getWire() is not None:
-                odb.dbWire_destroy(net.getWire())
-                cleared += 1
-        print(f"eco_route: wires of {cleared} untouched nets removed, to be drawn again in their guides", flush=True)
-
     # The layers and adjustments of the flow's global route
     # (flow/config.mk, flow/route_prepare.tcl)
     design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
     design.evalTclString("set_global_routing_layer_adjustment M2 0.55")
     design.evalTclString("set_global_routing_layer_adjustment M3 0.35")
     design.evalTclString("set_global_routing_layer_adjustment M4-M7 0.20")
-    design.evalTclString("global_route -allow_congestion -verbose")
-    unguided = sorted(name for name, guides in kept.items() if not guides and block.findNet(name).getGuides())
-    if unguided:
-        print(f"eco_route: {len(unguided)} untouched nets had no guides in the base and keep the new "
-              f"global route's: {' '.join(unguided[:20])}", flush=True)
-    for name, guides in kept.items():
-        if not guides:
-            continue
-        net = block.findNet(name)
-        net.clearGuides()
-        for layer, via_layer, box, congested, jumper, to_term in guides:
-            guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
-            guide.setIsJumper(jumper)
-            guide.setIsConnectedToTerm(to_term)
-    print(f"eco_route: global route of {len(routed)} nets, guides of {len(kept)} nets restored "
-          f"({(time.time() - started) / 60:.1f} min)", flush=True)
+    if args.reroute == "touched":
+        guided = sum(1 for net in block.getNets() if not net.isSpecial() and net.getGuides())
+        if guided == 0:
+            fail("the database holds no guides, so an incremental global route has nothing to keep")
+        router = design.getGlobalRouter()
+        design.evalTclString("global_route -start_incremental")
+        for name in routed:
+            net = block.findNet(name)
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+            router.addDirtyNet(net)
+        design.evalTclString("global_route -end_incremental")
+        print(f"eco_route: incremental global route of {len(routed)} nets, the guides of the other "
+              f"{guided - len(routed)} kept ({(time.time() - started) / 60:.1f} min)", flush=True)
+    else:
+        kept = {}
+        for net in block.getNets():
+            if net.isSpecial() or net.getName() in routed:
+                continue
+            kept[net.getName()] = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
+                                    guide.isJumper(), guide.isConnectedToTerm()) for guide in net.getGuides()]
+        for name in routed:
+            net = block.findNet(name)
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+            net.clearGuides()
+        if args.reroute == "all":
+            cleared = 0
+            for net in block.getNets():
+                if not net.isSpecial() and net.getWire() is not None:
+                    odb.dbWire_destroy(net.getWire())
+                    cleared += 1
+            print(f"eco_route: wires of {cleared} untouched nets removed, to be drawn again in their guides", flush=True)
+
+        design.evalTclString("global_route -allow_congestion -verbose")
+        unguided = sorted(name for name, guides in kept.items() if not guides and block.findNet(name).getGuides())
+        if unguided:
+            print(f"eco_route: {len(unguided)} untouched nets had no guides in the base and keep the new "
+                  f"global route's: {' '.join(unguided[:20])}", flush=True)
+        for name, guides in kept.items():
+            if not guides:
+                continue
+            net = block.findNet(name)
+            net.clearGuides()
+            for layer, via_layer, box, congested, jumper, to_term in guides:
+                guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
+                guide.setIsJumper(jumper)
+                guide.setIsConnectedToTerm(to_term)
+        print(f"eco_route: global route of {len(routed)} nets, guides of {len(kept)} nets restored "
+              f"({(time.time() - started) / 60:.1f} min)", flush=True)
+
+    # ------------------------------------------------------------------
+    # Fill cells out for the route
+    # ------------------------------------------------------------------
+    # The flow fills its rows after the detailed route, so the base's wires
+    # were drawn without the fill cells, whose M1 obstructions (the decap
+    # cells') the router would read as violations against them. The
+    # revision's fill, as the edit left it, goes back after the route.
+    fillers = []
+    for inst in list(block.getInsts()):
+        if inst.getMaster().getType() == "CORE_SPACER":
+            fillers.append((inst.getName(), inst.getMaster(), *inst.getLocation(), inst.getOrient()))
+            odb.dbInst_destroy(inst)
+    print(f"eco_route: {len(fillers)} fill cells taken out for the route", flush=True)
 
     # ------------------------------------------------------------------
     # Detailed route of the whole database
     # ------------------------------------------------------------------
     design.evalTclString(f"set_thread_count {args.threads}")
-    design.evalTclString(f"detailed_route -output_drc {args.drc} -droute_end_iter {args.iterations} -verbose 1")
+    # A marker report after every pass (route_drc.rpt-N), so that where the
+    # violations lie can be read while the route runs.
+    try:
+        design.evalTclString(f"detailed_route -output_drc {args.drc} -droute_end_iter {args.iterations} "
+                             f"-drc_report_iter_step 1 -verbose 1")
+    except Exception as error:
+        print(f"eco_route: the detailed route stopped: {error}", flush=True)
+        sys.exit(4)
+
+    for name, master, x, y, orient in fillers:
+        inst = odb.dbInst_create(block, master, name)
+        inst.setOrient(orient)
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("PLACED")
+    design.evalTclString("global_connect")
+    design.evalTclString("check_placement")
+    print(f"eco_route: {len(fillers)} fill cells back", flush=True)
 
     report = Path(args.drc).read_text() if Path(args.drc).exists() else None
     if report is None:
