@@ -78,7 +78,7 @@ Target                Step
 ``ecoN-compare``      the patch against the base's synthesized netlist, in ``build/ecoN/compare.txt``
 ``ecoN-apply``        the patch placed into a copy of the base's final database (``eco_apply.py``)
 ``ecoN-route``        global route of the touched nets and detailed route of the whole database
-                      (``eco_route_whole.py``)
+                      (``eco_route_whole.py``, run by ``eco_route_run.py``)
 ``ecoN``              ORFS's final report, netlist, parasitics and GDS of the edited database
 ``ecoN-signoff``      the whole sign-off of ``signoff/gather_engine_ecoN.toml`` in ``build/signoff/ecoN``
 ``ecoN-checks``       scan shift, X check, SLVT share, clock skew and idle power of the revision
@@ -116,18 +116,26 @@ the revised netlist after all of it. The sites of removed cells are filled as th
 cells are, since a gap in a row breaks its n-well (ECO 1's first LVS on R1 found 3 n-wells without a
 tap).
 
-The touched nets get a new global route, and every other net keeps the base's guides. The
-detailed route then runs on the whole edited database: with ``ECO_ROUTE_MODE = all`` (the default)
-every signal and clock wire is removed first and drawn again inside the guides, as the flow's own
-detailed route does after its global route, so the untouched nets keep their layers and corridors
-but not their exact tracks. The route is accepted only with no violation in the router's report
-and no net without wires. Two earlier ways were tried and dropped, each recorded in ``runs/``:
-routing the touched nets in windows with every other wire held, then splicing them into the
-database, left violations against held wires that the router did not see (ECO 2 on run P12: 61 in
-sign-off's routing check) and still failed routing, DRC and LVS on run R1-E; and a whole detailed
-route that kept the untouched wires (``ECO_ROUTE_MODE = touched``, releasing held wires across new
-cells) stopped in its third pass on ECO 2 of run R2 with 718 violations left, on pins of untouched
-nets without an access point (DRT-1231), after 1 h 40 min.
+The touched nets, and every untouched net whose wire crosses a new cell on M1, V1 or M2 (it would
+short a new pin or block its access), lose their wires and get new guides from an incremental
+global route, which keeps every other net's guides. The fill cells are taken out, since the flow
+fills its rows only after its detailed route and the router would read the decap cells' M1
+obstructions as violations against the base's wires, and one detailed route then runs on the whole
+database: where nets keep their wires it works incrementally, routing the nets that have none and
+ripping up a neighbour only where a violation asks for it. The fill goes back as the edit left it.
+A route that stops on a pin for which the router finds no access point (DRT-1231) is run again from
+the placed database with that pin's net released too (``eco_route_run.py``, up to four attempts).
+The route is accepted only with no violation in the router's report and no net without wires.
+``ECO_ROUTE_MODE = all`` draws every wire again inside the guides instead, as the flow's own detailed
+route does, at about the cost of the base's detailed route.
+
+Two earlier ways were tried and dropped, each recorded in ``runs/``: routing the touched nets in
+windows with every other wire held, then splicing them into the database, left violations against
+held wires that the router did not see (ECO 2 on run P12: 61 in sign-off's routing check) and still
+failed routing, DRC and LVS on run R1-E; and a whole detailed route with the fill cells in place and
+the touched nets' guides from a complete global route stopped in its third pass on ECO 2 of run R2,
+with 718 violations left (201 metal spacings on M1 and 505 on M2 after its second pass), on pins of
+untouched nets without an access point (DRT-1231), after 1 h 40 min.
 ``BASE_RESULTS`` names another
 routed run as the base, and a trial of the edit can name an earlier database, chain table and
 constraints in ``ECO_BASE_DB``, ``ECO_CHAINS`` and ``ECO_BASE_SDC``.
