@@ -295,6 +295,16 @@ the global placer's estimate of overflowed tiles.
      - routing, DRC and LVS pass in sign-off; detailed route 55 min at 14 threads
      - 81,848 cells; 264 cells changed flavour
      - r2_rebuild.rst
+   * - R3
+     - 36f3c4a (flow inputs of 910e6bc), rebuilt from an empty build folder on a slower machine
+     - final stage and whole sign-off (timing audits still running at the record): setup open, every other reported item passes
+     - -54.3 (sign-off: -54.3, 862 endpoints)
+     - -9.65
+     - +26.1 at SS, +2.4 at FF (final report)
+     - none
+     - routing, DRC and LVS pass in sign-off; detailed route 2 h 29 min at 14 threads (first pass 20,873)
+     - 81,848 cells; 264 cells changed flavour
+     - r3_rebuild.rst
 
 Run P4 is the placement that ``.ci/run`` made in a clean clone. It carries
 the stray-return fix of commit 570f2ce on the RTL of run P3; the small

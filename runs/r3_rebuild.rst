@@ -1,0 +1,114 @@
+Run R3: the base rebuilt again from committed files, on a slower machine
+=======================================================================
+
+The build cache of run R2 was lost with the machine it lay on, so
+``make final`` was run again from an empty build folder on the flow inputs of
+commit ``36f3c4a`` (unchanged since run R1's commit ``910e6bc``), at the
+same pinned thread counts: eight threads, and fourteen for the detailed
+route. This is run R3. Its final database reads the same timing as R2's to
+the tenth of a picosecond and its routed repair changed the same number of
+cells, so R3 stands for R2 as the base.
+
+Stage times
+-----------
+
+From the flow's logs (``Elapsed time`` lines), started 18:55 UTC; R2's from
+its own record:
+
+=============================  ============  ============
+Stage                          R3            R2
+=============================  ============  ============
+synthesis (1_2_yosys)          4 min 58 s    2 min 30 s
+floorplan (1st step)           2 min 20 s    2 min
+global placement               11 min 35 s   5 min 19 s
+repair and detailed placement  17 min 8 s    8 min 15 s
+clock tree with repair         32 min 20 s   15 min 38 s
+global route with repair       34 min 9 s    14 min 59 s
+detailed route                 2 h 29 min    56 min 11 s
+final report                   17 min 3 s    7 min
+=============================  ============  ============
+
+The whole flow took 4 h 40 min. The detailed route took 30 h 39 min of CPU
+time (R2: 11 h 30 min for the same work), so this machine runs the flow
+about 2.7 times slower per core than R2's; the detailed route's 90-minute
+aim, which R2 met, is missed here by the machine::
+
+    [INFO DRT-0267] cpu time = 30:39:18, elapsed time = 02:27:23, memory = 30229.53 (MB), peak = 36692.89 (MB)
+
+The route converged in five iterations, but not through R2's counts:
+
+==========  =========  =========
+Iteration   R3         R2
+==========  =========  =========
+0           20,873     30,283
+1           4,386      5,056
+2           3,355      3,787
+3           122        126
+4           0          0
+==========  =========  =========
+
+Which stage differs was not found. The final report and the routed repair
+give R2's figures exactly::
+
+    route_eco: 264 cells changed flavour
+    final_timing: slow max   worst    -54.3 ps  total    -9650.4 ps
+    final_timing: slow min   worst     26.1 ps  total        0.0 ps
+    final_timing: fast max   worst    206.4 ps  total        0.0 ps
+    final_timing: fast min   worst      2.4 ps  total        0.0 ps
+
+Sign-off
+--------
+
+``signoff run signoff/gather_engine.toml -j 12 --record``, started at 23:36
+UTC. At the time of this record (00:45 UTC) every item had reported but
+the timing audits at SS, which were still running; the items reported::
+
+    PASS  lock, design, placement, size, structure, coverage, bench, grid,
+          crossings, equiv, parasitics, electrical, corners, macros, lvs,
+          power, gatesim, rtl, ir, routing, drc, mutants
+    N/A   frozen, rebuilt, antenna
+    OPEN  slack        35 of 36 items passed, 636 s
+          fail setup/func/SS: -0.054256 ns (at least 0), lb_read_slot[0]$_SDFFE_PP0P_/QN to
+          u_return_path.pair_slot3[15]$_DFF_P_/D; 862 of 28146 endpoints miss, by 9.647 ns in all
+
+These are R2's figures. The slack row of signoff/pending now names runs R2
+and R3.
+
+The project's own checks (``make -k -j2 checks``) on R3's final database::
+
+    UTILIZATION PASS: starting 46.2% (cells 11,051 um2, macros 2,996 um2, core 213.4 x 142.6 um) against 45% to 47%
+    SLVT SHARE PASS: 17.7% of 81,848 cells (LVT 24,832, RVT 42,490, SLVT 14,526) against at most 25%
+    XCHECK PASS: control outputs known on all 885 cycles after reset (idle, a 32-index job of 2 lines and 2 reads, idle)
+    SCAN SHIFT PASS: 9 chains, 13151 flops, every chain shifted at its table length
+    IDLE POWER PASS: idle 2.569 mW is 7.9% of the workload's 32.588 mW, standard cells only, against at most 15%
+    CLOCK SKEW FAIL (skew, insertion, branch spread): worst flop-to-flop skew 124.05 ps (clk, SS) against 57 ps;
+      clk insertion 448.06 ps against 440 ps; spread of clk branch means 24.70 ps against 15 ps
+    MERGE REACH MISSED: two_streams_512
+
+again R2's figures. The fault tests of the checks (``make checks-fault``)
+were not run on R3.
+
+ECO revisions on R3
+-------------------
+
+Both edits were made again on R3's final database (``make eco1-apply``,
+``make eco2-apply``), with R2's counts::
+
+    eco_apply: 242 cells added, 0 moved, 95 removed, 403 nets touched
+    eco_apply: 20 cells added, 0 moved, 5 removed, 55 nets touched
+
+The revision's route was changed before this run (eco/README.rst): the fill
+cells are taken out for the detailed route and put back after it, as the
+flow fills its rows only after its own route. R2's trial had routed with the
+fill in place, and the decap cells' M1 obstructions are the likely source of
+its 201 M1 and 505 M2 spacing violations after the second pass, a cause
+inferred from the cells' LEF and not yet shown by a run. The touched and
+released nets now get their guides from an incremental global route, and a
+stop on pins without access point (DRT-1231) reruns the route with their
+nets released. ``make eco2-route`` started at 00:34 UTC at 14 threads::
+
+    eco_route: 55 touched nets, 32 held nets released across 20 new cells: ...
+    eco_route: incremental global route of 87 nets, the guides of the other 82524 kept (1.2 min)
+    eco_route: 149675 fill cells taken out for the route
+
+and was still in its detailed route at the time of this record.

@@ -36,26 +36,27 @@ netlist moves it (doc/spec.rst, section 14.7). The planned size is about
 72,000 cells (71,964 in flat synthesis of run P11), of which the deferral
 store is 8,534 (doc/spec.rst, section 1).
 
-**The base: run R2, not signed off.** Run R2 is `make final` from an empty
+**The base: run R3, not signed off.** Run R3 is `make final` from an empty
 build folder on the flow inputs of commit `36f3c4a` (unchanged since run R1's
-commit `910e6bc`), made on a new machine after the build cache of runs P12
-and R1 was lost with the old one (runs/r2_rebuild.rst). The whole flow took
-about two hours, the detailed route 55 minutes at 14 threads (P12: 3 h 0 min
-on the old machine, with nearly the same violations in each pass). R2 is not
-P12's database to the bit: its route's first pass read 30,283 violations
-against P12's 30,392, and which stage differs was not found. R2's whole
-`signoff run` ends SIGNOFF FAIL with setup open at SS (-54.3 ps, 862
-endpoints, 9.65 ns in all; R1 -59.1 ps, 938 endpoints, 11.48 ns); its one
-failed item, `clocks`, failed only on the pending row of R1's clock slew
-miss, since the clock slew at TT now passes at every register clock pin
-(59.299 ps against 60), and the row is removed. Hold, port skew, slew,
-static IR drop, routing, DRC, LVS, equivalence, power, the bench, coverage,
-the mutants and gate simulation pass. The project's own checks on R2 pass
-but for clock skew (124.05 ps of per-path clock charge against 57,
-insertion 448.06 ps against 440, branch spread 24.70 ps against 15) and the
-merge reach of two interleaved streams (listed), and every fault target
-refuses its bad input. The final database is
-build/flow/results/asap7/gather_engine/base/6_final.odb.
+commit `910e6bc`), made again on a new machine after run R2's build cache was
+lost with the old one (runs/r3_rebuild.rst). Its final report, routed repair
+(264 cells changed flavour) and whole `signoff run` give R2's figures, so the
+table's base column is R3's and R2's alike; its detailed route converged
+through other counts (first pass 20,873 violations against R2's 30,283), and
+which stage differs was not found. This machine ran the flow about 2.7 times
+slower per core: 4 h 40 min in all, the detailed route 2 h 29 min at 14
+threads (R2: about two hours and 55 minutes). In R3's whole `signoff run`,
+every item that had reported when this was written passes but setup, open
+at SS (-54.3 ps, 862 endpoints, 9.65 ns in all) and listed in
+signoff/pending: static IR drop, routing, DRC, LVS, equivalence, electrical
+rules, power, the bench, coverage, the mutants and gate simulation; its
+timing audits at SS were still running. R2's whole run, on the same figures,
+passed hold, clock slew (59.299 ps against 60 at TT), port skew and slew. The project's own
+checks on R3 pass but for clock skew (124.05 ps of per-path clock charge
+against 57, insertion 448.06 ps against 440, branch spread 24.70 ps against
+15) and the merge reach of two interleaved streams (listed). The final
+database is build/flow/results/asap7/gather_engine/base/6_final.odb, rebuilt
+by `make final`.
 
 Three tree structures have been measured (P9's, P11 and P12's, and trial
 T10's with one shared tree and the root gates cloned at its leaves), and
@@ -68,7 +69,12 @@ masters was prepared and not run.
 
 **The ECO revisions, not signed off.** The figures of this paragraph and of
 the table's ECO columns are those of run R1-E on R1's database, which was lost
-with the old machine. On R2, both edits were made again (`make eco1-apply`,
+with the old machine. On R3 both edits were made again with R2's counts, and
+the revision's route now takes the fill cells out for the detailed route, as
+the flow does, gets the touched nets' guides from an incremental global
+route and reruns past pins without access point (eco/README.rst);
+`make eco2-route` on R3 was still running when this was written
+(runs/r3_rebuild.rst). On R2, both edits were made again (`make eco1-apply`,
 `make eco2-apply`: 242 cells added, 95 removed, and 20 added, 5 removed, each
 proved by ABC at the patch's endpoints), and a route of the whole database
 with the touched nets and the held nets across new cells routed again
@@ -117,16 +123,18 @@ stops at the failed route).
 
 **Release 1.0 is not declared.** The base is not signed off, the ECO routes
 on R1 failed their own rule check and sign-off's routing, DRC and LVS, and
-the revisions are not yet routed on R2. `make final` from an empty build
-folder rebuilt the base (run R2), but `make signoff` as a whole was not run.
+the revisions are not yet routed on R2 or R3. `make final` from an empty
+build folder rebuilt the base (runs R2 and R3), but `make signoff` as a whole
+was not run.
 
 The table gives R2's figures from its whole `signoff run` and the project's
-own checks on its final database (flow inputs of commit `36f3c4a`), and each
+own checks on its final database (flow inputs of commit `36f3c4a`), which
+R3's runs repeated wherever they had reported, and each
 revision's from its own on R1 (run R1-E, made with the scripts and patches of
 commit `c8bcc7b` on R1's database, whose base figures were setup -59.1 ps
 and a clock slew of 60.055 ps at one pin).
 
-| Target (the specification's) | Limit | Base, run R2 | ECO 1 on R1 (run R1-E) | ECO 2 on R1 (run R1-E) |
+| Target (the specification's) | Limit | Base, runs R2 and R3 | ECO 1 on R1 (run R1-E) | ECO 2 on R1 (run R1-E) |
 |---|---|---|---|---|
 | Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -54.3 ps in `func` (`lb_read_slot[0]` to `u_return_path.pair_slot3[15]`), 862 of 28,146 endpoints, 9.65 ns in all (sign-off; R1 -59.1 ps) | -59.1 ps, the base's worst path; 992 endpoints, 13.39 ns in all (sign-off, run R1-E; R1's first ECO 1: -329.5 ps through the new logic) | -59.1 ps, the base's worst path; 942 endpoints, 11.66 ns in all (sign-off, run R1-E) |
 | Hold at SS and FF, 8 ps | WNS >= 0 | passes at every corner and mode (sign-off, +2.4 ps at FF); +26.1 ps at SS, +2.4 ps at FF in the flow's final report | passes, +2.5 ps at FF (sign-off) | passes, +2.5 ps at FF (sign-off) |
@@ -158,7 +166,7 @@ without derates, and the routed repair by threshold flavour; the hand-off
 views targets of the base and both revisions; the project's own checks with
 their fault tests; the RTL, bench and reference-model patches of both ECOs in
 eco/, whose benches pass all twelve runs each (`make eco1-bench`, `make
-eco2-bench`, `make eco12-bench`); slew, clock slew, port skew, LVS, routing and hold of the base; and the detailed route's time (55 minutes in R2, against an aim of about 90).
+eco2-bench`, `make eco12-bench`); slew, clock slew, port skew, LVS, routing and hold of the base; and the detailed route's time on R2's machine (55 minutes, against an aim of about 90; 2 h 29 min in R3 on a machine 2.7 times slower per core).
 CI (`bash .ci/run` in a clean clone of commit `c8bcc7b`, empty HOME) passed
 in 27 minutes beside the ECO runs, against an aim of 20, with ECO 1's picker
 proof and its fault target among its targets; the commits since change no
@@ -166,10 +174,9 @@ target that CI runs.
 
 What is open: the clock tree, whose per-path charge, insertion and branch
 spread fail the project's clock skew check on every structure tried; setup,
-which the tree limits (-54.3 ps in R2); the ECO route, whose windows hold
-the other wires as special wiring against which the router does not apply
-every rule, so both revisions fail routing, DRC and LVS, while a route of the
-whole database takes over three hours a revision here; the merge reach of long interleaved streams, after two attempts
+which the tree limits (-54.3 ps in R2 and R3); the ECO route, whose windowed
+form failed routing, DRC and LVS on R1 and whose whole-database form (fill
+out, incremental global route) is under its first run on R3; the merge reach of long interleaved streams, after two attempts
 (a lane-pair rule, then the 64-element deferral store; best figure 56 reads
 against 32); the Murphi model of the deferral store; and release 1.0.
 signoff/pending lists each sign-off miss with its figure.
@@ -189,7 +196,7 @@ for `make model` the Debian package `rumur`.
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place-global`, `place`, `cts`, `route`, `final` | flow stages in build/flow; `place-global` stops after global placement and scan stitching. A stage is redone when its own settings in flow/config.mk, the files they name or the result of the stage before it change, and `STAMP_DRY_RUN=1` tells which stages would run and why |
 | `make eco` | the routed repair of the base (flow/route_eco.tcl), by threshold flavour alone so that no wire changes: the drivers of pins near the slew limit, the buffer of a clock leaf near the clock slew limit, setup by repair_timing's flavour swaps, and hold by undoing swaps; `make final` runs it after `route` |
-| `make eco1`, `make eco2` | each functional ECO on the base's final database, in build/eco1 or build/eco2: patched copy, its own synthesis, a patch proved by ABC, placement with the new logic's timing repaired, routing of the touched nets in windows checked by the router's rule check against the base, and GDS (eco/README.rst) |
+| `make eco1`, `make eco2` | each functional ECO on the base's final database, in build/eco1 or build/eco2: patched copy, its own synthesis, a patch proved by ABC, placement with the new logic's timing repaired, an incremental global route of the touched nets and a detailed route of the whole database with the fill out, and GDS (eco/README.rst) |
 | `make eco1-picker-proof`, `make eco1-picker-proof-fault` | k-induction (sby) that ECO 1's picker gives the same commands as the rule's direct form, and the same proof on a mutated picker, which must fail |
 | `make eco1-signoff`, `make eco1-checks`, `make eco1-views` (and for `eco2`) | the whole `signoff` run of a revision, the project's own checks on its database, and its hand-off views in build/views/eco1 |
 | `make floorplan-check`, `make early` | the floorplan and scan targets, and `signoff run --early`, on the placed database; `PLACED_STAGE=3_3_place_gp` takes the globally placed one, as CI does |
