@@ -452,7 +452,8 @@ Each engineering change is made as an edit of the base's routed database that ad
 cells and leaves the clock tree as built. Its new flops join existing clock leaves and scan chains, so
 its chains are the base's with those flops added, as its own chain table records.
 
-``make eco1`` and ``make eco2`` apply the two changes to run R1's final database. The cells that each
+``make eco1`` and ``make eco2`` apply the two changes to the base's final database. The counts below are
+run R1-E's on run R1, and the edits on runs R2 and R3 gave the same counts. The cells that each
 edit changed are listed below.
 
 ========  ===========  =============  ===========  ===============  ===================================
@@ -466,10 +467,12 @@ ECO 2     20           5              0            3                none
 ECO 1's added cells include 14 buffers on its new nets of more than eight loads. The new logic is
 sized on sign-off's view before legalization, and paths through it that are still short of 20 ps at
 SS take SLVT flavours, base cells included (Dromedary-GE engineering changes, section Database edit).
-The nets that an edit touches are routed again in windows around them. The router's own rule check then
-runs in those windows on the revision and on the base, and only markers that the base does not have
-count against the revision; the router does not apply every rule between its new wires and the wiring
-that it holds, so sign-off has found violations there (see the README).
+The nets that an edit touches, and the untouched nets whose wires cross a new cell on M1, V1 or M2, get
+new guides from an incremental global route; every other net keeps the base's guides and wires. One
+detailed route then runs on the whole database with the fill cells out, as in the flow, and the fill goes
+back after it (Dromedary-GE engineering changes). The earlier route in windows
+around the touched nets, which the figures of run R1-E come from, did not apply every rule between its
+new wires and the held wiring, so sign-off found violations there (see the README).
 
 Each revision is proved in the steps listed below.
 
