@@ -297,7 +297,7 @@ the global placer's estimate of overflowed tiles.
      - r2_rebuild.rst
    * - R3
      - 36f3c4a (flow inputs of 910e6bc), rebuilt from an empty build folder on a slower machine
-     - final stage and whole sign-off (timing audits still running at the record): setup open, every other reported item passes
+     - final stage and whole sign-off: SIGNOFF OPEN (setup open, 27 items pass)
      - -54.3 (sign-off: -54.3, 862 endpoints)
      - -9.65
      - +26.1 at SS, +2.4 at FF (final report)

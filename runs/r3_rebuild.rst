@@ -60,17 +60,20 @@ Sign-off
 --------
 
 ``signoff run signoff/gather_engine.toml -j 12 --record``, started at 23:36
-UTC. At the time of this record (00:45 UTC) every item had reported but
-the timing audits at SS, which were still running; the items reported::
+UTC, took 1 h 20 min (its timing audits at SS alone 4,753 s) and ended::
 
-    PASS  lock, design, placement, size, structure, coverage, bench, grid,
-          crossings, equiv, parasitics, electrical, corners, macros, lvs,
-          power, gatesim, rtl, ir, routing, drc, mutants
-    N/A   frozen, rebuilt, antenna
+    SIGNOFF OPEN gather_engine (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
     OPEN  slack        35 of 36 items passed, 636 s
           fail setup/func/SS: -0.054256 ns (at least 0), lb_read_slot[0]$_SDFFE_PP0P_/QN to
           u_return_path.pair_slot3[15]$_DFF_P_/D; 862 of 28146 endpoints miss, by 9.647 ns in all
+    PASS  clocks       16 of 16 items passed, 4753 s
 
+Every other item passed: lock, design, placement, size, structure, coverage,
+bench, grid, crossings, equiv, parasitics, electrical, corners, macros, lvs,
+power, gatesim, rtl, ir, routing, drc, mutants, exceptions, constrained, sdc
+and goals. The only miss is the listed setup miss, so the run ends OPEN
+rather than FAIL. The 15 figures that it recorded are R2's to the digit
+(runs/signoff.csv did not change).
 These are R2's figures. The slack row of signoff/pending now names runs R2
 and R3.
 

@@ -45,13 +45,13 @@ table's base column is R3's and R2's alike; its detailed route converged
 through other counts (first pass 20,873 violations against R2's 30,283), and
 which stage differs was not found. This machine ran the flow about 2.7 times
 slower per core: 4 h 40 min in all, the detailed route 2 h 29 min at 14
-threads (R2: about two hours and 55 minutes). In R3's whole `signoff run`,
-every item that had reported when this was written passes but setup, open
-at SS (-54.3 ps, 862 endpoints, 9.65 ns in all) and listed in
-signoff/pending: static IR drop, routing, DRC, LVS, equivalence, electrical
-rules, power, the bench, coverage, the mutants and gate simulation; its
-timing audits at SS were still running. R2's whole run, on the same figures,
-passed hold, clock slew (59.299 ps against 60 at TT), port skew and slew. The project's own
+threads (R2: about two hours and 55 minutes). R3's whole `signoff run` ends
+SIGNOFF OPEN (not signed off): 27 items pass and only setup is open, at SS
+(-54.3 ps, 862 endpoints, 9.65 ns in all), listed in signoff/pending. Hold,
+clock slew (59.299 ps against 60 at TT in R2), port skew, slew, static IR
+drop, routing, DRC, LVS, equivalence, power, the bench, coverage, the
+mutants and gate simulation pass; the figures that it records are R2's to
+the digit. The project's own
 checks on R3 pass but for clock skew (124.05 ps of per-path clock charge
 against 57, insertion 448.06 ps against 440, branch spread 24.70 ps against
 15) and the merge reach of two interleaved streams (listed). The final
