@@ -88,8 +88,11 @@ The project's own checks (``make -k -j2 checks``) on R3's final database::
       clk insertion 448.06 ps against 440 ps; spread of clk branch means 24.70 ps against 15 ps
     MERGE REACH MISSED: two_streams_512
 
-again R2's figures. The fault tests of the checks (``make checks-fault``)
-were not run on R3.
+again R2's figures. The checks' fault tests (``make -k checks-fault``) on
+R3: each of the eight refused its bad input (the shortened chain table, the
+design without reset, the shrunk core, the all-SLVT copy, the derated clock
+cell, the workload's activity as idle, the design without deferred hits, the
+bank-group rule in the base's worked picker cases).
 
 ECO revisions on R3
 -------------------
@@ -114,4 +117,22 @@ nets released. ``make eco2-route`` started at 00:34 UTC at 14 threads::
     eco_route: incremental global route of 87 nets, the guides of the other 82524 kept (1.2 min)
     eco_route: 149675 fill cells taken out for the route
 
-and was still in its detailed route at the time of this record.
+Its first pass took 44 min (35.8 GB at its peak) and left nearly the
+violations of R2's trial, with the fill in place::
+
+    [INFO DRT-0199]   Number of violations = 840.
+    Viol/Layer          M1     M2     M3     V3     M4     M5
+    CutSpcTbl            0      0      0      5      0      0
+    EOL                  0      0      3      0      1      0
+    Metal Spacing      203    507      7      0      2      1
+    Recheck              0     17     13      0      9      2
+    Short                0     14     19      0     10      3
+    eolKeepOut           0      9      9      0      6      0
+
+So the fill cells are not the cause of the M1 and M2 spacings (R2's trial:
+201 and 505). The router writes its marker report only when it ends, and
+its passes after the first had, in R2's trial, taken 719 of the 1,101
+violations away in a pass and then stopped, so the route was stopped at
+01:27 in its second pass, and the same route was started again with one
+pass only (``--iterations 1``, build/eco2/trial1), to read where the
+markers lie.
