@@ -136,3 +136,9 @@ violations away in a pass and then stopped, so the route was stopped at
 01:27 in its second pass, and the same route was started again with one
 pass only (``--iterations 1``, build/eco2/trial1), to read where the
 markers lie.
+
+The one-pass trial took the router's ``-droute_end_iter 1`` as two passes
+(iterations 0 and 1): its first pass gave the same 840 violations, and its
+second pass had 815 at half of the die at 02:20 UTC. Whether its marker
+report was read before the session's end is stated below; where nothing
+follows, it was not.
