@@ -142,3 +142,6 @@ The one-pass trial took the router's ``-droute_end_iter 1`` as two passes
 second pass had 815 at half of the die at 02:20 UTC. Whether its marker
 report was read before the session's end is stated below; where nothing
 follows, it was not.
+
+The second pass ended with 711 violations (``[INFO DRT-0199] Number of violations = 711``), and the
+marker report was written (build/eco2/trial1); its locations were not read before the session ended.
