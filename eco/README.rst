@@ -120,7 +120,12 @@ The touched nets, and every untouched net whose wire crosses a new cell on M1, V
 short a new pin or block its access), lose their wires and get new guides from an incremental
 global route, which keeps every other net's guides. The fill cells are taken out, since the flow
 fills its rows only after its detailed route and the router would read the decap cells' M1
-obstructions as violations against the base's wires, and one detailed route then runs on the whole
+obstructions as violations against the base's wires. The held nets of the clock tree lose their
+non-default rules (the tree builder's double spacing) for the route and get them back before the
+database is written: read back from the database, their wires break that spacing where they reach
+their pins beside a rail (18 nm from the M1 rail, the layer's default spacing), which the base's own
+route and sign-off's layout check accept, and in ECO 2's trial on run R3 these rules stood behind
+707 of the 711 markers left after two passes. One detailed route then runs on the whole
 database: where nets keep their wires it works incrementally, routing the nets that have none and
 ripping up a neighbour only where a violation asks for it. The fill goes back as the edit left it.
 A route that stops on a pin for which the router finds no access point (DRT-1231) is run again from

@@ -205,6 +205,31 @@ def main():
     print(f"eco_route: {len(fillers)} fill cells taken out for the route", flush=True)
 
     # ------------------------------------------------------------------
+    # Held clock nets' non-default rules off for the route
+    # ------------------------------------------------------------------
+    # The tree's nets carry the tree builder's non-default rules (double
+    # spacing). Read back from the database, their wires break that spacing
+    # where they reach their pins beside a rail: in the trial route of ECO 2
+    # on run R3, 707 of the 711 markers named a net with such a rule, and the
+    # one read in full had 18 nm between the wire and the M1 rail, the
+    # layer's default spacing and half the rule's. The base's own route drew
+    # those wires and ended with no violation, and sign-off's layout check
+    # passes them. A held net is not drawn again, so its rule only makes
+    # the router rip up its neighbours over it: the rule is taken off the
+    # held nets for the route and put back on before the database is
+    # written. Nets that are routed again keep their rules.
+    rules_off = []
+    for net in block.getNets():
+        rule = net.getNonDefaultRule()
+        if rule is None or net.isSpecial() or net.getName() in routed or net.getWire() is None:
+            continue
+        rules_off.append((net, rule))
+        net.setNonDefaultRule(None)
+    kept_rules = sorted(name for name in routed if block.findNet(name).getNonDefaultRule() is not None)
+    print(f"eco_route: non-default rules taken off {len(rules_off)} held nets for the route; "
+          f"{len(kept_rules)} routed nets keep theirs: {' '.join(kept_rules)}", flush=True)
+
+    # ------------------------------------------------------------------
     # Detailed route of the whole database
     # ------------------------------------------------------------------
     design.evalTclString(f"set_thread_count {args.threads}")
@@ -216,6 +241,10 @@ def main():
     except Exception as error:
         print(f"eco_route: the detailed route stopped: {error}", flush=True)
         sys.exit(4)
+
+    for net, rule in rules_off:
+        net.setNonDefaultRule(rule)
+    print(f"eco_route: non-default rules of {len(rules_off)} held nets put back", flush=True)
 
     for name, master, x, y, orient in fillers:
         inst = odb.dbInst_create(block, master, name)
