@@ -19,7 +19,7 @@ Figure              Value
 Die                 217.728 × 146.880 µm, origin at the south-west corner
 Core                213.408 × 142.560 µm, 2.16 µm inside the die on every side
 Standard cells      72,886 in synthesis, 81,848 in the final database with the clock tree,
-                    repair and hold buffers (run R1, sign-off)
+                    repair and hold buffers (run R3, sign-off)
 Memories            four fakeregfile_128x64 and eight fakeregfile_64x64 register files, inside
 Clocks              ``clk`` at 1.0 GHz, ``ctl_clk`` at 500 MHz
 Supplies            ``VDD`` and ``VSS``, on M9 straps over the whole die
@@ -30,14 +30,14 @@ The block is delivered in three revisions, the base and two engineering changes 
 change is an edit of the base's routed database that keeps its outline, pins and clock tree, so one
 floorplan serves all three (section 10).
 
-The block is not signed off yet. The base is run R1, which takes run P12's clean detailed route and
-repairs it by threshold flavour alone. The repair changed the flavour of 264 cells, and no cell moved
-and no wire changed. It is built from the present RTL, with the base picker change, the present power
-grid and the present clock tree. Its whole sign-off run ended in SIGNOFF FAIL with two items open. Setup
-misses at SS by 59.1 ps (938 of 28,146 endpoints, 11.48 ns in all), and the clock slew at the typical
-corner is 60.055 ps against 60 ps at one register clock pin. Slew at every pin passes (worst 307.3 ps at
-SS against 320 ps); the electrical item failed only on its entry in the list of open items, which had
-no miss left to list and was removed. Each figure below names the run that measured it. A figure that no run has measured on the
+The block is not signed off yet. The base is run R3, the flow's full build (``make final``) from an
+empty build folder, whose detailed route ends with no violation and whose routed repair changed the
+threshold flavour of 264 cells, with no cell moved and no wire changed. It is built from the present
+RTL, with the base picker change, the present power grid and the present clock tree, and it repeats
+run R2's figures. Its whole sign-off run ended SIGNOFF OPEN with one item open: setup misses at SS by
+54.3 ps (862 of 28,146 endpoints, 9.65 ns in all). Hold, clock slew (59.299 ps against 60 ps at the
+typical corner), port skew and slew at every pin (worst 305.4 ps at SS against 320 ps) pass. Each
+figure below names the run that measured it. A figure that no run has measured on the
 present base is marked as to be measured on the release run.
 
 2 Clocks
@@ -240,21 +240,22 @@ arrival. A neighbour clocked earlier gains the difference on the signals it send
 it on those it receives, and a neighbour clocked later the opposite.
 
 The mean clock arrival of each clock after its pin, and the range over its registers, are listed below
-from the sign-off timing of run R1 (functional mode, extracted parasitics).
+from the sign-off timing of run R3 (functional mode, extracted parasitics); the ranges are run R1's,
+since R3's report gives the means and the farthest port registers only.
 
 ===========  ======  =========  ==========  =================
 Clock        Corner  Registers  Mean        Range
 ===========  ======  =========  ==========  =================
-``clk``      SS      12,995     368.5 ps    346.3 to 416.4 ps
-``ctl_clk``  SS      160        366.2 ps    360.4 to 373.6 ps
-``clk``      FF      12,995     223.0 ps    206.5 to 254.1 ps
-``ctl_clk``  FF      160        206.2 ps    203.0 to 210.1 ps
+``clk``      SS      12,995     368.4 ps    346.3 to 416.4 ps
+``ctl_clk``  SS      160        366.5 ps    360.4 to 373.6 ps
+``clk``      FF      12,995     222.9 ps    206.5 to 254.1 ps
+``ctl_clk``  FF      160        206.3 ps    203.0 to 210.1 ps
 ===========  ======  =========  ==========  =================
 
 Sign-off holds every port register of ``clk`` within 50 ps of its clock's mean arrival, and every port
-register of ``ctl_clk`` within 100 ps. In run R1, sign-off, the farthest port register of ``clk`` was
-47.9 ps from the mean at SS (``cmd_addr[12]``), and that of ``ctl_clk`` 7.3 ps, so none of the 1,820 and
-91 port registers was over.
+register of ``ctl_clk`` within 100 ps. In run R3, sign-off, the farthest port register of ``clk`` was
+48.7 ps from the mean at SS (``cmd_addr[12]``, at 417.0 ps), and that of ``ctl_clk`` 7.3 ps
+(``u_ctl_regs.write_data[29]``), so none of the 1,820 and 91 port registers was over.
 
 6 What the timing models leave out
 ==================================
@@ -293,21 +294,21 @@ The power figures below are at the typical corner with extracted parasitics.
      - Source
    * - whole block, testbench workload run
      - 113.2 mW
-     - sign-off's power item, run R1
+     - sign-off's power item, run R3
    * - standard cells, workload window
-     - 32.591 mW
-     - the project's idle power check, run R1
+     - 32.588 mW
+     - the project's idle power check, run R3
    * - standard cells, clock running and no job
      - 2.569 mW (7.9% of the workload window)
-     - the project's idle power check, run R1
+     - the project's idle power check, run R3
    * - each register file
      - about 6.8 mW (its typical view's power in the workload, plus 1.2 mW)
-     - sign-off's power item, run R1, with the specification's 1.2 mW added to each, since the kit's
+     - sign-off's power item, run R3, with the specification's 1.2 mW added to each, since the kit's
        view is typical only
 
 Sign-off takes each register file at the power of its typical view in the workload plus the
 specification's 1.2 mW, about 6.8 mW each, in its power figure and in its drop analysis alike. The
-register files account for 81.1 mW of the whole-block figure in run R1, so that figure and the drop
+register files account for 81.1 mW of the whole-block figure in run R3, so that figure and the drop
 below are estimates.
 
 Static drop is held within 3% of each rail at the typical corner (0.70 V), which is 21 mV. The block
@@ -326,8 +327,8 @@ The drop of each rail is listed below.
 =======  ================  ==========================================  =============
 Rail     Worst drop        Worst point                                 Run
 =======  ================  ==========================================  =============
-``VDD``  1.85% (13.0 mV)   ``macro_clock_10`` at (197.505, 87.75) µm   R1, sign-off
-``VSS``  1.70% (11.9 mV)   ``macro_clock_9`` at (197.505, 118.8) µm    R1, sign-off
+``VDD``  1.85% (13.0 mV)   ``macro_clock_10`` at (197.505, 87.75) µm   R3, sign-off
+``VSS``  1.70% (11.9 mV)   ``macro_clock_9`` at (197.505, 118.8) µm    R3, sign-off
 =======  ================  ==========================================  =============
 
 The worst points lie at the clock buffers of the register files on the east side.
@@ -346,7 +347,7 @@ Chain    Clock        Ports                                Flops
 =======  ===========  ===================================  ==============================================
 
 The chains are stitched by location after placement and reordered after the clock tree, so that
-neighbours in a chain share a clock leaf. Each chain starts and ends at the west edge. In run R1 the nine
+neighbours in a chain share a clock leaf. Each chain starts and ends at the west edge. In run R3 the nine
 chains hold 13,151 flops, 1,624 on each of chains 0 to 6, 1,625 on chain 7 and 158 on chain 8. The flow's
 chain table (``scan_chains_tree.tsv`` among the flow results) gives the position of every flop. The
 chains exist only in the netlists, and in the RTL ``scan_out`` is 0.
@@ -362,12 +363,12 @@ A chain is shifted as follows:
 
 Each scan flop passes on its inverted output, so a bit is inverted at every flop along a chain. The
 chain table records the inversion at each position. The project's scan shift check runs this protocol
-on the final netlist through all nine chains, and it passed on run R1.
+on the final netlist through all nine chains, and it passed on run R3.
 
 The chains hold no lock-up latches. No chain passes from one clock to the other, and the hops left
-between clock leaves are held by hold repair like any other path. In run R1, sign-off, hold passed at
-every corner in both modes, with the least slack at FF, +2.5 ps (``u_return_path.data2[362]`` to
-``u_return_path.data3[362]``).
+between clock leaves are held by hold repair like any other path. In run R3, sign-off, hold passed at
+every corner in both modes, with the least slack at FF, +2.4 ps (``lb_write_data[287]`` to the data
+input of line buffer register file 4).
 
 Only the shift mode is constrained. Capture is not a mode of the constraints, no capture timing has
 been run, and no test patterns have been generated.
@@ -506,8 +507,7 @@ Each revision is proved in the steps listed below.
      - a sign-off run of its own at the same limits, with the base's outline, pins and clock tree held
      - as for ECO 1
    * - State
-     - run R1 ended in SIGNOFF FAIL with setup and the clock slew at the typical corner open
-       (section 1)
+     - run R3 ended SIGNOFF OPEN with setup at SS open (section 1)
      - see the README for the sign-off status
      - see the README for the sign-off status
 

@@ -144,4 +144,52 @@ report was read before the session's end is stated below; where nothing
 follows, it was not.
 
 The second pass ended with 711 violations (``[INFO DRT-0199] Number of violations = 711``), and the
-marker report was written (build/eco2/trial1); its locations were not read before the session ended.
+marker report was written (build/eco2/trial1).
+
+Cause of the markers
+~~~~~~~~~~~~~~~~~~~~
+
+The report was read in the next session. Of its 711 markers, 705 are metal spacings on M1 and M2
+(201 and 504) and 707 name a net that carries one of the tree builder's non-default rules
+(``CTS_NDR_0`` to ``CTS_NDR_139``, double spacing; 309 held nets of the clock tree have one), most
+of them against ``VDD`` or ``VSS``. The first one in the report::
+
+    violation type: Metal Spacing
+        srcs: net:VDD net:delaynet_47_clk
+        bbox = (15.3540, 64.5390) - (15.3900, 64.5570) on Layer M1
+
+is 18 nm between the M1 rail's edge and the clock wire, the layer's default spacing and half the
+rule's. The base's route drew those wires, ended with no violation and passes sign-off's layout
+check, but the router, reading them back from the database, applies the rule to them where they
+reach their pins beside a rail, and rips up their neighbours over it without end. The fill cells
+have no part in it.
+
+Fix: the held nets' rules are taken off for the detailed route and put back before the database is
+written (eco/eco_route_whole.py); nets that are routed again keep theirs (none of ECO 2's 87 does).
+
+ECO 2 routed
+~~~~~~~~~~~~
+
+``make eco2-route`` with that fix, from 03:37 UTC at 14 threads::
+
+    eco_route: 55 touched nets, 32 held nets released across 20 new cells: ...
+    eco_route: incremental global route of 87 nets, the guides of the other 82524 kept (1.0 min)
+    eco_route: 149675 fill cells taken out for the route
+    eco_route: non-default rules taken off 309 held nets for the route; 0 routed nets keep theirs:
+    [INFO DRT-0199]   Number of violations = 136.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco_route: non-default rules of 309 held nets put back
+    eco_route: 149675 fill cells back
+    eco_route: 0 violations after the detailed route, 32 held nets released, 0 nets with guides but without wires (30.9 min)
+
+==========================  ================  ================
+Pass                        trial (rules on)  run (rules off)
+==========================  ================  ================
+0                           840 (44 min)      136 (14 min)
+1                           711               4 (14 min)
+2                           --                0 (4 s)
+==========================  ================  ================
+
+The 136 markers of the first pass were ordinary ones around the routed nets (shorts, end-of-line
+rules and cut spacings on M2 to M6). The whole route took 31 minutes, peak 33.6 GB.
