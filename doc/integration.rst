@@ -454,13 +454,12 @@ cells and leaves the clock tree as built. Its new flops join existing clock leav
 its chains are the base's with those flops added, as its own chain table records.
 
 ``make eco1`` and ``make eco2`` apply the two changes to the base's final database. The counts below are
-run R1-E's on run R1, and the edits on runs R2 and R3 gave the same counts. The cells that each
-edit changed are listed below.
+those of the edits on run R3 (run R3-E). The cells that each edit changed are listed below.
 
 ========  ===========  =============  ===========  ===============  ===================================
 Revision  Cells added  Cells removed  Cells moved  Registers added  Base cells whose flavour changed
 ========  ===========  =============  ===========  ===============  ===================================
-ECO 1     242          95             0            3                177, to SLVT, on paths through the
+ECO 1     242          95             0            3                173, to SLVT, on paths through the
                                                                     new logic (same layout and pins)
 ECO 2     20           5              0            3                none
 ========  ===========  =============  ===========  ===============  ===================================
@@ -471,9 +470,11 @@ SS take SLVT flavours, base cells included (Dromedary-GE engineering changes, se
 The nets that an edit touches, and the untouched nets whose wires cross a new cell on M1, V1 or M2, get
 new guides from an incremental global route; every other net keeps the base's guides and wires. One
 detailed route then runs on the whole database with the fill cells out, as in the flow, and the fill goes
-back after it (Dromedary-GE engineering changes). The earlier route in windows
-around the touched nets, which the figures of run R1-E come from, did not apply every rule between its
-new wires and the held wiring, so sign-off found violations there (see the README).
+back after it; the held clock nets' non-default rules are off during that route and restored after it,
+since the router would otherwise rip up their neighbours over spacings that the base's route drew and
+sign-off accepts (Dromedary-GE engineering changes). In run R3-E the route ended with no violation on
+both revisions: ECO 1 routed 403 touched and 226 released nets in 41 minutes, ECO 2 55 and 32 in 31
+minutes, at 14 threads.
 
 Each revision is proved in the steps listed below.
 
