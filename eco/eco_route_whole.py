@@ -11,11 +11,14 @@
 #            only where a violation asks for it. A held net whose wire
 #            crosses a new cell on M1, V1 or M2 would short a new pin or
 #            block its access, so it is released: its wire goes and it is
-#            routed again with the touched nets. The touched nets' guides
-#            come from an incremental global route (global_route
-#            -start_incremental and -end_incremental with those nets marked
-#            dirty), which keeps every other net's guides as the base left
-#            them. A pin for which the router finds no access point
+#            routed again with the touched nets. The routed nets' guides
+#            come from a complete global route, after which every other
+#            net's guides are put back as the base left them. (An
+#            incremental global route, global_route -start_incremental and
+#            -end_incremental with the nets marked dirty, gave none of ECO
+#            2's 55 touched nets a guide on run R3, so the detailed router
+#            left them undrawn and sign-off found them open.) A pin for
+#            which the router finds no access point
 #            (DRT-1231) stops the route; the nets of the pins named in
 #            --access-pins are released too, so a rerun gets past them.
 #   all      every signal and clock wire goes, and the detailed route draws
@@ -139,56 +142,49 @@ def main():
     design.evalTclString("set_global_routing_layer_adjustment M2 0.55")
     design.evalTclString("set_global_routing_layer_adjustment M3 0.35")
     design.evalTclString("set_global_routing_layer_adjustment M4-M7 0.20")
-    if args.reroute == "touched":
-        guided = sum(1 for net in block.getNets() if not net.isSpecial() and net.getGuides())
-        if guided == 0:
-            fail("the database holds no guides, so an incremental global route has nothing to keep")
-        router = design.getGlobalRouter()
-        design.evalTclString("global_route -start_incremental")
-        for name in routed:
-            net = block.findNet(name)
-            if net.getWire() is not None:
-                odb.dbWire_destroy(net.getWire())
-            router.addDirtyNet(net)
-        design.evalTclString("global_route -end_incremental")
-        print(f"eco_route: incremental global route of {len(routed)} nets, the guides of the other "
-              f"{guided - len(routed)} kept ({(time.time() - started) / 60:.1f} min)", flush=True)
-    else:
-        kept = {}
+    kept = {}
+    for net in block.getNets():
+        if net.isSpecial() or net.getName() in routed:
+            continue
+        kept[net.getName()] = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
+                                guide.isJumper(), guide.isConnectedToTerm()) for guide in net.getGuides()]
+    for name in routed:
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        net.clearGuides()
+    if args.reroute == "all":
+        cleared = 0
         for net in block.getNets():
-            if net.isSpecial() or net.getName() in routed:
-                continue
-            kept[net.getName()] = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
-                                    guide.isJumper(), guide.isConnectedToTerm()) for guide in net.getGuides()]
-        for name in routed:
-            net = block.findNet(name)
-            if net.getWire() is not None:
+            if not net.isSpecial() and net.getWire() is not None:
                 odb.dbWire_destroy(net.getWire())
-            net.clearGuides()
-        if args.reroute == "all":
-            cleared = 0
-            for net in block.getNets():
-                if not net.isSpecial() and net.getWire() is not None:
-                    odb.dbWire_destroy(net.getWire())
-                    cleared += 1
-            print(f"eco_route: wires of {cleared} untouched nets removed, to be drawn again in their guides", flush=True)
+                cleared += 1
+        print(f"eco_route: wires of {cleared} untouched nets removed, to be drawn again in their guides", flush=True)
 
-        design.evalTclString("global_route -allow_congestion -verbose")
-        unguided = sorted(name for name, guides in kept.items() if not guides and block.findNet(name).getGuides())
-        if unguided:
-            print(f"eco_route: {len(unguided)} untouched nets had no guides in the base and keep the new "
-                  f"global route's: {' '.join(unguided[:20])}", flush=True)
-        for name, guides in kept.items():
-            if not guides:
-                continue
-            net = block.findNet(name)
-            net.clearGuides()
-            for layer, via_layer, box, congested, jumper, to_term in guides:
-                guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
-                guide.setIsJumper(jumper)
-                guide.setIsConnectedToTerm(to_term)
-        print(f"eco_route: global route of {len(routed)} nets, guides of {len(kept)} nets restored "
-              f"({(time.time() - started) / 60:.1f} min)", flush=True)
+    design.evalTclString("global_route -allow_congestion -verbose")
+    unguided = sorted(name for name, guides in kept.items() if not guides and block.findNet(name).getGuides())
+    if unguided:
+        print(f"eco_route: {len(unguided)} untouched nets had no guides in the base and keep the new "
+              f"global route's: {' '.join(unguided[:20])}", flush=True)
+    for name, guides in kept.items():
+        if not guides:
+            continue
+        net = block.findNet(name)
+        net.clearGuides()
+        for layer, via_layer, box, congested, jumper, to_term in guides:
+            guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
+            guide.setIsJumper(jumper)
+            guide.setIsConnectedToTerm(to_term)
+    print(f"eco_route: global route of {len(routed)} nets, guides of {len(kept)} nets restored "
+          f"({(time.time() - started) / 60:.1f} min)", flush=True)
+
+    def pin_count(net):
+        return len(list(net.getITerms())) + len(list(net.getBTerms()))
+
+    unguided = sorted(name for name in routed if pin_count(block.findNet(name)) > 1
+                      and not block.findNet(name).getGuides())
+    if unguided:
+        fail(f"{len(unguided)} nets to be routed have no guide after the global route: {' '.join(unguided[:20])}")
 
     # ------------------------------------------------------------------
     # Fill cells out for the route
@@ -259,11 +255,13 @@ def main():
     if report is None:
         fail(f"the router wrote no marker report ({args.drc})")
     violations = len(re.findall(r"^\s*violation type", report, re.MULTILINE))
+    # Every net with two pins or more must have a wire, whether or not it
+    # has guides: a net without guides is one that the router never saw.
     unrouted = sorted(net.getName() for net in block.getNets()
-                      if not net.isSpecial() and net.getWire() is None and net.getGuides())
+                      if not net.isSpecial() and net.getWire() is None and pin_count(net) > 1)
     odb.write_db(block.getDb(), args.out if not (violations or unrouted) else args.out + ".failed")
     print(f"eco_route: {violations} violations after the detailed route, {len(released)} held nets released, "
-          f"{len(unrouted)} nets with guides but without wires ({(time.time() - started) / 60:.1f} min)")
+          f"{len(unrouted)} nets of two pins or more without wires ({(time.time() - started) / 60:.1f} min)")
     if unrouted:
         fail(f"unrouted: {' '.join(unrouted[:20])}")
     if violations:
