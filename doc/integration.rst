@@ -468,13 +468,13 @@ ECO 1's added cells include 14 buffers on its new nets of more than eight loads.
 sized on sign-off's view before legalization, and paths through it that are still short of 20 ps at
 SS take SLVT flavours, base cells included (Dromedary-GE engineering changes, section Database edit).
 The nets that an edit touches, and the untouched nets whose wires cross a new cell on M1, V1 or M2, get
-new guides from an incremental global route; every other net keeps the base's guides and wires. One
+new guides from a complete global route, after which every other net gets the base's guides back and
+keeps its wires. One
 detailed route then runs on the whole database with the fill cells out, as in the flow, and the fill goes
 back after it; the held clock nets' non-default rules are off during that route and restored after it,
 since the router would otherwise rip up their neighbours over spacings that the base's route drew and
-sign-off accepts (Dromedary-GE engineering changes). In run R3-E the route ended with no violation on
-both revisions: ECO 1 routed 403 touched and 226 released nets in 41 minutes, ECO 2 55 and 32 in 31
-minutes, at 14 threads.
+sign-off accepts (Dromedary-GE engineering changes). In run R3-E the route ended with no violation and
+no net without wires: ECO 2 routed its 55 touched and 32 released nets in 35 minutes at 14 threads.
 
 Each revision is proved in the steps listed below.
 

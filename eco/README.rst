@@ -117,8 +117,10 @@ cells are, since a gap in a row breaks its n-well (ECO 1's first LVS on R1 found
 tap).
 
 The touched nets, and every untouched net whose wire crosses a new cell on M1, V1 or M2 (it would
-short a new pin or block its access), lose their wires and get new guides from an incremental
-global route, which keeps every other net's guides. The fill cells are taken out, since the flow
+short a new pin or block its access), lose their wires and get new guides from a complete global
+route, after which every other net's guides are put back as the base left them. (An incremental
+global route gave none of ECO 2's 55 touched nets a guide on run R3, so the router never drew them,
+and sign-off found each of them open: runs/r3e_eco_revisions.rst.) The fill cells are taken out, since the flow
 fills its rows only after its detailed route and the router would read the decap cells' M1
 obstructions as violations against the base's wires. The held nets of the clock tree lose their
 non-default rules (the tree builder's double spacing) for the route and get them back before the
@@ -130,7 +132,8 @@ database: where nets keep their wires it works incrementally, routing the nets t
 ripping up a neighbour only where a violation asks for it. The fill goes back as the edit left it.
 A route that stops on a pin for which the router finds no access point (DRT-1231) is run again from
 the placed database with that pin's net released too (``eco_route_run.py``, up to four attempts).
-The route is accepted only with no violation in the router's report and no net without wires.
+The route is accepted only with no violation in the router's report, a guide on every net to be
+routed and a wire on every net of two pins or more.
 ``ECO_ROUTE_MODE = all`` draws every wire again inside the guides instead, as the flow's own detailed
 route does, at about the cost of the base's detailed route.
 

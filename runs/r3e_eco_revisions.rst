@@ -1,0 +1,59 @@
+Run R3-E: both engineering changes on run R3's database
+=========================================================
+
+Run R3-E is ``make eco1`` and ``make eco2`` on run R3's final database (flow
+inputs of commit ``36f3c4a``), with the revision scripts of the commits named
+below, on the same machine as R3 (15 cores, about 2.7 times slower per core
+than R2's). The edits are those of runs/r3_rebuild.rst (section ECO revisions
+on R3)::
+
+    eco_apply: 242 cells added, 0 moved, 95 removed, 403 nets touched
+    eco_apply: 20 cells added, 0 moved, 5 removed, 55 nets touched
+
+ECO 1 changes 173 base cells to their SLVT flavour (R1-E: 177); ECO 2
+changes none.
+
+First route: held clock nets' rules off (commit 2c30c86)
+--------------------------------------------------------
+
+The cause of the 711 markers of ECO 2's trial route (the held clock nets'
+non-default rules, runs/r3_rebuild.rst) was removed, and both routes ended
+with no violation: ECO 2 in 31 minutes (136, 4, 0 violations after its
+passes), ECO 1 in 41 minutes (global route 7.8 minutes; 1, 1, 0 after its
+last three passes)::
+
+    eco_route: 0 violations after the detailed route, 32 held nets released, 0 nets with guides but without wires (30.9 min)
+    eco_route: 0 violations after the detailed route, 226 held nets released, 0 nets with guides but without wires (41.2 min)
+
+The final stages gave the base's setup at SS (-54.3 ps; ECO 2 -9,584.9 ps
+in all, ECO 1 -9,750.4 ps) and hold of +2.4 ps (ECO 2) and +2.2 ps (ECO 1) at
+FF. The whole sign-off runs, started at 04:36 (ECO 2, restarted at 04:47 once
+the pending rows named R3) and 04:51 (ECO 1), showed every touched net open::
+
+    FAIL  parasitics   0 of 3 items passed, 666 s
+            fail SS: 55 of 82666 loaded nets have no or partial parasitics (unrouted or open?): _000325_, _000335_, ...
+    FAIL  lvs          6 of 7 items passed, 987 s
+            fail opens: 55 of 82692 nets open: _000335_ (_123402_/B on M1 at 5.340 95.202 um does not reach _067376_/A), ...
+
+and on ECO 1 403 nets open in routing and LVS, the number of its touched
+nets. Read from ECO 2's routed database, ``_000335_`` has neither a wire nor
+a guide. A script that repeats the route's global step on ECO 2's placed
+database counted the touched nets with a guide: 0 of 55 before the
+incremental global route, 0 after ``global_route -end_incremental``, and none
+of them in the guides that ``write_guides`` wrote. The incremental global
+route never routed them, so the detailed router never saw them, and the
+route's own check, which looked for nets with guides and without wires,
+passed. Both sign-off runs were stopped at that point (about 30 minutes in),
+and the project's own checks of ECO 2, which had been run on this database,
+are not counted.
+
+Fix (commit of this record's first version): the routed nets get guides from
+a complete global route, after which every other net's guides are put back
+as the base left them, and the route fails if a routed net has no guide or
+if any net of two pins or more has no wire. On R3's final database no such
+net exists (0 of its nets).
+
+Second route
+------------
+
+(figures below)
