@@ -67,63 +67,36 @@ most of its markers as M2 end-of-line keep-outs at the complex cells with
 five and six inputs on adjacent M1 tracks (AO221x1 above all); padding those
 masters was prepared and not run.
 
-**The ECO revisions, not signed off.** The figures of this paragraph and of
-the table's ECO columns are those of run R1-E on R1's database, which was lost
-with the old machine. On R3 both edits were made again with R2's counts, and
-the revision's route now takes the fill cells out for the detailed route, as
-the flow does, gets the touched nets' guides from an incremental global
-route and reruns past pins without access point (eco/README.rst);
-`make eco2-route` on R3 was still running when this was written
-(runs/r3_rebuild.rst). On R2, both edits were made again (`make eco1-apply`,
-`make eco2-apply`: 242 cells added, 95 removed, and 20 added, 5 removed, each
-proved by ABC at the patch's endpoints), and a route of the whole database
-with the touched nets and the held nets across new cells routed again
-(eco/eco_route_whole.py) was tried on ECO 2: it stopped in its third pass
-on three untouched scan flop pins without access points (DRT-1231), with 718
-violations left (runs/r2_rebuild.rst); neither revision has been routed or
-signed off on R2. ECO 1 (bank-group rule) and ECO 2
-(sticky poison status) are applied to R1's final database by `make eco1` and
-`make eco2` (eco/README.rst), each proved against its patched RTL by ABC,
-with no base cell moved and no clock cell added, moved or resized. Since
-R1's first ECO runs, the edit repairs the new logic's timing and fills the
-sites of removed cells, and ECO 1's patch keeps the last read's bank group in
-a register of its own, proved to give the same commands as the rule's direct
-form (`make eco1-picker-proof`, k-induction; runs/r1_eco_rework.rst). ECO 1
-now adds 242 cells (three flops and 14 fanout buffers among them), removes
-95 and changes 177 base cells to their SLVT flavour on paths through the new
-logic; ECO 2 adds 20 cells (three flops) and removes 5. The touched nets are
-still routed in windows with every other wire held, and the router's own rule
-check then compares the windows with the base's: ECO 2 reads 31 new markers,
-as on R1's first run, so both `make eco1` and `make eco2` stop at their
-route, as they must, and their final stages were run by hand so that sign-off
-could judge them. A route of the whole database, which applies every rule,
-was tried for ECO 2 and stopped: the router visits every tile of the die in
-each pass (about 50 minutes at 8 threads and 34 GB here) and mends markers on
-wires that it did not route only from its fourth pass on
-(runs/r1_eco_rework.rst). Both revisions' whole sign-off runs (run R1-E,
-recorded in runs/signoff.csv) end SIGNOFF FAIL on routing, DRC and LVS, with
-setup and the clock slew at TT open as the base's listed misses. ECO 1's
-setup is now the base's worst path (-59.1 ps, 992 endpoints short, 13.39 ns
-in all, against the base's 938 and 11.48 ns), where its first run on R1 had
-missed by 329.5 ps through the new logic, and its LVS no longer finds n-wells
-without a tap. ECO 1 fails routing on 190 violations (174 corner spacings on M2 to M5, 8 end-of-line rules, 8 shorts), DRC on 41 corner-to-corner spacings and LVS on 3 shorts, held wires across its new flops among them. ECO 2 fails as on R1's first run: 13, 11 and 1
-corner spacings on M2 to M4, 3 end-of-line keep-outs and 3 shorts in routing,
-11 corner-to-corner spacings in DRC, and the 3 shorts in LVS, held wires
-across its new flops' pins. Each passes placement, size, structure, the
-frozen outline, pins, pin order and clock tree, equivalence with its patched
-RTL, the bench, coverage, the mutants, gate simulation, power, IR drop,
-electrical rules and its goal (242 and 20 cells added or moved, against at
-most 400). The project's own checks pass on both but for clock skew (ECO 1:
-124.97 ps, 453.02 ps, 24.07 ps, two of its re-routed nets being clock leaves;
-ECO 2: 123.52 ps, 447.41 ps, 24.59 ps); scan shift passes through all nine
-chains with the new flops (13,154 on each), and idle power is 7.9% (2.583 of 32.700 mW) on
-ECO 1 and 7.9% on ECO 2. The views of both revisions were built again
-(`make views` with each revision's results, since their `make ecoN-views`
-stops at the failed route).
+**The ECO revisions, not signed off.** Both edits are made on R3's final
+database (run R3-E, runs/r3e_eco_revisions.rst): ECO 1 (bank-group rule)
+adds 242 cells (three flops and 14 fanout buffers among them), removes 95 and
+changes 173 base cells to their SLVT flavour on paths through the new logic;
+ECO 2 (sticky poison status) adds 20 cells (three flops) and removes 5. Each
+is proved against its patched RTL by ABC, with no base cell moved and no
+clock cell added, moved or resized. The revision's route (eco/README.rst)
+takes the fill cells out for the detailed route, as the flow does, gives the
+touched nets and the held nets across new cells guides from a complete global
+route with every other net's guides put back, and takes the held clock nets'
+non-default rules off for the route: read back from the database, their
+wires stood behind 707 of the 711 markers that ECO 2's trial left after two
+passes. A first route of both revisions on R3 ended with no violation but
+left every touched net undrawn, because the incremental global route that it
+then used gave them no guides; sign-off's LVS, routing and parasitics items
+found them open (55 and 403 nets), and the route now fails on any net of two
+pins or more without a wire. The second route of ECO 2 ended with no
+violation and no such net in 35 minutes at 14 threads; its final report
+gives the base's setup (-54.3 ps at SS) and hold (+2.4 ps at FF), and the
+project's own checks pass on it but for clock skew (123.83 ps, 448.07 ps,
+24.60 ps, the base's failure): scan shift through all nine chains (13,154
+flops), the X check, SLVT share 17.7% of 81,863 cells and idle power 7.9%
+(2.573 of 32.593 mW). ECO 1's second route was in its detailed route when
+this was written (2,163 and 143 violations after its first two passes).
+Neither revision's whole sign-off has run on this route. The table's ECO
+columns still carry run R1-E's figures, made on R1's database (lost with an
+earlier machine) with the windowed route, which failed routing, DRC and LVS.
 
-**Release 1.0 is not declared.** The base is not signed off, the ECO routes
-on R1 failed their own rule check and sign-off's routing, DRC and LVS, and
-the revisions are not yet routed on R2 or R3. `make final` from an empty
+**Release 1.0 is not declared.** The base is not signed off, and neither
+revision has a whole sign-off run on its present route. `make final` from an empty
 build folder rebuilt the base (runs R2 and R3), but `make signoff` as a whole
 was not run.
 
@@ -174,9 +147,8 @@ target that CI runs.
 
 What is open: the clock tree, whose per-path charge, insertion and branch
 spread fail the project's clock skew check on every structure tried; setup,
-which the tree limits (-54.3 ps in R2 and R3); the ECO route, whose windowed
-form failed routing, DRC and LVS on R1 and whose whole-database form (fill
-out, incremental global route) is under its first run on R3; the merge reach of long interleaved streams, after two attempts
+which the tree limits (-54.3 ps in R2 and R3); the revisions' whole sign-off on
+their present routes on R3 (ECO 2 routed clean, ECO 1 routing); the merge reach of long interleaved streams, after two attempts
 (a lane-pair rule, then the 64-element deferral store; best figure 56 reads
 against 32); the Murphi model of the deferral store; and release 1.0.
 signoff/pending lists each sign-off miss with its figure.
