@@ -56,4 +56,40 @@ net exists (0 of its nets).
 Second route
 ------------
 
-(figures below)
+``make eco2-route`` and then ``make eco1-route`` (one route at a time, 14
+threads) from 05:24 UTC::
+
+    eco_route: global route of 87 nets, guides of 82603 nets restored (1.4 min)
+    eco_route: 0 violations after the detailed route, 32 held nets released, 0 nets of two pins or more without wires (35.2 min)
+    eco_route: global route of 629 nets, guides of 82193 nets restored (7.7 min)
+    eco_route: 0 violations after the detailed route, 226 held nets released, 0 nets of two pins or more without wires (36.0 min)
+
+=========  ======================  ======================
+Pass       ECO 2 (87 nets)         ECO 1 (629 nets)
+=========  ======================  ======================
+0          403 (16.6 min)          2,163 (13.5 min)
+1          12 (15.6 min)           143 (11.9 min)
+2          5                       62
+3          0                       2
+4          --                      2
+5          --                      0
+=========  ======================  ======================
+
+The detailed routes' peaks were 33.9 GB (ECO 2) and 34.1 GB (ECO 1). The
+final stages (``make eco2``, ``make eco1``) report::
+
+    ECO 2  final_timing: slow max   worst    -54.3 ps  total    -9662.8 ps
+           final_timing: fast min   worst      2.4 ps  total        0.0 ps
+
+ECO 2's own checks (``make -k eco2-checks``) on this database::
+
+    SCAN SHIFT PASS: 9 chains, 13154 flops, every chain shifted at its table length
+    XCHECK PASS: control outputs known on all 885 cycles after reset (idle, a 32-index job of 2 lines and 2 reads, idle)
+    SLVT SHARE PASS: 17.7% of 81,863 cells (LVT 24,835, RVT 42,501, SLVT 14,527) against at most 25%
+    CLOCK SKEW FAIL (skew, insertion, branch spread): worst flop-to-flop skew 123.83 ps (clk, SS) against 57 ps;
+      clk insertion 448.07 ps against 440 ps; spread of clk branch means 24.60 ps against 15 ps
+    IDLE POWER PASS: idle 2.573 mW is 7.9% of the workload's 32.593 mW, standard cells only, against at most 15%
+
+Clock skew fails as on the base (listed). ``make eco2-views`` wrote ECO 2's
+ten hand-off views to build/views/eco2, and ``make views`` the base's to
+build/views (about 15 minutes each).
