@@ -38,11 +38,11 @@ gather_engine_eco2,die_area_um2,31979.9
 gather_engine_eco2,eco_cells,20
 gather_engine_eco2,excepted_endpoints,4
 gather_engine_eco2,exceptions,6
-gather_engine_eco2,hold_slack_ns,0.002499
+gather_engine_eco2,hold_slack_ns,0.002434
 gather_engine_eco2,max_delays_ns,1
 gather_engine_eco2,period_ns,1
-gather_engine_eco2,power_mw,113.201
-gather_engine_eco2,setup_slack_ns,-0.059125
+gather_engine_eco2,power_mw,113.199
+gather_engine_eco2,setup_slack_ns,-0.054264
 gather_engine_eco2,synth_cells,72363
 gather_engine_eco2,timed_endpoints,57632
-gather_engine_eco2,wire_length_um,793141
+gather_engine_eco2,wire_length_um,793005
