@@ -93,3 +93,29 @@ ECO 2's own checks (``make -k eco2-checks``) on this database::
 Clock skew fails as on the base (listed). ``make eco2-views`` wrote ECO 2's
 ten hand-off views to build/views/eco2, and ``make views`` the base's to
 build/views (about 15 minutes each).
+
+Sign-off
+--------
+
+``make eco2-signoff ECO_THREADS=8`` (``signoff run
+signoff/gather_engine_eco2.toml -j 8 --record``) from 06:48 UTC, beside ECO
+1's final stages and sign-off, ended::
+
+    SIGNOFF OPEN gather_engine_eco2 (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+    OPEN  slack        35 of 36 items passed, 325 s
+          fail setup/func/SS: -0.054264 ns (at least 0), lb_read_slot[0]$_SDFFE_PP0P_/QN to
+          u_return_path.pair_slot3[15]$_DFF_P_/D; 865 of 28152 endpoints miss, by 9.655 ns in all
+    PASS  routing      6 of 6 items passed, 1479 s
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  lvs          7 of 7 items passed, 580 s
+    PASS  frozen       6 of 6 items passed, 420 s
+
+Every other item passed, among them parasitics, drc, equiv, bench (16 of 16),
+coverage (832 of 832 lines, 352 of 352 branches), mutants (30 of 30, 17 of
+20 in control logic), gatesim, goals (20 cells against at most 400), ir
+(VDD 1.85%, VSS 1.70%), power (113.2 mW) and clocks (clock slew 59.364 ps at
+TT against 60, port skew 48.64 ps against 50). The one open item is the
+base's listed setup miss on the base's worst path: 0.008 ps and 3 endpoints
+more than the base's (-54.256 ps, 862 endpoints, 9.647 ns); which three
+endpoints these are was not read. To the report's rounding (-54.3 ps), the
+worst slack is the base's. Hold at FF is +2.4 ps (base +2.4).
