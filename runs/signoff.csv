@@ -22,14 +22,14 @@ gather_engine_eco1,die_area_um2,31979.9
 gather_engine_eco1,eco_cells,242
 gather_engine_eco1,excepted_endpoints,4
 gather_engine_eco1,exceptions,6
-gather_engine_eco1,hold_slack_ns,0.002499
+gather_engine_eco1,hold_slack_ns,0.00254
 gather_engine_eco1,max_delays_ns,1
 gather_engine_eco1,period_ns,1
-gather_engine_eco1,power_mw,113.303
-gather_engine_eco1,setup_slack_ns,-0.059127
+gather_engine_eco1,power_mw,113.297
+gather_engine_eco1,setup_slack_ns,-0.054265
 gather_engine_eco1,synth_cells,72946
 gather_engine_eco1,timed_endpoints,57632
-gather_engine_eco1,wire_length_um,795368
+gather_engine_eco1,wire_length_um,795105
 gather_engine_eco2,bench_dense_cycles_per_line,1.9909
 gather_engine_eco2,bench_scatter_reads_per_cycle,1
 gather_engine_eco2,cell_area_um2,12394.6
