@@ -305,6 +305,26 @@ the global placer's estimate of overflowed tiles.
      - routing, DRC and LVS pass in sign-off; detailed route 2 h 29 min at 14 threads (first pass 20,873)
      - 81,848 cells; 264 cells changed flavour
      - r3_rebuild.rst
+   * - ECO 1 on R3, run R3-E
+     - 36f3c4a base (run R3), patches in eco/eco1, route script of 4a6d388
+     - route with no violation and no open (629 nets, 36 min); final; whole sign-off: SIGNOFF FAIL (port skew 50.37 ps at SS; setup open as the base's)
+     - -54.3 (sign-off, the base's path, 903 endpoints)
+     - -11.41
+     - passes in sign-off (+2.5 at FF)
+     - none
+     - routing, DRC and LVS pass in sign-off
+     - 242 cells added, 95 removed, 0 moved; 173 base cells to SLVT
+     - r3e_eco_revisions.rst
+   * - ECO 2 on R3, run R3-E
+     - 36f3c4a base (run R3), patches in eco/eco2, route script of 4a6d388
+     - route with no violation and no open (87 nets, 35 min); final; whole sign-off: SIGNOFF OPEN (setup, listed; 28 items pass)
+     - -54.3 (sign-off, 865 endpoints)
+     - -9.66
+     - passes in sign-off (+2.4 at FF)
+     - none
+     - routing, DRC and LVS pass in sign-off
+     - 20 cells added, 5 removed, 0 moved
+     - r3e_eco_revisions.rst
 
 Run P4 is the placement that ``.ci/run`` made in a clean clone. It carries
 the stray-return fix of commit 570f2ce on the RTL of run P3; the small

@@ -119,3 +119,62 @@ base's listed setup miss on the base's worst path: 0.008 ps and 3 endpoints
 more than the base's (-54.256 ps, 862 endpoints, 9.647 ns); which three
 endpoints these are was not read. To the report's rounding (-54.3 ps), the
 worst slack is the base's. Hold at FF is +2.4 ps (base +2.4).
+
+``make eco1`` (final report: setup -54.3 ps at SS, -9,750 ps in all on the
+first route's database; the second route's final stage took 10 minutes) and
+``make eco1-signoff ECO_THREADS=6`` from 06:58 UTC ended::
+
+    SIGNOFF FAIL gather_engine_eco1 (not signed off): 27 passed; failed: clocks; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+    FAIL  clocks       15 of 16 items passed, 4147 s
+          fail port_skew/func/SS/clk: 0.050371 ns (at most 0.05), cmd_addr[12]$_DFF_P_/CLK at 0.4265, mean 0.3761; 7 of 1823 port registers over
+    OPEN  slack        35 of 36 items passed, 649 s
+          fail setup/func/SS: -0.054265 ns, lb_read_slot[0]$_SDFFE_PP0P_/QN to u_return_path.pair_slot3[15]$_DFF_P_/D;
+          903 of 28152 endpoints miss, by 11.41 ns in all
+
+Routing, DRC, LVS (0 opens of 82,824 nets), parasitics, equiv, frozen,
+goals (242 cells), bench, coverage (835 of 835 lines, 361 of 361 branches),
+mutants (30 of 30, 17 of 20), gatesim, ir and power (113.3 mW) passed. Hold
+at FF is +2.5 ps. Setup is on the base's worst path, but with 41 more
+endpoints and 1.76 ns more in all than the base; which paths these are was
+not read.
+
+ECO 1's own checks (``make -k eco1-checks``)::
+
+    SCAN SHIFT PASS: 9 chains, 13154 flops, every chain shifted at its table length
+    XCHECK PASS: control outputs known on all 885 cycles after reset
+    SLVT SHARE PASS: 18.1% of 81,995 cells (LVT 24,710, RVT 42,477, SLVT 14,808) against at most 25%
+    CLOCK SKEW FAIL: worst flop-to-flop skew 127.44 ps (clk, SS) against 57 ps; clk insertion 457.98 ps
+      against 440 ps; spread of clk branch means 21.99 ps against 15 ps
+    IDLE POWER PASS: idle 2.583 mW is 7.9% of the workload's 32.695 mW
+
+and ``make eco1-views`` wrote its views to build/views/eco1.
+
+Port skew of ECO 1
+~~~~~~~~~~~~~~~~~~
+
+The clock arrivals that the two sign-off runs recorded at SS (``sink`` lines
+of timing/func/SS/sta.tsv) were compared register by register: all 12,995
+``clk`` registers arrive later on ECO 1 than on the base, by 5.4 ps (the
+enable flops) to 13.8 ps, mean 376.1 ps against 368.4 (ECO 2: 368.4). A
+script that sums every clock net's wire on both databases found 16 of 1,525
+clock nets changed, exactly ECO 1's touched and released clock nets, by 8 um
+in all. A timing report of the path to ``enable_idx_in`` with the clock
+expanded (sign-off's libraries, SPEF and constraints) shows the added load
+on the nets that every register shares::
+
+    net driven by              base cap   ECO 1 cap   delay base -> ECO 1
+    clk (in)                   23.3 fF    25.7 fF     40.6 -> 43.3 ps
+    delaybuf_53 to 56_clk      2.8-3.0    3.0-3.4     20.2-20.4 -> 20.3-20.6 ps
+    clkbuf_0_clk_regs          11.3       12.4        22.6 -> 22.9 ps
+    clkbuf_1_0__f_clk_regs     20.5       22.1        30.6 -> 31.9 ps (ECO 1's three flops join this net)
+
+7.1 ps in all at the first register. None of those root nets was routed
+again, so their wires are the base's; the load comes from their
+neighbours. The inferred cause, not yet shown by a run: ECO 1's new wires run
+beside the root's clock wires at the default spacing, since the held clock
+nets' double-spacing rule is off during the route, and couple to them. A
+fix to be judged by the next route: keep the rule on the held nets of the
+clock root and trunk (or keep routed nets out of their tracks' neighbours),
+taking off only the rules whose wires give the rail markers. The row
+``gather_engine_eco1:clocks`` in signoff/pending lists the miss with this
+cause, added after the run.

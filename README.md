@@ -68,62 +68,76 @@ five and six inputs on adjacent M1 tracks (AO221x1 above all); padding those
 masters was prepared and not run.
 
 **The ECO revisions, not signed off.** Both edits are made on R3's final
-database (run R3-E, runs/r3e_eco_revisions.rst): ECO 1 (bank-group rule)
-adds 242 cells (three flops and 14 fanout buffers among them), removes 95 and
-changes 173 base cells to their SLVT flavour on paths through the new logic;
-ECO 2 (sticky poison status) adds 20 cells (three flops) and removes 5. Each
-is proved against its patched RTL by ABC, with no base cell moved and no
-clock cell added, moved or resized. The revision's route (eco/README.rst)
+database and routed and signed off there (run R3-E, runs/r3e_eco_revisions.rst,
+route script of commit `4a6d388`): ECO 1 (bank-group
+rule) adds 242 cells (three flops and 14 fanout buffers among them), removes
+95 and changes 173 base cells to their SLVT flavour on paths through the new
+logic; ECO 2 (sticky poison status) adds 20 cells (three flops) and removes 5.
+Each is proved against its patched RTL by ABC, with no base cell moved and
+no clock cell added, moved or resized. The revision's route (eco/README.rst)
 takes the fill cells out for the detailed route, as the flow does, gives the
 touched nets and the held nets across new cells guides from a complete global
 route with every other net's guides put back, and takes the held clock nets'
-non-default rules off for the route: read back from the database, their
-wires stood behind 707 of the 711 markers that ECO 2's trial left after two
-passes. A first route of both revisions on R3 ended with no violation but
-left every touched net undrawn, because the incremental global route that it
-then used gave them no guides; sign-off's LVS, routing and parasitics items
-found them open (55 and 403 nets), and the route now fails on any net of two
-pins or more without a wire. The second route of ECO 2 ended with no
-violation and no such net in 35 minutes at 14 threads; its final report
-gives the base's setup (-54.3 ps at SS) and hold (+2.4 ps at FF), and the
-project's own checks pass on it but for clock skew (123.83 ps, 448.07 ps,
-24.60 ps, the base's failure): scan shift through all nine chains (13,154
-flops), the X check, SLVT share 17.7% of 81,863 cells and idle power 7.9%
-(2.573 of 32.593 mW). ECO 1's second route was in its detailed route when
-this was written (2,163 and 143 violations after its first two passes).
-Neither revision's whole sign-off has run on this route. The table's ECO
-columns still carry run R1-E's figures, made on R1's database (lost with an
-earlier machine) with the windowed route, which failed routing, DRC and LVS.
+non-default rules off for the route (they stood behind 707 of the 711
+markers of ECO 2's trial). Both routes end with no violation and no net
+without wires (ECO 2: 87 nets in 35 minutes; ECO 1: 629 nets in 36 minutes,
+14 threads); a first route that took its guides from an incremental global
+route had left every touched net undrawn, which sign-off found as opens.
 
-**Release 1.0 is not declared.** The base is not signed off, and neither
-revision has a whole sign-off run on its present route. `make final` from an empty
+ECO 2's whole `signoff run` ends **SIGNOFF OPEN**: 28 items pass, routing,
+DRC, LVS and equivalence among them, and only the base's listed setup miss
+is open (-54.3 ps on the base's worst path, 865 endpoints and 9.66 ns in all,
+against the base's 862 and 9.65 ns). ECO 1's ends **SIGNOFF FAIL**: 27 items
+pass, routing, DRC, LVS and equivalence among them; setup is open on the
+base's worst path (-54.3 ps) with 903 endpoints and 11.41 ns in all, worse
+than the base's in count and sum; and port skew at SS fails, its own miss:
+the farthest `clk` port register (`cmd_addr[12]`) is 50.37 ps after the
+registers' mean against 50 (7 of 1,823 over). Every register's clock arrives
+5.4 to 13.8 ps later at SS than on the base (mean 376.1 ps against 368.4),
+although of the 1,525 clock nets only the 16 that ECO 1 routes again changed
+their wires (by 8 um in all). A timing report of the same clock path on both
+databases shows where: the `clk` input net's load rose from 23.3 to 25.7 fF
+(its delay 40.6 to 43.3 ps), the nets of the root's delay chain by 0.2 to 0.4
+fF each, and the ungated trunk by 1.1 and 1.6 fF (the last with ECO 1's three
+flops), 7.1 ps in all at the first register. The inferred cause, not yet
+shown by a run, is coupling to ECO 1's new wires, drawn at the default
+spacing beside root clock wires whose double-spacing rule was off during the
+route. The row is listed in signoff/pending since this run, with that
+cause. The project's own checks pass on both but for clock
+skew (the base's failure). The hand-off views of both revisions and of the
+base were built (`make views`, `make eco1-views`, `make eco2-views`).
+
+**Release 1.0 is not declared.** The base and ECO 2 end SIGNOFF OPEN on the
+listed setup miss, ECO 1 ends SIGNOFF FAIL on port skew, and `make signoff`
+as a whole, the release run, has not been run: on this machine the base's
+flow alone takes 4 h 40 min. `make final` from an empty
 build folder rebuilt the base (runs R2 and R3), but `make signoff` as a whole
 was not run.
 
 The table gives R2's figures from its whole `signoff run` and the project's
 own checks on its final database (flow inputs of commit `36f3c4a`), which
-R3's runs repeated wherever they had reported, and each
-revision's from its own on R1 (run R1-E, made with the scripts and patches of
-commit `c8bcc7b` on R1's database, whose base figures were setup -59.1 ps
-and a clock slew of 60.055 ps at one pin).
+R3's runs repeated wherever they had reported, and each revision's from its
+own whole `signoff run` and own checks in run R3-E on R3's database (route
+script of commit `4a6d388`, sign-off records in runs/signoff.csv).
 
-| Target (the specification's) | Limit | Base, runs R2 and R3 | ECO 1 on R1 (run R1-E) | ECO 2 on R1 (run R1-E) |
+| Target (the specification's) | Limit | Base, runs R2 and R3 | ECO 1 on R3 (run R3-E) | ECO 2 on R3 (run R3-E) |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -54.3 ps in `func` (`lb_read_slot[0]` to `u_return_path.pair_slot3[15]`), 862 of 28,146 endpoints, 9.65 ns in all (sign-off; R1 -59.1 ps) | -59.1 ps, the base's worst path; 992 endpoints, 13.39 ns in all (sign-off, run R1-E; R1's first ECO 1: -329.5 ps through the new logic) | -59.1 ps, the base's worst path; 942 endpoints, 11.66 ns in all (sign-off, run R1-E) |
-| Hold at SS and FF, 8 ps | WNS >= 0 | passes at every corner and mode (sign-off, +2.4 ps at FF); +26.1 ps at SS, +2.4 ps at FF in the flow's final report | passes, +2.5 ps at FF (sign-off) | passes, +2.5 ps at FF (sign-off) |
-| Clock charge of flop-to-flop paths, insertion, spread of branch means (section 14.1) | 57 ps, 440 ps, 15 ps | 124.05 ps, 448.06 ps, 24.70 ps (own check, extracted) | 124.97 ps, 453.02 ps, 24.07 ps (own check) | 123.52 ps, 447.41 ps, 24.59 ps (own check) |
-| Port register skew | 50 ps from the mean | passes in sign-off: `clk` 48.68 ps (`cmd_addr[12]`) against 50, `ctl_clk` 7.34 ps against 100 | passes in sign-off (49.04 ps) | passes in sign-off (47.96 ps) |
-| Clock slew at register clock pins, TT | 60 ps | passes: 59.299 ps at `defer_lane[15]` (sign-off; R1: 60.055 ps at 1 of 13,155 pins) | 60.055 ps at 1 pin, the base's (sign-off) | 60.054 ps at 1 pin, the base's (sign-off) |
-| Slew at every pin | 320 ps | passes at every corner and mode (sign-off; P12: 13 pins over, worst 326.7 ps) | passes (sign-off) | passes (sign-off) |
-| Dense stream, cycles per line | <= 2.0 | bench passes in sign-off (16 of 16 items) | bench passes in sign-off (16 of 16 items) | bench passes in sign-off (16 of 16 items) |
-| Scattered stream, reads per cycle | >= 1.0 | bench passes in sign-off | bench passes in sign-off | bench passes in sign-off |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -54.3 ps in `func` (`lb_read_slot[0]` to `u_return_path.pair_slot3[15]`), 862 of 28,146 endpoints, 9.65 ns in all (sign-off; R1 -59.1 ps) | -54.3 ps, the base's worst path; 903 of 28,152 endpoints, 11.41 ns in all (sign-off) | -54.3 ps, the base's worst path; 865 of 28,152 endpoints, 9.66 ns in all (sign-off) |
+| Hold at SS and FF, 8 ps | WNS >= 0 | passes at every corner and mode (sign-off, +2.4 ps at FF); +26.1 ps at SS, +2.4 ps at FF in the flow's final report | passes, +2.5 ps at FF (sign-off) | passes, +2.4 ps at FF (sign-off) |
+| Clock charge of flop-to-flop paths, insertion, spread of branch means (section 14.1) | 57 ps, 440 ps, 15 ps | 124.05 ps, 448.06 ps, 24.70 ps (own check, extracted) | 127.44 ps, 457.98 ps, 21.99 ps (own check) | 123.83 ps, 448.07 ps, 24.60 ps (own check) |
+| Port register skew | 50 ps from the mean | passes in sign-off: `clk` 48.68 ps (`cmd_addr[12]`) against 50, `ctl_clk` 7.34 ps against 100 | **fails** in sign-off: `clk` 50.37 ps at SS (`cmd_addr[12]`, 7 of 1,823 over); `ctl_clk` 7.34 ps | passes in sign-off: `clk` 48.64 ps, `ctl_clk` 7.37 ps |
+| Clock slew at register clock pins, TT | 60 ps | passes: 59.299 ps at `defer_lane[15]` (sign-off; R1: 60.055 ps at 1 of 13,155 pins) | passes: 59.299 ps (sign-off) | passes: 59.364 ps (sign-off) |
+| Slew at every pin | 320 ps | passes at every corner and mode (sign-off, worst 305.4 ps at SS; P12: 13 pins over, worst 326.7 ps) | passes (sign-off, worst 305.4 ps at SS) | passes (sign-off, worst 305.4 ps at SS) |
+| Dense stream, cycles per line | <= 2.0 | bench passes in sign-off (16 of 16 items; 1.9909) | bench passes in sign-off (16 of 16 items; 1.9909) | bench passes in sign-off (16 of 16 items; 1.9909) |
+| Scattered stream, reads per cycle | >= 1.0 | bench passes in sign-off | bench passes in sign-off (with the bank-group rule) | bench passes in sign-off |
 | Merge reach: one read per line for up to 16 hits | 16 reads for the transpose case | 16 for the transpose case; two interleaved streams of 512 indices 56 against 32, listed (own check, `model/merge_reach.py`) | as the base (ECO 1 leaves the table) | as the base |
-| Standard cells | about 72,000 planned (ceiling 104,000) | 72,886 in synthesis (sign-off's count; the flow's log reads 72,898); 81,848 in the final database | 242 added (3 flops, 14 fanout buffers), 0 moved, 95 removed; 177 base cells to SLVT | 20 added (3 flops), 0 moved, 5 removed |
-| Outline | 1.5:1, 46% starting utilization | 217.728 x 146.880 um die; 46.2% at the floorplan (own check) | held (sign-off `frozen`) (passes) | held (passes) |
-| Routing layers, routing, DRC, LVS | M1 to M7, M8 and M9 for power | M2 to M7 for signals; routing, DRC and LVS pass in sign-off | fail in sign-off: routing (190: 50, 112, 11 and 1 corner spacings on M2 to M5, 8 end-of-line rules on M2 and M4, 8 shorts on M2), DRC (16 and 25 corner-to-corner spacings on M2 and M3), LVS (3 shorts, held wires across the new flops among them; no n-well without a tap) | fail in sign-off: routing (13, 11 and 1 corner spacings on M2 to M4, 3 end-of-line keep-outs and 3 shorts on M2), DRC (11 corner-to-corner spacings on M2 and M3), LVS (3 held wires across the new flops' pins) |
+| Standard cells | about 72,000 planned (ceiling 104,000) | 72,886 in synthesis (sign-off's count; the flow's log reads 72,898); 81,848 in the final database | 242 added (3 flops, 14 fanout buffers), 0 moved, 95 removed; 173 base cells to SLVT; 81,995 in the database | 20 added (3 flops), 0 moved, 5 removed; 81,863 in the database |
+| Outline | 1.5:1, 46% starting utilization | 217.728 x 146.880 um die; 46.2% at the floorplan (own check) | held (sign-off `frozen`: clock tree, ports, pins, pin order and outline unchanged) | held (same) |
+| Routing layers, routing, DRC, LVS | M1 to M7, M8 and M9 for power | M2 to M7 for signals; routing, DRC and LVS pass in sign-off | pass in sign-off (0 opens of 82,824 nets, 0 violations) | pass in sign-off (0 opens of 82,692 nets, 0 violations) |
 | SLVT share of cells | <= 25% | 17.7% of 81,848 cells (own check) | 18.1% of 81,995 cells (own check) | 17.7% of 81,863 cells (own check) |
-| Static IR drop per rail | <= 3% | passes in sign-off: VDD 1.85% (13.0 mV), VSS 1.70% (11.9 mV) | passes in sign-off: worst rail 1.85% (13.0 mV) | passes in sign-off: worst rail 1.85% (13.0 mV) |
-| Idle power / workload power | <= 15% | 7.9% (2.569 of 32.588 mW, standard cells, typical corner, extracted) (own check) | 7.9% (2.583 of 32.700 mW) (own check) | 7.9% (2.572 of 32.594 mW) (own check) |
+| Static IR drop per rail | <= 3% | passes in sign-off: VDD 1.85% (13.0 mV), VSS 1.70% (11.9 mV) | passes in sign-off: VDD 1.85%, VSS 1.70% | passes in sign-off: VDD 1.85%, VSS 1.70% |
+| Idle power / workload power | <= 15% | 7.9% (2.569 of 32.588 mW, standard cells, typical corner, extracted) (own check) | 7.9% (2.583 of 32.695 mW) (own check) | 7.9% (2.573 of 32.593 mW) (own check) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (setup, listed) | SIGNOFF FAIL (port skew; setup listed) | SIGNOFF OPEN (setup, listed) |
 | Return to reassembly write | 5 cycles | 5 cycles by construction (doc/spec.rst, section 8) | same (the patch leaves the data path) | same (the poison status is taken beside the data path) |
 
 What is closed: the RTL of every unit at full size, with the review findings
@@ -139,7 +153,10 @@ without derates, and the routed repair by threshold flavour; the hand-off
 views targets of the base and both revisions; the project's own checks with
 their fault tests; the RTL, bench and reference-model patches of both ECOs in
 eco/, whose benches pass all twelve runs each (`make eco1-bench`, `make
-eco2-bench`, `make eco12-bench`); slew, clock slew, port skew, LVS, routing and hold of the base; and the detailed route's time on R2's machine (55 minutes, against an aim of about 90; 2 h 29 min in R3 on a machine 2.7 times slower per core).
+eco2-bench`, `make eco12-bench`); slew, clock slew, port skew, LVS, routing and hold of the base, and the
+same of ECO 2 (routing, DRC, LVS and every item but the base's listed setup
+pass in its whole sign-off, run R3-E); the ECO route (no violation and no
+open on both revisions); and the detailed route's time on R2's machine (55 minutes, against an aim of about 90; 2 h 29 min in R3 on a machine 2.7 times slower per core).
 CI (`bash .ci/run` in a clean clone of commit `c8bcc7b`, empty HOME) passed
 in 27 minutes beside the ECO runs, against an aim of 20, with ECO 1's picker
 proof and its fault target among its targets; the commits since change no
@@ -147,8 +164,9 @@ target that CI runs.
 
 What is open: the clock tree, whose per-path charge, insertion and branch
 spread fail the project's clock skew check on every structure tried; setup,
-which the tree limits (-54.3 ps in R2 and R3); the revisions' whole sign-off on
-their present routes on R3 (ECO 2 routed clean, ECO 1 routing); the merge reach of long interleaved streams, after two attempts
+which the tree limits (-54.3 ps in R2 and R3); ECO 1's port skew (50.37 ps against 50,
+after its route added load to the clock root's nets) and its setup count and
+sum above the base's; the release run (`make signoff`); the merge reach of long interleaved streams, after two attempts
 (a lane-pair rule, then the 64-element deferral store; best figure 56 reads
 against 32); the Murphi model of the deferral store; and release 1.0.
 signoff/pending lists each sign-off miss with its figure.
