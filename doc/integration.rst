@@ -474,7 +474,12 @@ detailed route then runs on the whole database with the fill cells out, as in th
 back after it; the held clock nets' non-default rules are off during that route and restored after it,
 since the router would otherwise rip up their neighbours over spacings that the base's route drew and
 sign-off accepts (Dromedary-GE engineering changes). In run R3-E the route ended with no violation and
-no net without wires: ECO 2 routed its 55 touched and 32 released nets in 35 minutes at 14 threads.
+no net without wires: ECO 2 routed its 55 touched and 32 released nets in 35 minutes, ECO 1 its 403 and
+226 in 36 minutes, at 14 threads. ECO 2's sign-off ends SIGNOFF OPEN on the base's listed setup miss.
+ECO 1's ends SIGNOFF FAIL on port skew: every ``clk`` register's clock arrives 5.4 to 13.8 ps later than
+on the base, from more load on the clock root's nets beside ECO 1's new wires, and the farthest port
+register is 50.37 ps from the mean against 50 ps. A top that integrates ECO 1 as it stands must take
+its mean ``clk`` arrival at SS as 376.1 ps, not the base's 368.4 ps (section 5).
 
 Each revision is proved in the steps listed below.
 
@@ -509,7 +514,7 @@ Each revision is proved in the steps listed below.
      - as for ECO 1
    * - State
      - run R3 ended SIGNOFF OPEN with setup at SS open (section 1)
-     - see the README for the sign-off status
-     - see the README for the sign-off status
+     - run R3-E ended SIGNOFF FAIL: port skew at SS 50.37 ps against 50; setup open as the base's
+     - run R3-E ended SIGNOFF OPEN with the base's setup miss open
 
 ``make eco12-bench`` runs the testbench with both changes applied.

@@ -120,8 +120,9 @@ more than the base's (-54.256 ps, 862 endpoints, 9.647 ns); which three
 endpoints these are was not read. To the report's rounding (-54.3 ps), the
 worst slack is the base's. Hold at FF is +2.4 ps (base +2.4).
 
-``make eco1`` (final report: setup -54.3 ps at SS, -9,750 ps in all on the
-first route's database; the second route's final stage took 10 minutes) and
+``make eco1`` (final report on the second route: setup -54.3 ps at SS,
+-11,411 ps in all, against -9,750 ps on the first route's database, whose
+touched nets had no wires; hold +2.5 ps at FF) and
 ``make eco1-signoff ECO_THREADS=6`` from 06:58 UTC ended::
 
     SIGNOFF FAIL gather_engine_eco1 (not signed off): 27 passed; failed: clocks; open: slack; not applicable: antenna, rebuilt, levels, faults, record
