@@ -127,7 +127,11 @@ non-default rules (the tree builder's double spacing) for the route and get them
 database is written: read back from the database, their wires break that spacing where they reach
 their pins beside a rail (18 nm from the M1 rail, the layer's default spacing), which the base's own
 route and sign-off's layout check accept, and in ECO 2's trial on run R3 these rules stood behind
-707 of the 711 markers left after two passes. One detailed route then runs on the whole
+707 of the 711 markers left after two passes. The rule off has a cost: on ECO 1 of run R3-E every
+``clk`` register's clock arrived 5.4 to 13.8 ps later than on the base, from more load on the root's
+nets, which were not routed again, and port skew failed by 0.37 ps; coupling to new wires drawn at the
+default spacing beside them is the inferred cause (runs/r3e_eco_revisions.rst). Keeping the rule on
+the root and trunk nets is the next change to try. One detailed route then runs on the whole
 database: where nets keep their wires it works incrementally, routing the nets that have none and
 ripping up a neighbour only where a violation asks for it. The fill goes back as the edit left it.
 A route that stops on a pin for which the router finds no access point (DRT-1231) is run again from
