@@ -157,10 +157,10 @@ eco2-bench`, `make eco12-bench`); slew, clock slew, port skew, LVS, routing and 
 same of ECO 2 (routing, DRC, LVS and every item but the base's listed setup
 pass in its whole sign-off, run R3-E); the ECO route (no violation and no
 open on both revisions); and the detailed route's time on R2's machine (55 minutes, against an aim of about 90; 2 h 29 min in R3 on a machine 2.7 times slower per core).
-CI (`bash .ci/run` in a clean clone of commit `c8bcc7b`, empty HOME) passed
-in 27 minutes beside the ECO runs, against an aim of 20, with ECO 1's picker
-proof and its fault target among its targets; the commits since change no
-target that CI runs.
+CI (`bash .ci/run` in a clean clone of commit `93c42e2`, empty HOME) passed
+in 29 minutes on an otherwise idle machine of the slower kind, against an
+aim of 20, with ECO 1's picker proof and its fault target among its targets;
+the commits since change no target that CI runs.
 
 What is open: the clock tree, whose per-path charge, insertion and branch
 spread fail the project's clock skew check on every structure tried; setup,
