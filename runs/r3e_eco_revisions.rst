@@ -171,9 +171,17 @@ on the nets that every register shares::
 
 7.1 ps in all at the first register. None of those root nets was routed
 again, so their wires are the base's; the load comes from their
-neighbours. The inferred cause, not yet shown by a run: ECO 1's new wires run
-beside the root's clock wires at the default spacing, since the held clock
-nets' double-spacing rule is off during the route, and couple to them. A
+neighbours. The ``clk`` input net's section of the two final SPEF files
+(read after landing) gives its coupling capacitance as 8.03 fF on ECO 1
+against 4.69 fF on the base (to ground 8.01 against 8.91), and the six
+largest increases are to nets that ECO 1 routes again, touched or
+released::
+
+    _007417_ +1.08 fF (touched)   net19301 +0.64 (released)   net15258 +0.55 (touched)
+    _065877_ +0.41 (released)     _043673_ +0.39 (touched)    net15232 +0.33 (touched)
+
+That the held clock nets' double-spacing rule, off during the route, let
+those wires come so close is inferred, not yet shown by a run. A
 fix to be judged by the next route: keep the rule on the held nets of the
 clock root and trunk (or keep routed nets out of their tracks' neighbours),
 taking off only the rules whose wires give the rail markers. The row

@@ -99,10 +99,11 @@ their wires (by 8 um in all). A timing report of the same clock path on both
 databases shows where: the `clk` input net's load rose from 23.3 to 25.7 fF
 (its delay 40.6 to 43.3 ps), the nets of the root's delay chain by 0.2 to 0.4
 fF each, and the ungated trunk by 1.1 and 1.6 fF (the last with ECO 1's three
-flops), 7.1 ps in all at the first register. The inferred cause, not yet
-shown by a run, is coupling to ECO 1's new wires, drawn at the default
-spacing beside root clock wires whose double-spacing rule was off during the
-route. The row is listed in signoff/pending since this run, with that
+flops), 7.1 ps in all at the first register. The parasitics show coupling: the
+`clk` input net's coupling capacitance is 8.03 fF against the base's 4.69,
+the largest increases (0.3 to 1.1 fF each) to six nets that ECO 1 routes
+again; that the held clock nets' double-spacing rule, off during the route,
+let them come that close is inferred and not yet shown by a run. The row is listed in signoff/pending since this run, with that
 cause. The project's own checks pass on both but for clock
 skew (the base's failure). The hand-off views of both revisions and of the
 base were built (`make views`, `make eco1-views`, `make eco2-views`).
