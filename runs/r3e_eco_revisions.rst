@@ -187,3 +187,24 @@ clock root and trunk (or keep routed nets out of their tracks' neighbours),
 taking off only the rules whose wires give the rail markers. The row
 ``gather_engine_eco1:clocks`` in signoff/pending lists the miss with this
 cause, added after the run.
+
+Trial after landing: double spacing on ECO 1's routed nets (stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To keep ECO 1's new wires away from the clock root without the held nets'
+rules (whose rail markers the router cannot mend), a scratch copy of the
+route script (not committed) gave the tree builder's double-spacing rule
+(``CTS_NDR_0``) to the 613 routed signal nets for the route, from 09:00 UTC
+in build/eco1/trial_ndr::
+
+    eco_route: trial: CTS_NDR_0 given to 613 routed signal nets
+    Completing 30% with 6931 violations.
+        elapsed time = 00:08:59, memory = 31701.95 (MB).
+    Completing 50% with 6931 violations.
+        elapsed time = 00:17:53, memory = 36728.11 (MB).
+
+against 2,163 violations after the whole first pass without the rule. It
+was stopped at half of its first pass as not converging; the rule on every
+routed net is given up. Keeping the routed nets out of the root's
+neighbouring tracks only near the root, or placing ECO 1's new cells away
+from the clock root's wires, is still to be tried.
