@@ -90,7 +90,8 @@ the job.
 in reset. Within a job it also falls when the stages behind the port fill up, which happens when:
 
 * the beat belongs to output line n and n is not below ``lines_sent`` + 64, where ``lines_sent`` counts
-  the lines of the job accepted at the line output (the reassembly window),
+  the lines of the job accepted at the line output (the reassembly window), so a beat of line n + 64 can
+  be taken from the second edge after the edge that accepts line n,
 * the table has no entry that it may replace, or no free tag,
 * a beat needs more than one table cycle (the specification, section 6.4).
 
@@ -224,10 +225,12 @@ signals. Address bits 1:0 are ignored, so an access goes to the word that holds 
 writes are independent and may overlap.
 
 Writes are taken one at a time. Write address and write data may come in either order or together, and
-``csr_bvalid`` rises once both have been taken. The next write address and data are taken only after the
-response has been accepted. Reads are also taken one at a time, and ``csr_rvalid`` rises one or more
-cycles after the read address has been taken. ``csr_awready``, ``csr_wready`` and ``csr_arready`` may be
-high before the matching valid.
+``csr_bvalid`` rises once both have been taken. A write takes effect, and an accepted START sets BUSY, at
+the ``ctl_clk`` edge at which ``csr_bvalid`` rises. The next write address and data are taken only after
+the response has been accepted. Reads are also taken one at a time, and ``csr_rvalid`` rises one or more
+cycles after the read address has been taken. The next read address is taken only after the read data
+have been accepted. ``csr_awready``, ``csr_wready`` and ``csr_arready`` may be high before the
+matching valid.
 
 Each byte of a register is written only where its bit of ``csr_wstrb`` is set. A START and a clear of
 DONE both need ``csr_wstrb[0]`` and ``csr_wdata[0]`` set. Otherwise the write is ignored and answered
@@ -290,7 +293,9 @@ reset by ``ctl_rst_n`` only, and DROPPED by ``rst_n`` only. Bits not named read 
    * - 0x1C
      - DROPPED
      - R
-     - Bits 15:0 count the returns dropped as section 5.2 describes, saturating at 0xFFFF.
+     - Bits 15:0 count the returns dropped as section 5.2 describes, saturating at 0xFFFF. A read
+       returns the count of the returns captured up to two ``clk`` edges before the ``ctl_clk`` edge
+       that registers its data.
 
 ``csr_irq`` comes from a flop that is set when some bit is 1 in both IRQ_STATUS and IRQ_ENABLE, so it
 follows a change of either register one ``ctl_clk`` cycle later.
@@ -304,7 +309,8 @@ next START. BUSY reads 1 from the accepted START until the control side sees tha
 been accepted at the line output. DONE is set and BUSY reads 0 within three ``ctl_clk`` cycles of the
 ``clk`` edge that accepts that line.
 
-A job of count 0 takes no beat and sends no line, and it sets DONE like any other job. All reads of a job
+A job of count 0 takes no beat and sends no line. It sets DONE, and BUSY reads 0, within three
+``ctl_clk`` cycles of the edge at which ``csr_bvalid`` rises for its START. All reads of a job
 have returned before its last line leaves, so no index of a job shares a read with an earlier job.
 
 7.2 Poison status
@@ -313,9 +319,9 @@ have returned before its last line leaves, so no index of a job shares a read wi
 This section applies to the ECO 2 revision. Every return with ``ret_poison`` = 1 that the port takes sets
 POISON, whether its elements are used or it is dropped and counted in DROPPED. A return captured at
 ``clk`` edge k sets POISON at the first ``ctl_clk`` edge after edge k, which is ``clk`` edge k+1 or k+2,
-and a read whose data are registered from that edge on returns it as 1. ``csr_irq`` rises one ``ctl_clk``
-cycle later when IRQ_ENABLE bit 1 is set. POISON holds until it is cleared by a write of IRQ_STATUS with
-``csr_wstrb[0]`` and ``csr_wdata[1]`` set. Such a write with ``csr_wdata[0]`` set as well clears DONE
+and a read whose data are registered at a later ``ctl_clk`` edge returns it as 1. ``csr_irq`` rises one
+``ctl_clk`` cycle later when IRQ_ENABLE bit 1 is set. POISON holds until it is cleared by a write of
+IRQ_STATUS with ``csr_wstrb[0]`` and ``csr_wdata[1]`` set. Such a write with ``csr_wdata[0]`` set as well clears DONE
 too. A poisoned return that sets POISON at the edge at which the clearing write takes effect leaves
 POISON at 1, so no poisoned return is lost. POISON records no count, and any number of poisoned returns
 set it once. Returns that arrive while the core is in reset (edges t+2 to r+1 of section 10) set
@@ -389,8 +395,9 @@ way, and a testbench must accept both.
    * - Two or more returns carry elements of one output line
      - Each writes its own lanes, in any order. The line leaves once all its lanes are written.
    * - A return is captured while a later index of its line reaches the table
-     - An index taken at or before the capturing edge is served by that return. An index taken after it
-       starts a new read. The line data are the same either way.
+     - An index taken by the table at or before the capturing edge is served by that return, which at
+       the ports is an index whose beat is taken at edge e for a return captured at edge c with
+       e + 4 <= c. A later index starts a new read. The line data are the same either way.
    * - Two returns with the same tag
      - The first is used. The second is dropped and counted, unless the tag has been issued again by then.
    * - Return for a tag not in flight
@@ -444,7 +451,8 @@ of an edge can be taken at that edge or the next one.
    * - Edge
      - Domain
    * - t and t+1
-     - Runs normally. A transfer completed at these edges is taken as if the reset had not begun.
+     - Runs normally. A transfer completed at these edges is taken as if the reset had not begun, except
+       for a control write at edge t+1 (``ctl_rst_n`` alone, below).
    * - after t+1
      - The forced ready and valid outputs (section 2) are low, so no transfer is completed until the
        release.
@@ -464,7 +472,8 @@ The effect of each reset alone is given below.
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - The job in progress is abandoned and DONE is not set for it. ``idx_tready``, ``line_tvalid`` and
+     - The job in progress is abandoned and DONE is not set for it. For a job whose last line is
+       accepted at edge t or t+1, whether DONE is set is free. ``idx_tready``, ``line_tvalid`` and
        ``cmd_valid`` fall after edge t+1, even in the middle of a line. A beat, line or command
        transferred at edge t or t+1 belongs to the abandoned job. All core state returns to reset at
        edge t+2, DROPPED included. The control side sees the reset at the first ``ctl_clk`` edge after
@@ -476,7 +485,8 @@ The effect of each reset alone is given below.
      - The ready and valid outputs of the control port fall after edge t+1. A response that has not
        been accepted by edge t+1 is never given. At edge t+2 all registers except DROPPED return to 0,
        and ``csr_irq`` falls. A START whose address and data have both been taken by edge t takes effect,
-       even if its response is lost. A job running in the core runs to completion and its lines still leave. After the release
+       even if its response is lost. A write completed at edge t+1 has no effect, a START included. A
+       job running in the core runs to completion and its lines still leave. After the release
        BUSY reads 1 while that job runs, and DONE is set when it completes. A job that completes during
        the reset leaves DONE at 0. In the ECO 2 revision POISON and IRQ_ENABLE bit 1 return to 0 at edge
        t+2, and a poisoned return that would set POISON at an edge from t+2 to r+1 is lost.

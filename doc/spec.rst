@@ -156,17 +156,20 @@ Edge   Unit             Registered at the edge
 2      ``addr_gen``     line and offset of each lane, request of at most two lines and their
                         lanes, rank of each lane within its line, lane pairs, deferral bank
                         and repeat bit of each lane
-3      ``line_table``   entry updates and new entry, hit records for ``hit_store``
-4      ``hit_store``    hit records written into the hit macros
-4      ``read_picker``  command register loaded with a pending entry
-5      channel          command accepted at the earliest
+3      ``line_table``   request in the head register
+4      ``line_table``   entry updates and new entry, hit records for ``hit_store``
+5      ``hit_store``    hit records written into the hit macros
+6      ``read_picker``  command register loaded with the new entry at the earliest
+7      channel          command accepted at the earliest
 =====  ===============  =========================================================================
 
 Match, merge and allocation close in one cycle across the whole table, because the next group must see
 this group's allocations. ``addr_gen`` splits each beat into requests of at most two lines (section 6.4),
 and every entry compares its line with the two lines of the request. Everything that does not depend on
 the table's state is computed in ``addr_gen`` the cycle before, so that the table cycle holds only the
-compare, the acceptance test per entry, the prefix and the update.
+compare, the acceptance test per entry, the prefix and the update. A new entry joins the pending set one
+cycle after its allocation, so its command can be loaded at edge 6. An index whose beat is taken at edge
+e is served by a read whose return is captured at edge c exactly when e + 4 <= c (section 6.6).
 
 A request that arrives while the head request is still being merged waits in a second register of the
 table. The entries compare their lines with the request register directly, and the result for a waiting
@@ -244,7 +247,7 @@ rules are as follows.
 1. If an entry is valid and open with line L (there is at most one), the conflict bit is old_pairs[q]
    when s equals cur_slot, and old_pairs[q] or cur_pairs[q] otherwise.
 2. The lane merges as a normal hit when count is below 16 and there is no conflict. When s differs from
-   cur_slot, old_pairs takes cur_pairs, cur_pairs becomes {q} and cur_slot becomes s. Otherwise q is added
+   cur_slot, cur_pairs is added to old_pairs, cur_pairs becomes {q} and cur_slot becomes s. Otherwise q is added
    to cur_pairs. The count increases by one.
 3. The lane merges as a deferred hit when count is below 16, there is a conflict, and all of the
    following hold: d is not in the entry's deferred set, no earlier lane of the beat reads line L at an
@@ -930,7 +933,7 @@ scattered, each index in its own line     1            16                 16
 stride of 2 elements                      8            2                  2
 stride of 4 elements                      4            4                  4
 two interleaved dense streams             about 6      about 2.5          1
-three interleaved dense streams           about 1.6    about 10           2
+three interleaved dense streams           about 1.6    10 to 11           2 at a round trip of 12 cycles or more
 ========================================  ===========  =================  ============
 
 A dense stream at an unaligned base needs one read more per job, for its last partial line. Scattered
@@ -939,7 +942,13 @@ read each line once while their deferred elements fit the store (section 7.5). T
 in every fourth beat, which takes five cycles for four beats, and the rotation of section 6.4 keeps their
 hits out of each other's hit macros. Once the store is full their lines are read twice again, at 3 to 3.5
 cycles per output line. Three or more interleaved streams are held to two entries per cycle, and a line
-of one of three streams has more than eight deferred elements, so it is read twice.
+of one of three streams has more than eight deferred elements, so it is read twice. At a round trip of 8
+cycles each line of three streams is read 3 times, and at 4 cycles 4 times, because its read returns
+before its later indices reach the table (interface description, section 8). Their rate stays at 10 to
+11 cycles per line.
+
+The rates given as about, and 3 to 3.5, are estimates from the rules. Only the dense and scattered rates
+are limits.
 
 The testbench's workload run measures the dense and scattered rates in steady state
 (``dense_cycles_per_line`` at most 2.0, ``scatter_reads_per_cycle`` at least 1.0), and its review run
@@ -958,20 +967,22 @@ its return.
 ==================================================================  ======
 Step                                                                Cycles
 ==================================================================  ======
-first beat of a line into ``addr_gen``, to its command accepted     4
+first beat of a line into ``addr_gen``, to its command accepted     6
 command accepted, to its return captured                            R
 return captured, to the reassembly write (section 8)                5
 write, to the line accepted (macro read, output skid, handshake)    3
-line accepted, to the first beat of line n + 64 into ``addr_gen``   2
+line accepted, to the first beat of line n + 64 into ``addr_gen``   3
 ==================================================================  ======
 
-The loop takes R + 14 cycles. The window therefore keeps the dense rate for a round trip of up to about
-114 cycles. At a lower rate it covers more.
+The last step takes three cycles because ``line_out`` registers the acceptance before ``idx_in`` counts
+it. The loop takes R + 17 cycles, so the window keeps the dense rate for a round trip of up to 111 cycles.
+At 112 cycles a line takes 2.016 cycles, and at 114 cycles 2.047. At a lower rate the window covers more.
 
-A tag is taken at its allocation and freed at edge 2 of its return, when its records are read. Its
-command is accepted two edges after allocation, and the free tag can be allocated again one edge after it
-is freed. Each tag is therefore held for R + 5 cycles. At one read per cycle the 128 tags therefore cover
-a round trip of up to 123 cycles. Table entries do not limit scattered traffic, because an entry can be
+A tag is taken at its allocation and freed at edge 2 of its return, when its records are read. The free
+tag can be allocated again at edge 3, and its command is loaded at edge 5 and accepted at edge 6 at the
+earliest, three edges after allocation. Each tag is therefore held for R + 6 cycles. At one read per
+cycle the 128 tags cover a round trip of up to 122 cycles, and at 123 cycles they allow 128 reads in 129
+cycles. Table entries do not limit scattered traffic, because an entry can be
 replaced as soon as it has been issued.
 
 14.5 Return to write
