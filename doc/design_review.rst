@@ -474,3 +474,33 @@ findings are given below with their fixes and the checks or runs that cover them
      - The claim is withdrawn. Section 11.2 now says that the builder places the gates and where the
        enables stand. The enable path is timed as in K1; no check of the distance is written.
      - Sign-off's setup slack at the gates' enable pins.
+
+6 Returns after the freeze
+==========================
+
+A return captured at the edge that accepts its own tag's command was found to act on the table after
+the freeze. The finding, its fix and its test are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - One line L in two beats with ``cmd_ready`` low. The read of L is accepted at edge A, and a return
+       with its tag is captured at A. The return is dropped and counted in DROPPED, but the entry's
+       issued bit was set at A, so in the next cycle the return closed the entry and refused merges onto
+       it. The second beat then opened a new read of L, and the line was read twice.
+     - medium
+     - Fixed. The entry close and the merge refusal of a return are gated by the same in-flight test
+       that drops and counts it, which leaves out the tag accepted at the last edge (specification,
+       section 6.6). A dropped return frees no tag, closes no entry and refuses no merge.
+     - ``+test=stray_return``, and item F1 at the end of ``+test=review``: six lines at random, the second
+       beat taken at edge A + 20 and at A - 1 to A - 5, each checking one command for L and DROPPED = 1.
+       It fails on the earlier table (A + 20, A - 1 to A - 3), with the close alone ungated (A + 20,
+       A - 1, A - 2) and with the refusal alone ungated (A - 3). Each beat lies in one line, so the
+       refusal of a request's second line is not exercised.

@@ -356,7 +356,8 @@ own slot and lane and no tag, so the tag can be reused while the element waits.
 
 The channel controller returns no read earlier than four cycles after it accepts the command. A return
 captured at the edge that accepts the command of its tag is therefore a stray. It is dropped and counted
-in DROPPED like a return whose tag is not in flight.
+in DROPPED like a return whose tag is not in flight, and like such a return it frees no tag, closes no
+entry and refuses no merge.
 
 6.7 Output order
 ----------------

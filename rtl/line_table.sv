@@ -305,6 +305,10 @@ module line_table
   // Lane checks per line
   // ==========================================================================
 
+  // the return in this cycle, when its tag is in flight (see Tag arrays)
+  logic                                ret0_known;
+  logic                                accepted_q;
+  logic [TAG_W-1:0]                    accepted_tag_q;
   logic [1:0]                          refused;
   logic [1:0]                          line_open;
   logic [1:0][LANES-1:0]               conflict;
@@ -332,7 +336,7 @@ module line_table
     lanes_t                            first_live;
     logic [RANK_W-1:0]                 rank;
 
-    assign refused[x]   = ret0_valid & line_hit[x] & line_issued[x] & (line_tag[x] == ret0_tag);
+    assign refused[x]   = ret0_known & line_hit[x] & line_issued[x] & (line_tag[x] == ret0_tag);
     assign line_open[x] = line_hit[x] & ~refused[x];
 
     // from the lane whose hit would be the seventeenth
@@ -648,7 +652,7 @@ module line_table
   // compared straight from the request register. The select on wait_valid
   // therefore comes after the compare and not before it.
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry_match
-    assign return_close[e] = ret0_valid & valid_q[e] & open_q[e] & issued_q[e] & (tag_q[e] == ret0_tag);
+    assign return_close[e] = ret0_known & valid_q[e] & open_q[e] & issued_q[e] & (tag_q[e] == ret0_tag);
     for (genvar x = 0; x < 2; x++) begin : gen_line
       assign request_equal[x][e] = line_q[e] == req_line[x];
       assign match[x][e]         = next_has[x] & valid_q[e] & open_q[e]
@@ -1057,13 +1061,11 @@ module line_table
   // Tag arrays
   // ==========================================================================
 
-  logic             ret0_known;
-  logic             accepted_q;
-  logic [TAG_W-1:0] accepted_tag_q;
-
   // A return captured at the edge that accepts its tag's command is a stray,
   // because the channel answers no earlier than four cycles after it. The tag
-  // accepted at the last edge is therefore not yet counted as in flight.
+  // accepted at the last edge is therefore not yet counted as in flight. A
+  // return that is not known is dropped and counted, and acts on nothing
+  // else: it frees no tag, closes no entry and refuses no merge.
   assign ret0_known = ret0_valid & in_flight_q[ret0_tag] & ~(accepted_q & (accepted_tag_q == ret0_tag));
 
   always_ff @(posedge clk) begin

@@ -25,6 +25,7 @@ module channel_model
   int unsigned     latency_max    = MIN_LATENCY;
   int unsigned     poison_modulus = 0;
   bit              hold           = 0;
+  bit              accept_stray   = 0;
   bit              checking       = 0;
   bit              recording      = 0;
   int              stray_requests = 0;
@@ -45,6 +46,7 @@ module channel_model
 
   bit              returning      = 0;
   bit              stray_driven   = 0;
+  bit              accept_driven  = 0;
   logic [6:0]      returning_tag  = '0;
   bit              waiting        = 0;
   logic [34:0]     held_command   = '0;
@@ -77,8 +79,9 @@ module channel_model
     outstanding.delete();
     for (int t = 0; t < TAGS; t++)
       in_flight[t] = 0;
-    returning    = 0;
-    stray_driven = 0;
+    returning     = 0;
+    stray_driven  = 0;
+    accept_driven = 0;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -100,10 +103,11 @@ module channel_model
       burst = returning ? burst + 1 : 0;
       if (burst > longest_burst)
         longest_burst = burst;
-      if (stray_driven)
+      if (stray_driven || accept_driven)
         strays++;
-      returning    = 0;
-      stray_driven = 0;
+      returning     = 0;
+      stray_driven  = 0;
+      accept_driven = 0;
       if (checking && waiting && !reset_seen && (!cmd_valid || {cmd_addr, cmd_tag} != held_command))
         fail("cmd_valid dropped or cmd_addr/cmd_tag changed before cmd_ready");
       if (checking && reset_edges != 0 && cmd_valid && cmd_ready)
@@ -171,7 +175,18 @@ module channel_model
       end
     end
 
-    // A command taken with a stray's tag in the stray's cycle would make it a real return.
+    // Stray with the held command's tag. The test raises ready_percent to 100 for this cycle
+    // alone, so the command is accepted at the stray's edge.
+    if (accept_stray && rst_n && cmd_valid && !ret_valid) begin
+      ret_valid     = 1'b1;
+      ret_tag       = cmd_tag;
+      ret_poison    = 1'b0;
+      accept_driven = 1;
+      accept_stray  = 0;
+    end
+
+    // A random stray holds cmd_ready low, so it never meets the acceptance of its own tag. The engine
+    // drops and counts such a stray and keeps the command in flight, which accept_stray tests.
     cmd_ready = !stray_driven && random_percent(random_state, ready_percent);
   end
 

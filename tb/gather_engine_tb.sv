@@ -1376,6 +1376,9 @@ module gather_engine_tb;
         fail("traffic after the transpose ended");
     end
     csr_expect(STATUS, 32'h0, "STATUS after the transpose");
+
+    // F1: stray return at the edge that accepts its tag's command
+    test_stray_return();
   endtask
 
   // ==========================================================================
@@ -1551,6 +1554,110 @@ module gather_engine_tb;
   endtask
 
   // ==========================================================================
+  // stray_return: stray return at the edge that accepts its tag's command
+  // ==========================================================================
+  // The stray is dropped and leaves the entry open, so the second beat shares the read already
+  // accepted. The beat is taken 20 edges after edge A, and then 1 to 5 edges before it. Taken 3 edges
+  // before A, its lanes reach the table in the cycle after A, where the stray must refuse no merge.
+  localparam int STRAY_RETURN_EDGE   = 200;
+  localparam int STRAY_BEAT_EDGES[6] = '{20, -1, -2, -3, -4, -5};
+
+  function automatic string edge_from_a(longint offset);
+    return offset < 0 ? $sformatf("A - %0d", -offset) : $sformatf("A + %0d", offset);
+  endfunction
+
+  task automatic stray_return_job(int beat_edge);
+    int          job;
+    int          strays;
+    int          beat_step;
+    int          stray_step;
+    longint      beat_cycle;
+    longint      accept_cycle;
+    logic [6:0]  tag;
+    logic [27:0] line;
+
+    // 16 indices of one random line in two beats
+    line            = 28'(next_random(random_state));
+    cases[0].base   = '0;
+    cases[0].count  = ELEMENTS;
+    cases[0].listed = 0;
+    cases[0].first  = {line, 4'h0};
+    cases[0].stride = 32'h1;
+    cases[0].reads  = 1;
+    cases[0].held   = 0;
+    cases[0].exact  = 0;
+    cases[0].lines  = 1;
+    cases[0].poison = 0;
+    cases_loaded    = 1;
+
+    // first beat with cmd_ready low
+    job = next_job++;
+    apply(profile(0, 100, 0, STRAY_RETURN_EDGE, STRAY_RETURN_EDGE));
+    u_channel.hold = 0;
+    step(CHANNEL, 0, job);
+    step(STREAM, 0, job);
+    write_job_registers(0);
+    void'(u_source.pending.pop_back());
+    start(job);
+    u_watchdog.waiting_for = "the read of the first beat";
+    while (!cmd_valid || u_source.taken_in_job(job) == 0)
+      tick();
+
+    // Second beat, and command and stray at edge A. The source and the channel both drive at
+    // falling edges, so a beat and a stray asked for in the same step are sampled at the same edge.
+    tag          = cmd_tag;
+    strays       = u_channel.strays;
+    beat_step    = beat_edge > 0 ? beat_edge : 0;
+    stray_step   = beat_edge > 0 ? 0 : -beat_edge;
+    beat_cycle   = -1;
+    accept_cycle = -1;
+    for (int s = 0; s < beat_step + stray_step + 2; s++) begin
+      if (s == beat_step)
+        u_source.add_beat(beat_for(0, job, 1));
+      u_channel.ready_percent = s == stray_step ? 100 : 0;
+      u_channel.accept_stray  = s == stray_step;
+      tick();
+      if (beat_cycle < 0 && u_source.taken_in_job(job) == 2)
+        beat_cycle = u_channel.cycle;
+      if (accept_cycle < 0 && u_channel.reads == 1)
+        accept_cycle = u_channel.cycle;
+    end
+    if (u_channel.reads != 1 || u_channel.strays != strays + 1)
+      fail($sformatf("stray return: %0d commands and %0d strays at edge A, expected one of each", u_channel.reads,
+                     u_channel.strays - strays));
+    if (beat_cycle < 0 || beat_cycle - accept_cycle != longint'(beat_edge))
+      fail($sformatf("stray return: second beat taken at edge %s, expected %s", edge_from_a(beat_cycle - accept_cycle),
+                     edge_from_a(beat_edge)));
+
+    // real return at edge A + 200
+    u_watchdog.waiting_for = "the return of the first read";
+    while (u_channel.outstanding.size() != 0)
+      tick();
+    u_channel.ready_percent = 100;
+    end_job(0, job);
+
+    $display("stray return: line %h tag %0d, second beat at edge %s, %0d commands for the line", line, tag,
+             edge_from_a(beat_edge), u_channel.reads);
+    if (u_channel.reads != 1)
+      fail($sformatf("stray return: %0d commands for line %h with the second beat at edge %s, expected 1",
+                     u_channel.reads, line, edge_from_a(beat_edge)));
+    csr_expect(DROPPED, 32'h1, "DROPPED after a stray at the accepting edge");
+  endtask
+
+  // A core reset before each job clears DROPPED.
+  task automatic test_stray_return();
+    csr_write(IRQ_ENABLE, 32'h1);
+    foreach (STRAY_BEAT_EDGES[i]) begin
+      rst_n = 1'b0;
+      cycles(6);
+      release_core_reset();
+      wait_core_ready();
+      csr_expect(DROPPED, 32'h0, "DROPPED before the stray");
+      stray_return_job(STRAY_BEAT_EDGES[i]);
+    end
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   initial begin
@@ -1568,18 +1675,19 @@ module gather_engine_tb;
 
     power_on();
     case (test_name)
-      "dense":      test_dense();
-      "scatter":    test_scatter();
-      "workload":   test_workload();
-      "idle":       test_idle();
-      "reset_core": test_reset_core();
-      "reset_ctl":  test_reset_ctl();
-      "limits":     test_limits();
-      "pressure":   test_pressure();
-      "review":     test_review();
-      "random":     test_random();
-      "picker":     test_picker();
-      default:      fail({"unknown test ", test_name});
+      "dense":        test_dense();
+      "scatter":      test_scatter();
+      "workload":     test_workload();
+      "idle":         test_idle();
+      "reset_core":   test_reset_core();
+      "reset_ctl":    test_reset_ctl();
+      "limits":       test_limits();
+      "pressure":     test_pressure();
+      "review":       test_review();
+      "random":       test_random();
+      "picker":       test_picker();
+      "stray_return": test_stray_return();
+      default:        fail({"unknown test ", test_name});
     endcase
     cycles(20);
     if (u_sink.expected.size() != 0 || u_source.pending.size() != 0)

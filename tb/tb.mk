@@ -13,7 +13,8 @@ TB_PERIOD  := 1
 
 # One run per line, plusargs separated by commas
 TB_RUNS    := test=dense test=scatter test=workload test=idle test=reset_core test=reset_ctl \
-              test=limits test=pressure test=review test=random,seed=1 test=random,seed=2 test=picker
+              test=limits test=pressure test=review test=random,seed=1 test=random,seed=2 test=picker \
+              test=stray_return
 
 TB_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
               -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j 4

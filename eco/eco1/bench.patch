@@ -30,7 +30,7 @@
      for (int item = 0; item < cases_loaded; item++) begin
        word = 1 + item * JOB_WORDS;
        cases[item].base   = {job_words[word + 1][1:0], job_words[word]};
-@@ -1409,10 +1415,10 @@
+@@ -1412,10 +1418,10 @@
    endtask
  
    // ==========================================================================
@@ -43,7 +43,7 @@
    logic [27:0] picker_reads[$];
    bit          picker_recording = 0;
  
-@@ -1420,7 +1426,7 @@
+@@ -1423,7 +1429,7 @@
      if (picker_recording && cmd_valid && cmd_ready)
        picker_reads.push_back(cmd_addr);
  
@@ -52,7 +52,7 @@
      logic [3:0] last;
      int         chosen;
      order.delete();
-@@ -1432,12 +1438,15 @@
+@@ -1435,12 +1441,15 @@
          break;
        end
      while (lines.size() != 0) begin
@@ -72,7 +72,7 @@
        order.push_back(lines[chosen]);
        last = lines[chosen][3:0];
        lines.delete(chosen);
-@@ -1454,21 +1463,26 @@
+@@ -1457,21 +1466,26 @@
      end
    endfunction
  
@@ -103,7 +103,7 @@
      int          early_reads;
      logic [27:0] lines[$];
      logic [27:0] expected[$];
-@@ -1512,7 +1526,7 @@
+@@ -1515,7 +1529,7 @@
            lines.delete(j);
            break;
          end
@@ -112,7 +112,7 @@
  
      u_channel.ready_percent = 100;
      u_channel.hold          = 0;
-@@ -1525,29 +1539,35 @@
+@@ -1528,29 +1542,35 @@
        text = {text, $sformatf(" %h", picker_reads[i])};
      end
      $display("picker job %0d: %0d reads before the hold, then%s", job, early_reads, text);
@@ -366,7 +366,7 @@
        $error("picker check: no read checked");
 --- a/tb/tb.mk
 +++ b/tb/tb.mk
-@@ -54,9 +54,10 @@
+@@ -55,9 +55,10 @@
  picker-cases:
  	python3 model/picker_cases.py
  

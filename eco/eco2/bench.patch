@@ -1,6 +1,6 @@
 --- a/tb/channel_model.sv
 +++ b/tb/channel_model.sv
-@@ -28,6 +28,8 @@
+@@ -29,6 +29,8 @@
    bit              checking       = 0;
    bit              recording      = 0;
    int              stray_requests = 0;
@@ -9,7 +9,7 @@
    longint unsigned random_state   = 64'h3;
  
    bit              allowed[logic [27:0]];
-@@ -153,11 +155,13 @@
+@@ -157,11 +159,13 @@
      if (stray_requests > 0) begin
        ret_valid    = 1'b1;
        ret_tag      = stray_tag();
@@ -24,7 +24,7 @@
            ready.push_back(i);
        if (ready.size() != 0) begin
          choice        = ready[random_below(random_state, ready.size())];
-@@ -175,6 +179,11 @@
+@@ -190,6 +194,11 @@
      cmd_ready = !stray_driven && random_percent(random_state, ready_percent);
    end
  
