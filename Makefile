@@ -8,7 +8,7 @@ export TMPDIR ?= /tmp
 CONFIG      := signoff/gather_engine.toml
 BUILD       := build
 
-.PHONY: all ci ci-signoff ci-flow ci-proof signoff signoff-run clean
+.PHONY: all ci ci-signoff ci-flow ci-proof ci-bench signoff signoff-run clean
 
 all: ci
 
@@ -30,13 +30,21 @@ include eco/proof.mk
 # The sign-off checks and the flow share nothing but the sources, so CI runs
 # them side by side (make -j2 ci). The flow stops after global placement,
 # which stitches the scan chains, and the checks judge that database.
-ci: ci-signoff ci-flow ci-proof
+ci: ci-signoff ci-flow ci-proof ci-bench
 
 ci-signoff:
 	signoff run $(CONFIG) -j 6 --only lock,design,bench,coverage,mutants
 
 ci-proof:
 	$(MAKE) eco1-picker-proof eco1-picker-proof-fault
+
+ci-bench: benches
+
+# The project's bench with the picker check bound in, which sign-off's bench
+# item leaves out, and each revision's bench with its fault run
+.PHONY: benches
+benches:
+	$(MAKE) bench eco1-bench eco2-bench eco12-bench eco1-bench-fault eco2-bench-fault
 
 ci-flow:
 	$(MAKE) place-global
@@ -54,6 +62,7 @@ ci-flow:
 .PHONY: signoff-base signoff-eco1 signoff-eco2
 
 signoff: final
+	$(MAKE) benches
 	$(MAKE) eco-base-named
 	$(MAKE) -k -j3 signoff-base signoff-eco1 signoff-eco2
 

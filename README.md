@@ -182,8 +182,9 @@ for `make model` the Debian package `rumur`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: everything below that CI runs |
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global placement, then `--early` on the globally placed database and the floorplan check and scan shift on it with their fault tests |
-| `make bench` | builds the testbench with Verilator and runs all its runs |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global placement, then `--early` on the globally placed database and the floorplan check and scan shift on it with their fault tests, ECO 1's picker proof, and `make benches` |
+| `make bench` | builds the testbench with Verilator and runs all its runs, with the picker check (`tb/picker_check.sv`) bound into `read_picker`, which sign-off's bench item leaves out |
+| `make benches` | `make bench`, the benches of ECO 1, ECO 2 and both together (`make eco1-bench`, `eco2-bench`, `eco12-bench`), and the fault runs `make eco1-bench-fault` and `eco2-bench-fault`, which must see the bench refuse the base picker and a poison status without its hold; run by `make ci` and `make signoff` |
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place-global`, `place`, `cts`, `route`, `final` | flow stages in build/flow; `place-global` stops after global placement and scan stitching. A stage is redone when its own settings in flow/config.mk, the files they name or the result of the stage before it change, and `STAMP_DRY_RUN=1` tells which stages would run and why |
 | `make eco` | the routed repair of the base (flow/route_eco.tcl), by threshold flavour alone so that no wire changes: the drivers of pins near the slew limit, the buffer of a clock leaf near the clock slew limit, setup by repair_timing's flavour swaps, and hold by undoing swaps; `make final` runs it after `route` |
@@ -193,7 +194,7 @@ for `make model` the Debian package `rumur`.
 | `make floorplan-check`, `make early` | the floorplan and scan targets, and `signoff run --early`, on the placed database; `PLACED_STAGE=3_3_place_gp` takes the globally placed one, as CI does |
 | `make checks`, `make checks-fault` | the project's own checks on the final database, and their fault tests |
 | `make views` | the hand-off views of the final database in build/views, listed below; `VIEW_STAGE=3_place` tries them on an earlier database |
-| `make signoff` | everything from a clean checkout to GDS, then the whole `signoff` run, the own checks with their fault tests and the views of the base, side by side with ECO 1's and ECO 2's revision, sign-off run, checks and views (hours) |
+| `make signoff` | everything from a clean checkout to GDS, `make benches`, then the whole `signoff` run, the own checks with their fault tests and the views of the base, side by side with ECO 1's and ECO 2's revision, sign-off run, checks and views (hours) |
 
 build/ may be a link to a folder elsewhere; every result in it is rebuilt from
 the committed files.
