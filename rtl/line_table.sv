@@ -305,7 +305,8 @@ module line_table
   // Lane checks per line
   // ==========================================================================
 
-  // the return in this cycle, when its tag is in flight (see Tag arrays)
+  // the return in this cycle, unless a stray (see Tag arrays)
+  logic                                ret0_live;
   logic                                ret0_known;
   logic                                accepted_q;
   logic [TAG_W-1:0]                    accepted_tag_q;
@@ -336,7 +337,7 @@ module line_table
     lanes_t                            first_live;
     logic [RANK_W-1:0]                 rank;
 
-    assign refused[x]   = ret0_known & line_hit[x] & line_issued[x] & (line_tag[x] == ret0_tag);
+    assign refused[x]   = ret0_live & line_hit[x] & line_issued[x] & (line_tag[x] == ret0_tag);
     assign line_open[x] = line_hit[x] & ~refused[x];
 
     // from the lane whose hit would be the seventeenth
@@ -652,7 +653,7 @@ module line_table
   // compared straight from the request register. The select on wait_valid
   // therefore comes after the compare and not before it.
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry_match
-    assign return_close[e] = ret0_known & valid_q[e] & open_q[e] & issued_q[e] & (tag_q[e] == ret0_tag);
+    assign return_close[e] = ret0_live & valid_q[e] & open_q[e] & issued_q[e] & (tag_q[e] == ret0_tag);
     for (genvar x = 0; x < 2; x++) begin : gen_line
       assign request_equal[x][e] = line_q[e] == req_line[x];
       assign match[x][e]         = next_has[x] & valid_q[e] & open_q[e]
@@ -1066,7 +1067,14 @@ module line_table
   // accepted at the last edge is therefore not yet counted as in flight. A
   // return that is not known is dropped and counted, and acts on nothing
   // else: it frees no tag, closes no entry and refuses no merge.
-  assign ret0_known = ret0_valid & in_flight_q[ret0_tag] & ~(accepted_q & (accepted_tag_q == ret0_tag));
+  //
+  // The entry close and the merge refusal take ret0_live, without the
+  // in-flight lookup, which would lengthen the table's critical path. An
+  // open, issued entry or line with the return's tag has that tag in flight
+  // unless it was accepted at the last edge, so both terms see the same test
+  // as ret0_known. tb/table_check.sv asserts this in every bench run.
+  assign ret0_live  = ret0_valid & ~(accepted_q & (accepted_tag_q == ret0_tag));
+  assign ret0_known = ret0_live & in_flight_q[ret0_tag];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

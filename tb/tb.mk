@@ -5,7 +5,8 @@
 TB_BUILD   := $(BUILD)/tb
 TB_TOP     := gather_engine_tb
 TB_FILES   := tb/gather_tb_pkg.sv tb/fabric_source.sv tb/fabric_sink.sv tb/channel_model.sv \
-              tb/csr_driver.sv tb/watchdog.sv tb/gather_engine_tb.sv tb/picker_check.sv
+              tb/csr_driver.sv tb/watchdog.sv tb/gather_engine_tb.sv tb/picker_check.sv \
+              tb/table_check.sv
 TB_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TB_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TB_MODELS  := macros/fakeregfile_128x64.v macros/fakeregfile_64x64.v $(TB_CELLS)
