@@ -30,14 +30,16 @@ The block is delivered in three revisions, the base and two engineering changes 
 change is an edit of the base's routed database that keeps its outline, pins and clock tree, so one
 floorplan serves all three (section 10).
 
-The block is not signed off yet. The base is run R3, the flow's full build (``make final``) from an
-empty build folder, whose detailed route ends with no violation and whose routed repair changed the
-threshold flavour of 264 cells, with no cell moved and no wire changed. It is built from the present
-RTL, with the base picker change, the present power grid and the present clock tree, and it repeats
-run R2's figures. Its whole sign-off run ended SIGNOFF OPEN with one item open: setup misses at SS by
-54.3 ps (862 of 28,146 endpoints, 9.65 ns in all). Hold, clock slew (59.299 ps against 60 ps at the
-typical corner), port skew and slew at every pin (worst 305.4 ps at SS against 320 ps) pass. Each
-figure below names the run that measured it. A figure that no run has measured on the
+The block is not signed off yet. The base is run R5, the flow's full build (``make final``) from an
+empty build folder on the present RTL, which carries the line table's return repair, with the present
+power grid and clock tree. Its detailed route ends with no violation, and its routed repair changed the
+threshold flavour of 218 cells, with no cell moved and no wire changed. Its whole sign-off run ended
+SIGNOFF FAIL. Setup misses at SS by 68.4 ps (1,940 of 28,146 endpoints, 47.5 ns in all), clock slew at
+the typical corner reaches 86.9 ps against 60 ps on one leaf of the return port's gate, the slew of one
+scan enable net reaches 334.6 ps at FF against 320 ps, and one M3 corner-spacing marker remains. Hold,
+port skew, static IR drop, DRC and LVS pass. Each figure below names the run that measured it. Run R3
+is the base before the return repair, built from the same flow inputs otherwise, and a figure of R3 is
+not yet measured again on R5 unless section 1 gives it. A figure that no run has measured on the
 present base is marked as to be measured on the release run.
 
 2 Clocks
@@ -513,8 +515,9 @@ Each revision is proved in the steps listed below.
      - a sign-off run of its own at the same limits, with the base's outline, pins and clock tree held
      - as for ECO 1
    * - State
-     - run R3 ended SIGNOFF OPEN with setup at SS open (section 1)
-     - run R3-E ended SIGNOFF FAIL: port skew at SS 50.37 ps against 50; setup open as the base's
-     - run R3-E ended SIGNOFF OPEN with the base's setup miss open
+     - run R5 ended SIGNOFF FAIL on clock slew, slew and one routing marker, with setup at SS open
+       (section 1)
+     - run R3-E, on R3 before the return repair, ended SIGNOFF FAIL: port skew at SS 50.37 ps against 50; setup open as the base's
+     - run R3-E, on R3 before the return repair, ended SIGNOFF OPEN with the base's setup miss open
 
 ``make eco12-bench`` runs the testbench with both changes applied.

@@ -325,6 +325,26 @@ the global placer's estimate of overflowed tiles.
      - routing, DRC and LVS pass in sign-off
      - 20 cells added, 5 removed, 0 moved
      - r3e_eco_revisions.rst
+   * - R4
+     - c92d275 (return gating by ret0_known)
+     - final report (not signed off)
+     - -91.7 (final report)
+     - -65.70
+     - -2.1 at FF (final report)
+     - none
+     - detailed route: 0 violations
+     - 72,239 cells in synthesis
+     - r4_r5_line_table_repair.rst
+   * - R5
+     - 930f70f (return gating by ret0_live)
+     - whole sign-off: SIGNOFF FAIL (clock slew, slew, routing; setup listed)
+     - -68.4 (sign-off, 1,940 endpoints)
+     - -47.5
+     - passes in sign-off (+2.4 at FF)
+     - none
+     - DRC and LVS pass; one M3 corner-spacing marker in sign-off
+     - 71,882 cells in synthesis, 79,629 placed
+     - r4_r5_line_table_repair.rst
 
 Run P4 is the placement that ``.ci/run`` made in a clean clone. It carries
 the stray-return fix of commit 570f2ce on the RTL of run P3; the small
