@@ -157,8 +157,9 @@ the 64-element deferral store; best figure 56 reads against 32); the Murphi
 model of the deferral store; and release 1.0. signoff/pending lists each
 sign-off miss with its figure.
 
-CI (`bash .ci/run` in a clean clone of commit `93c42e2`, empty HOME) passed
-in 29 minutes; CI has not been run since `make benches` joined it.
+CI (`bash .ci/run` in a clean clone of commit `265bf2d`, empty HOME, with
+`make benches` among its targets) passed in 19 minutes on this machine, while
+ECO 1's edit ran beside it; the commits since change no target that CI runs.
 
 ## Building
 
