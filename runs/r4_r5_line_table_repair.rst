@@ -106,8 +106,11 @@ nets of a layout that the same flow made differently:
 
 * Clock slew: the clock leaf ``clknet_leaf_21__066264_`` of the return
   port's gate, which the flow's routed repair read at 96.6 ps at SS and took
-  to SLVT. The tree builder left that leaf with more load or wire than the
-  others.
+  to SLVT. A query of the final database shows the cause: the leaf's
+  BUFx16f drives only four registers (``ret0_tag`` bits of the return port
+  on the south edge), but they lie from x = 70 um to x = 213 um, so the
+  slew is set by about 140 um of wire. The tree builder clustered sinks that
+  far apart into one leaf.
 * Slew: the scan enable net ``net19176``, one SLVT BUFx10 (``place19225``)
   driving 61 SE pins of ``lb_write_data`` flops about 28 um east of it.
 * Routing: one M3 corner-spacing marker that the flow's detailed route, which

@@ -51,7 +51,7 @@ worst path runs from the return port's tag register `ret0_tag[3]`, on the
 late return-port gate branch (clock at 406 ps), through the tag compare of
 the entry close and merge refusal to a fine gate's enable in the table,
 whose clock arrives about 160 ps earlier: a path between root-gate branches
-that share no tree below the root, as in the tree structures below. R5's whole `signoff run` ends **SIGNOFF FAIL** before the rows added after it: 24 items pass (equivalence, LVS, DRC, static IR drop, power, hold, port skew, the bench, coverage, the mutants and gate simulation among them), setup is open on its listed row (-68.4 ps, 1,940 of 28,146 endpoints, 47.5 ns in all), and three items fail that R3 passed: clock slew at TT (86.9 ps against 60 at `ret0_tag[2]`, 10 of 13,155 clock pins, all on one leaf of the return port's gate), slew (321.7 ps against 320 at SS and 334.6 ps at FF on the scan enable pins of `lb_write_data` flops, one SLVT BUFx10 driving 61 of them) and routing (one M3 corner-spacing marker beside the line buffer's macros that the flow's detailed route does not report). Each is listed in signoff/pending with its figure since the run; each needs a new route of a few nets on the routed database, which no stage of the flow does yet (its routed repair changes threshold flavour only). The project's own checks on R5 pass but for clock skew (108.42 ps of per-path clock charge against 57 and branch spread 20.32 ps against 15; insertion 434.20 ps now meets 440) and the merge reach of two interleaved streams (listed), and the views were built (`make views`).
+that share no tree below the root, as in the tree structures below. R5's whole `signoff run` ends **SIGNOFF FAIL** before the rows added after it: 24 items pass (equivalence, LVS, DRC, static IR drop, power, hold, port skew, the bench, coverage, the mutants and gate simulation among them), setup is open on its listed row (-68.4 ps, 1,940 of 28,146 endpoints, 47.5 ns in all), and three items fail that R3 passed: clock slew at TT (86.9 ps against 60 at `ret0_tag[2]`, 10 of 13,155 clock pins, on a leaf of the return port's gate whose four registers lie 140 um apart), slew (321.7 ps against 320 at SS and 334.6 ps at FF on the scan enable pins of `lb_write_data` flops, one SLVT BUFx10 driving 61 of them) and routing (one M3 corner-spacing marker beside the line buffer's macros that the flow's detailed route does not report). Each is listed in signoff/pending with its figure since the run; each needs a new route of a few nets on the routed database, which no stage of the flow does yet (its routed repair changes threshold flavour only). The project's own checks on R5 pass but for clock skew (108.42 ps of per-path clock charge against 57 and branch spread 20.32 ps against 15; insertion 434.20 ps now meets 440) and the merge reach of two interleaved streams (listed), and the views were built (`make views`).
 The final database is
 build/flow/results/asap7/gather_engine/base/6_final.odb, rebuilt by
 `make final`.
