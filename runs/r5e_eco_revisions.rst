@@ -39,7 +39,7 @@ leaves as they are.
 
 Setup is ECO 1's own this time. The worst path starts at the table entry's
 line register ``entry_line[196]`` (clock at 401.4 ps) and passes the bank-
-group compare and the choice, 28 stages of which 17 are ECO 1's cells, to
+group compare and the choice, 25 cells after the register, 16 of them ECO 1's, to
 ``u_read_picker.last_read_group[0]``, whose clock arrives at 354.2 ps on the
 free branch. The revision computes the loaded read's group from the whole
 choice in the loading cycle. The placement estimate read -5.5 ps through the
