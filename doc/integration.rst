@@ -517,7 +517,8 @@ Each revision is proved in the steps listed below.
    * - State
      - run R5 ended SIGNOFF FAIL on clock slew, slew and one routing marker, with setup at SS open
        (section 1)
-     - run R3-E, on R3 before the return repair, ended SIGNOFF FAIL: port skew at SS 50.37 ps against 50; setup open as the base's
+     - run R5-E ended SIGNOFF FAIL on the base's clock slew and slew, with its own setup miss open
+       (-99.1 ps through the bank-group choice)
      - run R3-E, on R3 before the return repair, ended SIGNOFF OPEN with the base's setup miss open
 
 ``make eco12-bench`` runs the testbench with both changes applied.

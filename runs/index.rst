@@ -346,6 +346,17 @@ the global placer's estimate of overflowed tiles.
      - 71,882 cells in synthesis, 79,629 placed
      - r4_r5_line_table_repair.rst
 
+   * - ECO 1 on R5, run R5-E
+     - 930f70f base (run R5), patches in eco/eco1
+     - route with no violation and no open (411 nets touched, 16.9 min); final; whole sign-off: SIGNOFF FAIL (the base's clock slew and slew; setup listed)
+     - -99.1 (sign-off, 2,001 endpoints; ECO 1's own path)
+     - -48.14
+     - passes in sign-off (+2.5 at FF)
+     - none
+     - routing, DRC and LVS pass in sign-off
+     - 249 cells added, 73 removed, 0 moved; 182 base cells to SLVT
+     - r5e_eco_revisions.rst
+
 Run P4 is the placement that ``.ci/run`` made in a clean clone. It carries
 the stray-return fix of commit 570f2ce on the RTL of run P3; the small
 netlist change (67,813 cells) moved the worst path to
