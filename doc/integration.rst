@@ -519,6 +519,6 @@ Each revision is proved in the steps listed below.
        (section 1)
      - run R5-E ended SIGNOFF FAIL on the base's clock slew and slew, with its own setup miss open
        (-99.1 ps through the bank-group choice)
-     - run R3-E, on R3 before the return repair, ended SIGNOFF OPEN with the base's setup miss open
+     - run R5-E ended SIGNOFF FAIL on the base's clock slew and slew, with the base's setup miss open
 
 ``make eco12-bench`` runs the testbench with both changes applied.

@@ -356,6 +356,16 @@ the global placer's estimate of overflowed tiles.
      - routing, DRC and LVS pass in sign-off
      - 249 cells added, 73 removed, 0 moved; 182 base cells to SLVT
      - r5e_eco_revisions.rst
+   * - ECO 2 on R5, run R5-E
+     - 930f70f base (run R5), patches in eco/eco2
+     - route with no violation and no open (57 nets touched, 11.8 min); final; whole sign-off: SIGNOFF FAIL (the base's clock slew and slew; setup listed)
+     - -68.7 (sign-off, 1,943 endpoints)
+     - -47.9
+     - passes in sign-off (+2.6 at FF)
+     - none
+     - routing, DRC and LVS pass in sign-off
+     - 23 cells added, 7 removed, 0 moved
+     - r5e_eco_revisions.rst
 
 Run P4 is the placement that ``.ci/run`` made in a clean clone. It carries
 the stray-return fix of commit 570f2ce on the RTL of run P3; the small

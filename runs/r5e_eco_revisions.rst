@@ -33,8 +33,9 @@ Routing, DRC, LVS, equivalence, frozen (clock tree, ports, pins, pin order
 and outline unchanged), hold (+2.5 ps at FF) and IR drop pass. Port skew
 passes at 38.43 ps (``cmd_addr[27]``), so R3-E's port skew miss does not
 return on this base, and its row was removed. The base's M3 corner-spacing
-marker is gone, since one of its nets is among the nets that ECO 1 routes
-again. The clock slew and slew misses are the base's, on nets that ECO 1
+marker is gone, although neither of its nets is among the nets that ECO 1
+touches or releases: the revision's detailed route runs over the whole
+database and left no marker there. The clock slew and slew misses are the base's, on nets that ECO 1
 leaves as they are.
 
 Setup is ECO 1's own this time. The worst path starts at the table entry's
@@ -48,3 +49,32 @@ endpoints miss and 0.62 ns more in all. Own checks: scan shift, the X check,
 SLVT share (17.9% of 79,805 cells) and idle power (7.5%) pass; clock skew
 fails as on the base (114.25 ps, insertion 440.79 ps against 440, spread
 20.41 ps).
+
+ECO 2
+-----
+
+The edit and its route::
+
+    eco_apply: ABC proves the edited database at all 5 endpoints of the patch
+    eco_apply: 23 cells added, 0 moved, 7 removed, 57 nets touched
+    eco_route: 0 violations after the detailed route, 35 held nets released, 0 nets of two pins or more without wires (11.8 min)
+
+The final report read -68.7 ps at SS (47.9 ns in all) and +2.6 ps of hold at
+FF. The whole sign-off ended::
+
+    SIGNOFF FAIL gather_engine_eco2 (not signed off): 26 passed; failed: clocks, electrical; open: slack
+    OPEN  slack  fail setup/func/SS: -0.068728 ns (at least 0), ret0_tag[3]$_DFF_P_/QN to _124955_/ENA;
+                 1943 of 28152 endpoints miss, by 47.9 ns in all
+    FAIL  clocks fail slew/func/TT: 86.905 ps (at most 60), ret0_tag[2]$_DFF_P_/CLK; 10 of 13158 pins over
+
+with the base's slew miss on the scan enable net under electrical. Setup is
+the base's worst path, with 3 more endpoints and 0.38 ns more in all than
+R5. Routing (0 opens of 80,470 nets, no marker, the base's corner-spacing
+marker cleared as in ECO 1), DRC, LVS, equivalence, frozen, hold and port
+skew (37.38 ps) pass. Own checks: scan shift, the X check, SLVT share (17.5%
+of 79,645 cells) and idle power (7.5%, 2.461 of 32.876 mW) pass; clock skew
+fails as on the base (108.54 ps, insertion 434.47 ps, spread 20.33 ps).
+
+The clock slew, slew and setup rows of both revisions were written in
+signoff/pending after their runs, and neither run was repeated with them.
+Hand-off views of the revisions were not built on R5.

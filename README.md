@@ -90,41 +90,41 @@ against the base's 1,940 and 47.52 ns, because the revision computes the
 loaded read's group from the whole choice in the loading cycle. It is listed
 with that cause and not yet mended.
 
-ECO 2 (sticky poison status) was last made, routed and signed off on run
-R3's database in run R3-E (runs/r3e_eco_revisions.rst), before finding F1
-changed `line_table`, which it shares; its column in the table is R3-E's. In
-R3-E it added 20 cells (three flops) and removed 5, and its whole `signoff
-run` ended SIGNOFF OPEN on the base's listed setup miss. Both patched RTLs
-pass their benches with the repair (`make benches`).
+ECO 2 (sticky poison status) is made on R5 in the same way (run R5-E): it
+adds 23 cells (three flops) and removes 7, proved by ABC, and its route ends
+clean in 11.8 minutes. Its whole `signoff run` ends SIGNOFF FAIL on the
+base's clock slew and slew misses only (listed for the revision after the
+run), with setup open on the base's worst path (-68.7 ps, 1,943 endpoints,
+47.9 ns). The base's corner-spacing marker is gone in both revisions, whose
+detailed route runs over the whole database, although neither of its nets
+is touched. Both patched RTLs pass their benches (`make benches`). The
+revisions' hand-off views were not built on R5.
 
-**Release 1.0 is not declared.** The base and ECO 1 end SIGNOFF FAIL on
-items listed in signoff/pending after the runs, and ECO 2 is not yet made on
-the base. `make signoff` as a whole, the release run, has not been run.
+**Release 1.0 is not declared.** The base and both revisions end SIGNOFF
+FAIL on items listed in signoff/pending after the runs. `make signoff` as a whole, the release run, has not been run.
 
 The table gives R5's figures from its whole `signoff run` and the project's
-own checks on its final database (flow inputs of commit `930f70f`), ECO 1's
-from its own in run R5-E on that database, and ECO 2's from its own in run
-R3-E on R3's database, with the RTL before finding F1 (route script of
-commit `4a6d388`). Sign-off records are in runs/signoff.csv.
+own checks on its final database (flow inputs of commit `930f70f`), and each
+revision's from its own in run R5-E on that database. Sign-off records are in runs/signoff.csv.
 
-| Target (the specification's) | Limit | Base, run R5 | ECO 1 on R5 (run R5-E) | ECO 2 on R3 (run R3-E, RTL before F1) |
+| Target (the specification's) | Limit | Base, run R5 | ECO 1 on R5 (run R5-E) | ECO 2 on R5 (run R5-E) |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -68.4 ps in `func` (`ret0_tag[3]` to the enable of table clock gate `_124955_`), 1,940 of 28,146 endpoints, 47.5 ns in all (sign-off; R3 -54.3 ps, 862 endpoints, 9.65 ns) | -99.1 ps, ECO 1's own (`entry_line[196]` to `u_read_picker.last_read_group[0]`), 2,001 of 28,152 endpoints, 48.14 ns in all (sign-off) | -54.3 ps, the base's worst path; 865 of 28,152 endpoints, 9.66 ns in all (sign-off) |
-| Hold at SS and FF, 8 ps | WNS >= 0 | passes at every corner and mode (sign-off, +2.4 ps at FF, +17.3 ps at SS) | passes, +2.5 ps at FF (sign-off) | passes, +2.4 ps at FF (sign-off) |
-| Clock charge of flop-to-flop paths, insertion, spread of branch means (section 14.1) | 57 ps, 440 ps, 15 ps | 108.42 ps, 434.20 ps (meets), 20.32 ps (own check, extracted) | 114.25 ps, 440.79 ps, 20.41 ps (own check) | 123.83 ps, 448.07 ps, 24.60 ps (own check) |
-| Port register skew | 50 ps from the mean | passes in sign-off: `clk` 37.16 ps (`cmd_addr[27]`) against 50, `ctl_clk` 8.70 ps against 100 | passes in sign-off: `clk` 38.43 ps (`cmd_addr[27]`), `ctl_clk` 8.70 ps | passes in sign-off: `clk` 48.64 ps, `ctl_clk` 7.37 ps |
-| Clock slew at register clock pins, TT | 60 ps | **fails** in sign-off: 86.904 ps at `ret0_tag[2]`, 10 of 13,155 pins over (listed) | **fails** in sign-off: 86.905 ps at `ret0_tag[2]`, the base's leaf (listed) | passes: 59.364 ps (sign-off) |
-| Slew at every pin | 320 ps | **fails** in sign-off: 321.7 ps at SS, 334.6 ps at FF at `lb_write_data[490]/SE`, 4 to 11 pins over by corner (listed) | **fails** in sign-off: the base's scan enable net, 321.7 ps at SS, 334.6 ps at FF (listed) | passes (sign-off, worst 305.4 ps at SS) |
-| Dense stream, cycles per line | <= 2.0 | bench passes in sign-off (16 of 16 items; 1.9909) | bench passes in sign-off (1.9909) | bench passes in sign-off (16 of 16 items; 1.9909) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -68.4 ps in `func` (`ret0_tag[3]` to the enable of table clock gate `_124955_`), 1,940 of 28,146 endpoints, 47.5 ns in all (sign-off; R3 -54.3 ps, 862 endpoints, 9.65 ns) | -99.1 ps, ECO 1's own (`entry_line[196]` to `u_read_picker.last_read_group[0]`), 2,001 of 28,152 endpoints, 48.14 ns in all (sign-off) | -68.7 ps, the base's worst path; 1,943 of 28,152 endpoints, 47.9 ns in all (sign-off) |
+| Hold at SS and FF, 8 ps | WNS >= 0 | passes at every corner and mode (sign-off, +2.4 ps at FF, +17.3 ps at SS) | passes, +2.5 ps at FF (sign-off) | passes, +2.6 ps at FF (sign-off) |
+| Clock charge of flop-to-flop paths, insertion, spread of branch means (section 14.1) | 57 ps, 440 ps, 15 ps | 108.42 ps, 434.20 ps (meets), 20.32 ps (own check, extracted) | 114.25 ps, 440.79 ps, 20.41 ps (own check) | 108.54 ps, 434.47 ps, 20.33 ps (own check) |
+| Port register skew | 50 ps from the mean | passes in sign-off: `clk` 37.16 ps (`cmd_addr[27]`) against 50, `ctl_clk` 8.70 ps against 100 | passes in sign-off: `clk` 38.43 ps (`cmd_addr[27]`), `ctl_clk` 8.70 ps | passes in sign-off: `clk` 37.38 ps, `ctl_clk` 8.78 ps |
+| Clock slew at register clock pins, TT | 60 ps | **fails** in sign-off: 86.904 ps at `ret0_tag[2]`, 10 of 13,155 pins over (listed) | **fails** in sign-off: 86.905 ps at `ret0_tag[2]`, the base's leaf (listed) | **fails** in sign-off: 86.905 ps, the base's leaf (listed) |
+| Slew at every pin | 320 ps | **fails** in sign-off: 321.7 ps at SS, 334.6 ps at FF at `lb_write_data[490]/SE`, 4 to 11 pins over by corner (listed) | **fails** in sign-off: the base's scan enable net, 321.7 ps at SS, 334.6 ps at FF (listed) | **fails** in sign-off: the base's scan enable net (listed) |
+| Dense stream, cycles per line | <= 2.0 | bench passes in sign-off (16 of 16 items; 1.9909) | bench passes in sign-off (1.9909) | bench passes in sign-off (1.9909) |
 | Scattered stream, reads per cycle | >= 1.0 | bench passes in sign-off | bench passes in sign-off (with the bank-group rule) | bench passes in sign-off |
 | Merge reach: one read per line for up to 16 hits | 16 reads for the transpose case | 16 for the transpose case; two interleaved streams of 512 indices 56 against 32, listed (own check, `model/merge_reach.py`) | as the base (ECO 1 leaves the table) | as the base |
-| Standard cells | about 72,000 planned (ceiling 104,000) | 71,882 in synthesis (sign-off's count); 79,629 in the final database | 249 added (3 flops, 24 fanout buffers), 0 moved, 73 removed; 182 base cells to SLVT; 79,805 in the database | 20 added (3 flops), 0 moved, 5 removed; 81,863 in the database |
+| Standard cells | about 72,000 planned (ceiling 104,000) | 71,882 in synthesis (sign-off's count); 79,629 in the final database | 249 added (3 flops, 24 fanout buffers), 0 moved, 73 removed; 182 base cells to SLVT; 79,805 in the database | 23 added (3 flops), 0 moved, 7 removed; 79,645 in the database |
 | Outline | 1.5:1, 46% starting utilization | 217.728 x 146.880 um die; 45.9% at the floorplan (own check) | held (sign-off `frozen`: clock tree, ports, pins, pin order and outline unchanged) | held (same) |
-| Routing layers, routing, DRC, LVS | M1 to M7, M8 and M9 for power | M2 to M7 for signals; DRC and LVS pass in sign-off; routing **fails** on one M3 corner-spacing marker (listed) | pass in sign-off (0 opens of 80,630 nets, 0 violations) | pass in sign-off (0 opens of 82,692 nets, 0 violations) |
-| SLVT share of cells | <= 25% | 17.5% of 79,629 cells (own check) | 17.9% of 79,805 cells (own check) | 17.7% of 81,863 cells (own check) |
-| Static IR drop per rail | <= 3% | passes in sign-off: VDD 1.90% (13.3 mV), VSS 1.71% (12.0 mV) | passes in sign-off: VDD 1.90%, VSS 1.71% | passes in sign-off: VDD 1.85%, VSS 1.70% |
-| Idle power / workload power | <= 15% | 7.5% (2.458 of 32.873 mW, standard cells, typical corner, extracted) (own check) | 7.5% (2.472 of 32.994 mW) (own check) | 7.9% (2.573 of 32.593 mW) (own check) |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (clock slew, slew, routing, listed after the run; setup listed) | SIGNOFF FAIL (the base's clock slew and slew, listed after the run; setup listed) | SIGNOFF OPEN (setup, listed) |
+| Routing layers, routing, DRC, LVS | M1 to M7, M8 and M9 for power | M2 to M7 for signals; DRC and LVS pass in sign-off; routing **fails** on one M3 corner-spacing marker (listed) | pass in sign-off (0 opens of 80,630 nets, 0 violations) | pass in sign-off (0 opens of 80,470 nets, 0 violations) |
+| SLVT share of cells | <= 25% | 17.5% of 79,629 cells (own check) | 17.9% of 79,805 cells (own check) | 17.5% of 79,645 cells (own check) |
+| Static IR drop per rail | <= 3% | passes in sign-off: VDD 1.90% (13.3 mV), VSS 1.71% (12.0 mV) | passes in sign-off: VDD 1.90%, VSS 1.71% | passes in sign-off: VDD 1.90%, VSS 1.71% |
+| Idle power / workload power | <= 15% | 7.5% (2.458 of 32.873 mW, standard cells, typical corner, extracted) (own check) | 7.5% (2.472 of 32.994 mW) (own check) | 7.5% (2.461 of 32.876 mW) (own check) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (clock slew, slew, routing, listed after the run; setup listed) | SIGNOFF FAIL (the base's clock slew and slew, listed after the run; setup listed) | SIGNOFF FAIL (the base's clock slew and slew, listed after the run; setup listed) |
 | Return to reassembly write | 5 cycles | 5 cycles by construction (doc/spec.rst, section 8) | same (the patch leaves the data path) | same (the poison status is taken beside the data path) |
 
 What is closed: the RTL of every unit at full size, with the review findings
@@ -143,16 +143,16 @@ of both revisions on R3 (R3-E); the project's own checks with their fault tests;
 the RTL, bench and reference-model patches of both ECOs in eco/, whose
 benches pass all 13 runs each with the line table's repair (`make benches`,
 which CI runs); hold, port skew, DRC, LVS, equivalence and static IR drop of
-the base (R5), and the same of ECO 1 on it with its routing (R5-E); and the
-ECO route (no violation and no open on both revisions in R3-E and on ECO 1
-in R5-E).
+the base (R5), and the same of both revisions on it with their routing
+(R5-E); and the ECO route (no violation and no open on both revisions in
+R3-E and R5-E).
 
 What is open: on the base (R5), setup (-68.4 ps, which the tree limits),
 clock slew on one leaf, the slew of one scan enable net and one routing
 marker, each needing a new route of a few nets on the routed database; the
 clock tree, whose per-path charge and branch spread fail the project's clock
 skew check on every structure tried; ECO 1's own setup miss on R5 (-99.1 ps
-through its bank-group choice); ECO 2, to be made again on R5 and signed off; the release run (`make signoff`); the merge
+through its bank-group choice); the revisions' views on R5; the release run (`make signoff`); the merge
 reach of long interleaved streams, after two attempts (a lane-pair rule, then
 the 64-element deferral store; best figure 56 reads against 32); the Murphi
 model of the deferral store; and release 1.0. signoff/pending lists each
