@@ -160,7 +160,8 @@ sign-off miss with its figure.
 
 CI (`bash .ci/run` in a clean clone of commit `265bf2d`, empty HOME, with
 `make benches` among its targets) passed in 19 minutes on this machine, while
-ECO 1's edit ran beside it; the commits since change no target that CI runs.
+ECO 1's edit ran beside it; the commits since change records, documents and
+pending rows of checks that CI does not run.
 
 ## Building
 
