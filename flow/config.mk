@@ -125,9 +125,11 @@ export SETUP_UNCERTAINTY   = 30
 export HOLD_SLACK_MARGIN   = 4
 export SIGNOFF_HOLD_MARGIN = 8
 
-# Sign-off found 23 pins of two scan-stitched nets over the 320 ps slew limit
-# in run P9, which the flow's estimates had kept under it.
-export SLEW_MARGIN = 10
+# Sign-off found pins over the 320 ps slew limit that the flow's estimates had
+# kept under it: 23 of two scan-stitched nets in run P9, and
+# 61 scan enable pins of one BUFx10 in run R5 at 10% (321.7 ps at SS, 334.6 ps
+# at FF).
+export SLEW_MARGIN = 20
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -71,6 +71,108 @@ nominal_timing
 set dbu [$block getDbUnitsPerMicron]
 
 
+# ----------------------------------------------------------------------------
+# Spread leaves
+# ----------------------------------------------------------------------------
+# The tree builder can leave a few far registers in one leaf. In run R5 one
+# BUFx16f drove return port registers 140 um apart, 86.9 ps of clock slew at
+# TT against 60. A leaf of registers without clock gates whose registers span
+# more than leaf_span um (width plus height) is cut at the widest gap along
+# its longer side until every part fits. Each part but the one nearest the
+# driver gets a copy of the leaf buffer on the same input net, and the tree's
+# dummy loads stay.
+set leaf_span 70.0
+
+proc leaf_parts {sinks limit} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] < 2 || $width + $height <= $limit} {
+    return [list $sinks]
+  }
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set cut 1
+  set gap -1.0
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set step [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $index
+    }
+  }
+  return [concat [leaf_parts [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+                 [leaf_parts [lrange $sorted $cut end] $limit]]
+}
+
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver {}
+  set sinks  {}
+  set leaf   1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match clkload* [$inst getName]]} {
+      continue
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      lappend sinks [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    } else {
+      set leaf 0
+    }
+  }
+  if {!$leaf || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set parts [leaf_parts $sinks $leaf_span]
+  if {[llength $parts] < 2} continue
+
+  lassign [$driver getLocation] driver_x driver_y
+  set nearest 0
+  set best    1e30
+  for {set index 0} {$index < [llength $parts]} {incr index} {
+    foreach sink [lindex $parts $index] {
+      set distance [expr {abs([lindex $sink 1] * $dbu - $driver_x) + abs([lindex $sink 2] * $dbu - $driver_y)}]
+      if {$distance < $best} {
+        set best    $distance
+        set nearest $index
+      }
+    }
+  }
+
+  set input [[$driver findITerm A] getNet]
+  for {set index 0} {$index < [llength $parts]} {incr index} {
+    if {$index == $nearest} continue
+    set part [lindex $parts $index]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $part {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set x [expr {int($sum_x / [llength $part] * $dbu)}]
+    set y [expr {int($sum_y / [llength $part] * $dbu)}]
+    set output [clock_buffer [$driver getName]_part$index [[$driver getMaster] getName] $input $x $y]
+    foreach sink $part {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr split_count
+  }
+  puts [format "tree_repair: leaf %s cut into %d parts" [$net getName] [llength $parts]]
+}
+puts "tree_repair: $split_count leaf buffers added for spread leaves"
+detailed_placement
+
 # Clock gate branches: see clock_gates.tcl.
 estimate_parasitics -placement
 balance_gates $block 10.0 [slow_register_mean clk] gate_clock

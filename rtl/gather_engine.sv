@@ -192,6 +192,7 @@ module gather_engine
   logic [LANES-1:0][RECORD_W-1:0] hit_record;
 
   logic             ret0_valid;
+  logic             ret0_live;
   logic [TAG_W-1:0] ret0_tag;
   logic             ret1_valid;
   logic [TAG_W-1:0] ret1_tag;
@@ -288,6 +289,7 @@ module gather_engine
     .hit_record_index (hit_record_index),
     .hit_record       (hit_record),
     .ret0_valid       (ret0_valid),
+    .ret0_live        (ret0_live),
     .ret0_tag         (ret0_tag),
     .ret1_valid       (ret1_valid),
     .ret1_tag         (ret1_tag),
@@ -357,7 +359,10 @@ module gather_engine
     .ret_tag         (ret_tag),
     .ret_data        (ret_data),
     .ret_poison      (ret_poison),
+    .issue_valid     (issue_valid),
+    .issue_tag       (issue_tag),
     .ret0_valid      (ret0_valid),
+    .ret0_live       (ret0_live),
     .ret0_tag        (ret0_tag),
     .ret1_valid      (ret1_valid),
     .ret1_tag        (ret1_tag),

@@ -35,6 +35,7 @@ module line_table
   output logic [LANES-1:0][RECORD_W-1:0]            hit_record,
 
   input  logic                                      ret0_valid,
+  input  logic                                      ret0_live,
   input  logic [TAG_W-1:0]                          ret0_tag,
   output logic                                      ret1_valid,
   output logic [TAG_W-1:0]                          ret1_tag,
@@ -305,11 +306,8 @@ module line_table
   // Lane checks per line
   // ==========================================================================
 
-  // the return in this cycle, unless a stray (see Tag arrays)
-  logic                                ret0_live;
+  // the return in this cycle, if in flight
   logic                                ret0_known;
-  logic                                accepted_q;
-  logic [TAG_W-1:0]                    accepted_tag_q;
   logic [1:0]                          refused;
   logic [1:0]                          line_open;
   logic [1:0][LANES-1:0]               conflict;
@@ -1062,31 +1060,15 @@ module line_table
   // Tag arrays
   // ==========================================================================
 
-  // A return captured at the edge that accepts its tag's command is a stray,
-  // because the channel answers no earlier than four cycles after it. The tag
-  // accepted at the last edge is therefore not yet counted as in flight. A
-  // return that is not known is dropped and counted, and acts on nothing
-  // else: it frees no tag, closes no entry and refuses no merge.
-  //
-  // The entry close and the merge refusal take ret0_live, without the
-  // in-flight lookup, which would lengthen the table's critical path. An
-  // open, issued entry or line with the return's tag has that tag in flight
-  // unless it was accepted at the last edge, so both terms see the same test
-  // as ret0_known. tb/table_check.sv asserts this in every bench run.
-  assign ret0_live  = ret0_valid & ~(accepted_q & (accepted_tag_q == ret0_tag));
+  // A return that is not known is dropped and counted, and acts on nothing
+  // else: it frees no tag, closes no entry and refuses no merge. ret0_live
+  // is valid and not a stray (see return_path). The entry close and the
+  // merge refusal take ret0_live without the in-flight lookup, which would
+  // lengthen the table's critical path. An open, issued entry or line with
+  // the return's tag has that tag in flight unless it was accepted at the
+  // edge that captured the return, so both terms see the same test as
+  // ret0_known. tb/table_check.sv asserts this in every bench run.
   assign ret0_known = ret0_live & in_flight_q[ret0_tag];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      accepted_q <= 1'b0;
-    end else begin
-      accepted_q <= issue_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    accepted_tag_q <= issue_tag;
-  end
 
   // at most two entries take hits in a cycle, the new one included
   always_ff @(posedge clk) begin

@@ -12,7 +12,10 @@ module return_path
   input  logic [TAG_W-1:0]                      ret_tag,
   input  logic [511:0]                          ret_data,
   input  logic                                  ret_poison,
+  input  logic                                  issue_valid,
+  input  logic [TAG_W-1:0]                      issue_tag,
   output logic                                  ret0_valid,
+  output logic                                  ret0_live,
   output logic [TAG_W-1:0]                      ret0_tag,
   input  logic                                  ret1_valid,
   // verilator lint_off UNUSEDSIGNAL
@@ -99,11 +102,17 @@ module return_path
   // Port register, edge 0
   // ==========================================================================
 
+  // A return captured at the edge that accepts its tag's command is a stray,
+  // because the channel answers no earlier than four cycles after it. The
+  // compare is made ahead of the port register, so that the table's close
+  // and refusal start from a register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ret0_valid <= 1'b0;
+      ret0_live  <= 1'b0;
     end else begin
       ret0_valid <= ret_valid;
+      ret0_live  <= ret_valid & ~(issue_valid & (issue_tag == ret_tag));
     end
   end
 
