@@ -934,7 +934,7 @@ scattered, each index in its own line     1            16                 16
 stride of 2 elements                      8            2                  2
 stride of 4 elements                      4            4                  4
 two interleaved dense streams             about 6      about 2.5          1
-three interleaved dense streams           about 1.6    10 to 11           2 at a round trip of 12 cycles or more
+three interleaved dense streams           about 1.6    about 10 to 11     2 at a round trip of 12 cycles or more
 ========================================  ===========  =================  ============
 
 A dense stream at an unaligned base needs one read more per job, for its last partial line. Scattered
@@ -945,8 +945,8 @@ hits out of each other's hit macros. Once the store is full their lines are read
 cycles per output line. Three or more interleaved streams are held to two entries per cycle, and a line
 of one of three streams has more than eight deferred elements, so it is read twice. At a round trip of 8
 cycles each line of three streams is read 3 times, and at 4 cycles 4 times, because its read returns
-before its later indices reach the table (interface description, section 8). Their rate stays at 10 to
-11 cycles per line.
+before its later indices reach the table (interface description, section 8). Their rate stays at about
+10 to 11 cycles per line.
 
 The rates given as about, and 3 to 3.5, are estimates from the rules. Only the dense and scattered rates
 are limits.
@@ -977,7 +977,10 @@ line accepted, to the first beat of line n + 64 into ``addr_gen``   3
 
 The last step takes three cycles because ``line_out`` registers the acceptance before ``idx_in`` counts
 it. The loop takes R + 17 cycles, so the window keeps the dense rate for a round trip of up to 111 cycles.
-At 112 cycles a line takes 2.016 cycles, and at 114 cycles 2.047. At a lower rate the window covers more.
+At 112 cycles a line takes 2.016 cycles, and at 114 cycles 2.047. At an element offset other than 0 the
+loop can take up to two cycles more, so a dense stream at any base keeps the dense rate for a round trip
+of up to 109 cycles. The figures at 112 and 114 cycles are those of an aligned base. At a lower rate the
+window covers more.
 
 A tag is taken at its allocation and freed at edge 2 of its return, when its records are read. The free
 tag can be allocated again at edge 3, and its command is loaded at edge 5 and accepted at edge 6 at the
