@@ -112,65 +112,71 @@ proc leaf_parts {sinks limit} {
                  [leaf_parts [lrange $sorted $cut end] $limit]]
 }
 
-set split_count 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver {}
-  set sinks  {}
-  set leaf   1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      set driver $inst
-    } elseif {[string match clkload* [$inst getName]]} {
-      continue
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
-      lassign [$inst getLocation] x y
-      lappend sinks [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    } else {
-      set leaf 0
-    }
-  }
-  if {!$leaf || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-  set parts [leaf_parts $sinks $leaf_span]
-  if {[llength $parts] < 2} continue
-
-  lassign [$driver getLocation] driver_x driver_y
-  set nearest 0
-  set best    1e30
-  for {set index 0} {$index < [llength $parts]} {incr index} {
-    foreach sink [lindex $parts $index] {
-      set distance [expr {abs([lindex $sink 1] * $dbu - $driver_x) + abs([lindex $sink 2] * $dbu - $driver_y)}]
-      if {$distance < $best} {
-        set best    $distance
-        set nearest $index
+# A proc of its own keeps its names out of the hook's scope, which the
+# scan restitch below shares.
+proc split_spread_leaves {block dbu limit} {
+  set split_count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver {}
+    set sinks  {}
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match clkload* [$inst getName]]} {
+        continue
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend sinks [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      } else {
+        set registers_only 0
       }
     }
-  }
+    if {!$registers_only || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set parts [leaf_parts $sinks $limit]
+    if {[llength $parts] < 2} continue
 
-  set input [[$driver findITerm A] getNet]
-  for {set index 0} {$index < [llength $parts]} {incr index} {
-    if {$index == $nearest} continue
-    set part [lindex $parts $index]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach sink $part {
-      set sum_x [expr {$sum_x + [lindex $sink 1]}]
-      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    lassign [$driver getLocation] driver_x driver_y
+    set nearest 0
+    set best    1e30
+    for {set index 0} {$index < [llength $parts]} {incr index} {
+      foreach sink [lindex $parts $index] {
+        set distance [expr {abs([lindex $sink 1] * $dbu - $driver_x) + abs([lindex $sink 2] * $dbu - $driver_y)}]
+        if {$distance < $best} {
+          set best    $distance
+          set nearest $index
+        }
+      }
     }
-    set x [expr {int($sum_x / [llength $part] * $dbu)}]
-    set y [expr {int($sum_y / [llength $part] * $dbu)}]
-    set output [clock_buffer [$driver getName]_part$index [[$driver getMaster] getName] $input $x $y]
-    foreach sink $part {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $output
+
+    set input [[$driver findITerm A] getNet]
+    for {set index 0} {$index < [llength $parts]} {incr index} {
+      if {$index == $nearest} continue
+      set part [lindex $parts $index]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $part {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      set x [expr {int($sum_x / [llength $part] * $dbu)}]
+      set y [expr {int($sum_y / [llength $part] * $dbu)}]
+      set output [clock_buffer [$driver getName]_part$index [[$driver getMaster] getName] $input $x $y]
+      foreach sink $part {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr split_count
     }
-    incr split_count
+    puts [format "tree_repair: leaf %s cut into %d parts" [$net getName] [llength $parts]]
   }
-  puts [format "tree_repair: leaf %s cut into %d parts" [$net getName] [llength $parts]]
+  puts "tree_repair: $split_count leaf buffers added for spread leaves"
 }
-puts "tree_repair: $split_count leaf buffers added for spread leaves"
+
+split_spread_leaves $block $dbu $leaf_span
 detailed_placement
 
 # Clock gate branches: see clock_gates.tcl.
