@@ -52,7 +52,7 @@ ROUTE_READS        := SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN SETUP_UNC
 CTS_READS          := CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 ECO_READS          := $(ROUTE_READS)
 
-.PHONY: synth synth-units floorplan place-global place cts route eco final early floorplan-check floorplan-check-fault
+.PHONY: synth synth-units floorplan place-global place cts route eco hold final early floorplan-check floorplan-check-fault
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -136,10 +136,41 @@ eco: route
 	  $(ORFS) $(ECO_RUN_READS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco; \
 	  test -s $(FLOW_RESULTS)/5_4_route_eco_swaps.txt || { echo "eco: no list of changes"; exit 1; }; \
 	  openroad -python -no_splash -exit flow/route_swap.py --database $(FLOW_RESULTS)/5_route_drt.odb \
-	    --swaps $(FLOW_RESULTS)/5_4_route_eco_swaps.txt --out $(FLOW_RESULTS)/5_route.odb'
+	    --swaps $(FLOW_RESULTS)/5_4_route_eco_swaps.txt --out $(FLOW_RESULTS)/5_route_eco.odb'
 
-final: eco
-	@$(STAMP) $(FLOW_STAMPS)/final --after $(FLOW_STAMPS)/eco \
+# Hold buffers on the routed base: flow/route_hold.tcl chooses them on the
+# extracted database, flow/route_hold.py puts them into a copy of it, and the
+# revisions' route (eco/eco_route_whole.py) routes their nets in the whole
+# database. Without an endpoint short of the margin the database passes as it
+# is.
+ROUTE_HOLD_EXTRA := 4
+ROUTE_HOLD_DIR   := $(BUILD)/route_hold
+hold: eco
+	@$(STAMP) $(FLOW_STAMPS)/hold --after $(FLOW_STAMPS)/eco \
+	  --sections $(STAMP_COMMON) Routing --variables $(ECO_READS) \
+	  --settings "DONT_USE_CELLS=$(FLOW_DONT_USE) $(FLOW_TOOLS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ROUTE_HOLD_EXTRA=$(ROUTE_HOLD_EXTRA) $(ECO_ROUTE_THREADS) $(ECO_ROUTE_ITERATIONS)" \
+	  --inputs $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.sdc \
+	  flow/route_hold.tcl flow/route_hold.py flow/nominal_timing.tcl eco/eco_route_whole.py eco/eco_route_run.py $(FLOW_SDC) -- \
+	  bash -c 'set -e; rm -rf $(ROUTE_HOLD_DIR) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_route_hold.txt; \
+	  mkdir -p $(ROUTE_HOLD_DIR); \
+	  $(ORFS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_HOLD_EXTRA=$(ROUTE_HOLD_EXTRA) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/route_hold.tcl RUN_LOG_NAME_STEM=5_5_route_hold; \
+	  test -f $(FLOW_RESULTS)/5_5_route_hold.txt || { echo "hold: no list of buffers"; exit 1; }; \
+	  if [ ! -s $(FLOW_RESULTS)/5_5_route_hold.txt ]; then cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb; exit 0; fi; \
+	  openroad -python -no_splash -exit flow/route_hold.py --database $(FLOW_RESULTS)/5_route_eco.odb \
+	    --list $(FLOW_RESULTS)/5_5_route_hold.txt --padding $(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+	    --out $(ROUTE_HOLD_DIR)/placed.odb --touched $(ROUTE_HOLD_DIR)/touched.txt --cells $(ROUTE_HOLD_DIR)/cells.json; \
+	  flock $(BUILD)/eco-route.lock python3 eco/eco_route_run.py \
+	    --openroad "openroad -python -no_splash -exit -threads $(ECO_ROUTE_THREADS)" \
+	    --log $(ROUTE_HOLD_DIR)/route.log --access-pins $(ROUTE_HOLD_DIR)/access_pins.txt -- \
+	    --database $(ROUTE_HOLD_DIR)/placed.odb --touched $(ROUTE_HOLD_DIR)/touched.txt \
+	    --cells $(ROUTE_HOLD_DIR)/cells.json --threads $(ECO_ROUTE_THREADS) --iterations $(ECO_ROUTE_ITERATIONS) \
+	    --reroute touched --released $(ROUTE_HOLD_DIR)/released.txt --drc $(ROUTE_HOLD_DIR)/route_drc.rpt \
+	    --out $(FLOW_RESULTS)/5_route.odb'
+
+final: hold
+	@$(STAMP) $(FLOW_STAMPS)/final --after $(FLOW_STAMPS)/hold \
 	  --sections $(STAMP_COMMON) "Final report" \
 	  --inputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc -- \
 	  $(ORFS) do-finish do-gds

@@ -6,10 +6,8 @@
 # run P12 left open, and writes the list of its changes for route_swap.py. Every change
 # is a change of threshold flavour, which keeps each cell's layout and pins,
 # so no wire changes and nothing is routed again; the script fails if a net's
-# pins moved. Routing edits again was tried and given up (runs/r1_routed_repair.rst):
-# a detailed route of the whole edited database, which works incrementally
-# where nets have wires, went from 0 violations at 20% of its first pass to
-# 1,417,268 at 30% and 39 GB, as repair E5 of P9 had. The repair, in order:
+# pins moved. Hold buffers, which need wires, are the next stage's
+# (route_hold.tcl). The repair, in order:
 #
 # * setup: the script's own SLVT swaps on the worst paths (below);
 # * slew: the driver of every pin over the slew limit less ECO_SLEW_MARGIN
