@@ -159,7 +159,7 @@ hold: eco
 	  test -f $(FLOW_RESULTS)/5_5_route_hold.txt || { echo "hold: no list of buffers"; exit 1; }; \
 	  if [ ! -s $(FLOW_RESULTS)/5_5_route_hold.txt ]; then cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb; exit 0; fi; \
 	  openroad -python -no_splash -exit flow/route_hold.py --database $(FLOW_RESULTS)/5_route_eco.odb \
-	    --list $(FLOW_RESULTS)/5_5_route_hold.txt --padding $(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+	    --list $(FLOW_RESULTS)/5_5_route_hold.txt --padding $(ECO_PADDING) \
 	    --out $(ROUTE_HOLD_DIR)/placed.odb --touched $(ROUTE_HOLD_DIR)/touched.txt --cells $(ROUTE_HOLD_DIR)/cells.json; \
 	  flock $(BUILD)/eco-route.lock python3 eco/eco_route_run.py \
 	    --openroad "openroad -python -no_splash -exit -threads $(ECO_ROUTE_THREADS)" \
