@@ -443,7 +443,7 @@ interface description, sections 5.1, 7.2, 9 and 10.
      - same pins and protocol. Commands are spread over bank groups before banks, so the channel
        controller sees another order.
      - none
-     - ``last_bank_valid`` (``clk``, core reset)
+     - ``last_bank_valid`` and ``last_read_group[1:0]`` (``clk``, core reset)
    * - ECO 2
      - same pins and protocol. ``csr_irq`` also rises for POISON when it is enabled.
      - IRQ_STATUS bit 1 is POISON (R/W1C), set by every return with ``ret_poison`` = 1. IRQ_ENABLE bit 1
@@ -501,10 +501,10 @@ Each revision is proved in the steps listed below.
        with the hold of POISON removed, where it must fail.
    * - RTL form
      - none
-     - ``make eco1-picker-proof``: k-induction that the picker of the patch, with one product per entry
-       for the choice set, gives the same commands as the rule's direct form
-       (``eco/eco1/reference.patch``). ``make eco1-picker-proof-fault`` runs it with the bank rule
-       acting before the first read, where it must fail.
+     - ``make eco1-picker-proof``: k-induction that the picker of the patch, with the last read's bank
+       group in a register of its own, gives the same commands as the rule's direct form
+       (``eco/eco1/reference.patch``). ``make eco1-picker-proof-fault`` runs it on a mutated register,
+       where it must fail.
      - none
    * - Equivalence
      - final netlist against the base's RTL, in sign-off

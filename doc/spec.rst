@@ -1121,16 +1121,21 @@ adds no clock gate for them, and none has an asynchronous reset.
 Revision  Unit                         Flop                        Clock        Reset
 ========  ===========================  ==========================  ===========  ==========
 ECO 1     ``read_picker``              ``last_bank_valid``         ``clk``      core
+ECO 1     ``read_picker``              ``last_read_group[1:0]``    ``clk``      core
 ECO 2     ``return_path``              ``poison_delayed``          ``clk``      none
 ECO 2     ``ctl_regs``                 ``irq_poison``              ``ctl_clk``  control
 ECO 2     ``ctl_regs``                 ``irq_poison_enable``       ``ctl_clk``  control
 ========  ===========================  ==========================  ===========  ==========
 
-The requirements estimate two flops for each revision. ECO 1 needs one, because ``last_bank``
-already holds the last bank; ECO 2 needs three, because a poisoned return must be held for a second
-``clk`` cycle to reach the ``ctl_clk`` status bit (section 10.1). ECO 1 lengthens the picker's path
-into the command register, whose slack in the base database is within a few picoseconds of zero at
-SS. Its bank-group comparison takes the same last read's bank as the bank comparison, and the choice
-set is one product per entry, in which the OR of each comparison enters the last gate. This form
-gives the same commands as the rule stated directly; a k-induction proof of the picker's outputs
-(``make eco1-picker-proof``) shows it.
+The requirements estimate two flops for each revision. ECO 1 needs one for its function, because
+``last_bank`` already holds the last bank, and adds two for timing; ECO 2 needs three, because a
+poisoned return must be held for a second ``clk`` cycle to reach the ``ctl_clk`` status bit (section
+10.1). ECO 1 lengthens the picker's path into the command register, whose slack in the base database
+is within a few picoseconds of zero at SS. Its first form compared each entry's bank group with the
+last read's bank, selected by the command register's valid bit, and its new select level came after
+that comparison: on run R1 it missed setup by 329.5 ps. So ``last_read_group`` holds the last read's
+bank group in a register of its own, loaded with each read that enters the command register, and the
+bank comparison's result, which arrives last, selects between two sets that are ready before it. The
+two forms give the same commands; a k-induction proof of the picker's outputs (``make
+eco1-picker-proof``) shows it, with ``last_read_group`` equal to the low bits of the last read's bank
+in every reachable state.

@@ -30,19 +30,20 @@ module picker_miter
   logic [TAG_W-1:0]       issue_tag_ref, issue_tag_eco, cmd_tag_ref, cmd_tag_eco;
   logic [LINE_W-1:0]      cmd_addr_ref, cmd_addr_eco;
   logic [3:0]             last_bank_ref, last_bank_eco;
+  logic [1:0]             group_ref, group_eco, bank_ref, bank_eco;
 
   read_picker_ref u_ref (
     .clk, .rst_n, .entry_pending, .entry_line, .entry_tag, .entry_older, .cmd_ready,
     .issue_valid(issue_valid_ref), .issue_entry(issue_entry_ref), .issue_tag(issue_tag_ref),
     .cmd_valid(cmd_valid_ref), .cmd_addr(cmd_addr_ref), .cmd_tag(cmd_tag_ref), .last_bank(last_bank_ref),
-    .last_bank_valid_o(first_ref)
+    .last_bank_valid_o(first_ref), .last_read_group_o(group_ref), .last_read_bank_o(bank_ref)
   );
 
   read_picker_eco u_eco (
     .clk, .rst_n, .entry_pending, .entry_line, .entry_tag, .entry_older, .cmd_ready,
     .issue_valid(issue_valid_eco), .issue_entry(issue_entry_eco), .issue_tag(issue_tag_eco),
     .cmd_valid(cmd_valid_eco), .cmd_addr(cmd_addr_eco), .cmd_tag(cmd_tag_eco), .last_bank(last_bank_eco),
-    .last_bank_valid_o(first_eco)
+    .last_bank_valid_o(first_eco), .last_read_group_o(group_eco), .last_read_bank_o(bank_eco)
   );
 
   logic init = 1'b1;
@@ -54,6 +55,7 @@ module picker_miter
       assert (cmd_valid_ref == cmd_valid_eco);
       assert (last_bank_ref == last_bank_eco);
       assert (first_ref == first_eco);
+      assert (group_eco == bank_eco);
       if (cmd_valid_ref) begin
         assert (issue_entry_ref == issue_entry_eco);
         assert (cmd_addr_ref == cmd_addr_eco);
