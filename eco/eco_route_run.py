@@ -3,9 +3,11 @@
 # ============================================================================
 
 """Runs eco_route_whole.py in OpenROAD and logs its output. A detailed route
-that stops on pins without an access point (DRT-1231) is run again from the
+that reports pins without an access point (DRT-1231) is run again from the
 placed database with the nets of those pins released too, up to --attempts
-times in all. Any other failure ends the run with its status."""
+times in all, whether the router stopped on them or went on and left nets
+without wires (ECO 2 on run R6). Any other failure ends the run with its
+status."""
 
 import argparse
 import re
@@ -13,7 +15,6 @@ import subprocess
 import sys
 from pathlib import Path
 
-STOPPED = 4
 ACCESS = re.compile(r"\[ERROR DRT-1231\] Pin (\S+) does not have access point")
 
 
@@ -48,7 +49,7 @@ def main():
             status = process.wait()
         if status == 0:
             return
-        if status != STOPPED or not found:
+        if not found:
             sys.exit(f"eco_route_run: the route failed with status {status}")
         known = set(pins.read_text().split())
         if found <= known:
