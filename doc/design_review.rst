@@ -496,11 +496,13 @@ the freeze. The finding, its fix and its test are given below.
        issued bit was set at A, so in the next cycle the return closed the entry and refused merges onto
        it. The second beat then opened a new read of L, and the line was read twice.
      - medium
-     - Fixed. The entry close and the merge refusal of a return leave out the tag accepted at the last
-       edge, as the in-flight test that drops and counts it does (specification, section 6.6). They skip
-       that test's in-flight lookup, which is true for any open, issued entry, because the lookup put
-       them on the table's critical path (run R4). A dropped return frees no tag, closes no entry and
-       refuses no merge.
+     - Fixed. The return port marks a return captured at the edge that accepts its tag's command as a
+       stray (``ret0_live`` low), and the entry close and the merge refusal act only on a return that is
+       not a stray, as the in-flight test that drops and counts it does (specification, section 6.6).
+       They skip that test's in-flight lookup, which is true for any open, issued entry, because the
+       lookup put them on the table's critical path (run R4). The stray compare is made ahead of the
+       port register, since after it the compare lay on that path too (run R5). A dropped return frees
+       no tag, closes no entry and refuses no merge.
      - ``+test=stray_return``, and item F1 at the end of ``+test=review``: six lines at random, the second
        beat taken at edge A + 20 and at A - 1 to A - 5, each checking one command for L and DROPPED = 1.
        It fails on the earlier table (A + 20, A - 1 to A - 3), with the close alone ungated (A + 20,

@@ -18,8 +18,8 @@ Figure              Value
 ==================  ============================================================================
 Die                 217.728 × 146.880 µm, origin at the south-west corner
 Core                213.408 × 142.560 µm, 2.16 µm inside the die on every side
-Standard cells      72,886 in synthesis, 81,848 in the final database with the clock tree,
-                    repair and hold buffers (run R3, sign-off)
+Standard cells      71,756 in synthesis, 80,942 in the final database with the clock tree,
+                    repair and hold buffers (run R6, sign-off and own check)
 Memories            four fakeregfile_128x64 and eight fakeregfile_64x64 register files, inside
 Clocks              ``clk`` at 1.0 GHz, ``ctl_clk`` at 500 MHz
 Supplies            ``VDD`` and ``VSS``, on M9 straps over the whole die
@@ -30,17 +30,15 @@ The block is delivered in three revisions, the base and two engineering changes 
 change is an edit of the base's routed database that keeps its outline, pins and clock tree, so one
 floorplan serves all three (section 10).
 
-The block is not signed off yet. The base is run R5, the flow's full build (``make final``) from an
-empty build folder on the present RTL, which carries the line table's return repair, with the present
-power grid and clock tree. Its detailed route ends with no violation, and its routed repair changed the
-threshold flavour of 218 cells, with no cell moved and no wire changed. Its whole sign-off run ended
-SIGNOFF FAIL. Setup misses at SS by 68.4 ps (1,940 of 28,146 endpoints, 47.5 ns in all), clock slew at
-the typical corner reaches 86.9 ps against 60 ps on one leaf of the return port's gate, the slew of one
-scan enable net reaches 334.6 ps at FF against 320 ps, and one M3 corner-spacing marker remains. Hold,
-port skew, static IR drop, DRC and LVS pass. Each figure below names the run that measured it. Run R3
-is the base before the return repair, built from the same flow inputs otherwise, and a figure of R3 is
-not yet measured again on R5 unless section 1 gives it. A figure that no run has measured on the
-present base is marked as to be measured on the release run.
+The block is not signed off yet. The base is run R6, the flow's full build (``make final``) on the
+present RTL, which carries the line table's return repair, with the present power grid and clock tree.
+Its detailed route ends with no violation, its routed repair changed the threshold flavour of 359 cells,
+and its hold stage added nine hold buffers and routed them with no violation. Its whole sign-off run
+ended SIGNOFF OPEN: setup misses at SS by 43.4 ps (800 of 28,132 endpoints, 7.33 ns in all), and every
+other item passes, hold, clock slew, slew, port skew, static IR drop, routing, DRC and LVS among them.
+Each figure below names the run that measured it. Run R3 is an earlier base, before the return repair,
+and a figure of R3 is not yet measured again on R6 unless section 1 gives it. A figure that no run has
+measured on the present base is marked as to be measured on the release run.
 
 2 Clocks
 ========
@@ -329,8 +327,8 @@ The drop of each rail is listed below.
 =======  ================  ==========================================  =============
 Rail     Worst drop        Worst point                                 Run
 =======  ================  ==========================================  =============
-``VDD``  1.85% (13.0 mV)   ``macro_clock_10`` at (197.505, 87.75) µm   R3, sign-off
-``VSS``  1.70% (11.9 mV)   ``macro_clock_9`` at (197.505, 118.8) µm    R3, sign-off
+``VDD``  2.05% (14.3 mV)   ``macro_clock_10`` at (197.505, 87.75) µm   R6, sign-off
+``VSS``  1.70% (11.9 mV)   ``macro_clock_9`` at (197.505, 118.8) µm    R6, sign-off
 =======  ================  ==========================================  =============
 
 The worst points lie at the clock buffers of the register files on the east side.
@@ -515,10 +513,9 @@ Each revision is proved in the steps listed below.
      - a sign-off run of its own at the same limits, with the base's outline, pins and clock tree held
      - as for ECO 1
    * - State
-     - run R5 ended SIGNOFF FAIL on clock slew, slew and one routing marker, with setup at SS open
-       (section 1)
-     - run R5-E ended SIGNOFF FAIL on the base's clock slew and slew, with its own setup miss open
-       (-99.1 ps through the bank-group choice)
-     - run R5-E ended SIGNOFF FAIL on the base's clock slew and slew, with the base's setup miss open
+     - run R6 ended SIGNOFF OPEN on its listed setup miss at SS (section 1)
+     - not made on R6: the edit stops because ABC refutes the edited database at 4 of 62 endpoints;
+       on R5 (run R5-E) its own setup path missed by 99.1 ps
+     - ECO2_STATE
 
 ``make eco12-bench`` runs the testbench with both changes applied.

@@ -366,6 +366,36 @@ the global placer's estimate of overflowed tiles.
      - routing, DRC and LVS pass in sign-off
      - 23 cells added, 7 removed, 0 moved
      - r5e_eco_revisions.rst
+   * - R6
+     - 277e237 (stray test at the return port register, spread clock leaves cut, slew margin 20%, hold stage)
+     - whole sign-off: SIGNOFF OPEN (setup listed)
+     - -43.4 (sign-off, 800 endpoints)
+     - -7.33
+     - passes in sign-off (+3.1 at FF)
+     - none
+     - routing, DRC and LVS pass in sign-off
+     - 71,756 cells in synthesis, 80,942 in the final database
+     - r6_return_repair_relaid.rst
+   * - ECO 1 on R6, run R6-E
+     - 277e237 base (run R6), patches in eco/eco1
+     - edit stopped: ABC refutes the edited database at 4 of 62 endpoints
+     - not routed
+     - not routed
+     - not routed
+     - none
+     - not routed
+     - not made
+     - r6_return_repair_relaid.rst
+   * - ECO 2 on R6, run R6-E
+     - 277e237 base (run R6), patches in eco/eco2
+     - ECO2_INDEX_STAGE
+     - ECO2_INDEX_WNS
+     - ECO2_INDEX_TNS
+     - ECO2_INDEX_HOLD
+     - none
+     - ECO2_INDEX_DRC
+     - 28 cells added, 8 removed, 0 moved
+     - r6_return_repair_relaid.rst
 
 Run P4 is the placement that ``.ci/run`` made in a clean clone. It carries
 the stray-return fix of commit 570f2ce on the RTL of run P3; the small

@@ -1,19 +1,19 @@
 name,figure,value
 gather_engine,bench_dense_cycles_per_line,1.9909
 gather_engine,bench_scatter_reads_per_cycle,1
-gather_engine,cell_area_um2,12190.1
+gather_engine,cell_area_um2,12338.2
 gather_engine,core_area_um2,30423.4
 gather_engine,die_area_um2,31979.9
 gather_engine,excepted_endpoints,4
 gather_engine,exceptions,6
-gather_engine,hold_slack_ns,0.002438
+gather_engine,hold_slack_ns,0.003061
 gather_engine,max_delays_ns,1
 gather_engine,period_ns,1
-gather_engine,power_mw,113.478
-gather_engine,setup_slack_ns,-0.068397
-gather_engine,synth_cells,71882
-gather_engine,timed_endpoints,57620
-gather_engine,wire_length_um,815130
+gather_engine,power_mw,113.226
+gather_engine,setup_slack_ns,-0.043357
+gather_engine,synth_cells,71756
+gather_engine,timed_endpoints,57592
+gather_engine,wire_length_um,774231
 gather_engine_eco1,bench_dense_cycles_per_line,1.9909
 gather_engine_eco1,bench_scatter_reads_per_cycle,1
 gather_engine_eco1,cell_area_um2,12213.4

@@ -13,9 +13,9 @@ read has for a lane pair in a second output line wait in a deferral store of
 leaves the store with the line itself. The block is one
 flat level, `gather_engine`, in ASAP7 at 1.0 GHz with twelve SRAM macros.
 
-![Routing of run R5](runs/r5_routed.png)
+![Routing of run R6](runs/r6_routed.png)
 
-*Run R5's detailed route, the base (flow inputs of commit `930f70f`), the
+*Run R6's detailed route, the base (flow inputs of commit `277e237`), the
 flow's final routing picture. The pale blocks on the east edge are the
 line buffer's register files; the pins of the index and line streams are on
 the north edge, the read port's on the south edge and control on the west
@@ -30,138 +30,119 @@ lane-match bits instead of reading it from registers that have no reset (the
 `rtl` check of run P8), commit `bd01807` makes the base picker spread its
 reads by bank (the oldest pending entry whose bank differs from that of the
 last read issued or held, else the oldest), so that the bank-group rule stays
-ECO 1's (review finding P1), and commits `705acc5` and `930f70f` keep a
-return dropped at the edge that accepts its tag's command from closing the
+ECO 1's (review finding P1), and commits `930f70f` and `cdcf514` keep a
+return captured at the edge that accepts its tag's command from closing the
 entry of its line or refusing merges onto it, so that the line is read once
-(finding F1, doc/design_review.rst, section 6). `line_table` is common to the
-base and both revisions. The outline, a 217.728 x 146.880 um die with a
-213.408 x 142.560 um core, is held in flow/floorplan.toml, so that no later
-netlist moves it (doc/spec.rst, section 14.7). The planned size is about
-72,000 cells (71,964 in flat synthesis of run P11), of which the deferral
-store is 8,534 (doc/spec.rst, section 1).
+(finding F1, doc/design_review.rst, section 6). The return port registers
+that test beside the return, so the table's close and refusal start from a
+register. The outline, a 217.728 x 146.880 um die with a 213.408 x 142.560
+um core, is held in flow/floorplan.toml, so that no later netlist moves it
+(doc/spec.rst, section 14.7). The planned size is about 72,000 cells, of
+which the deferral store is 8,534 (doc/spec.rst, section 1).
 
-**The base: run R5, not signed off.** Run R5 is `make final` from an empty
-build folder on the flow inputs of commit `930f70f`, the first layout with
-finding F1's repair (runs/r4_r5_line_table_repair.rst). Synthesis gave
-71,894 cells; the detailed route converged in five iterations in 56 minutes
-at 14 threads, and the whole flow took about 2 h 10 min on this machine. The
-routed repair changed 218 cells' flavour, and the final report reads
--68.4 ps of setup at SS (47.5 ns in all) and +2.4 ps of hold at FF. The
-worst path runs from the return port's tag register `ret0_tag[3]`, on the
-late return-port gate branch (clock at 406 ps), through the tag compare of
-the entry close and merge refusal to a fine gate's enable in the table,
-whose clock arrives about 160 ps earlier: a path between root-gate branches
-that share no tree below the root, as in the tree structures below. R5's whole `signoff run` ends **SIGNOFF FAIL** before the rows added after it: 24 items pass (equivalence, LVS, DRC, static IR drop, power, hold, port skew, the bench, coverage, the mutants and gate simulation among them), setup is open on its listed row (-68.4 ps, 1,940 of 28,146 endpoints, 47.5 ns in all), and three items fail that R3 passed: clock slew at TT (86.9 ps against 60 at `ret0_tag[2]`, 10 of 13,155 clock pins, on a leaf of the return port's gate whose four registers lie 140 um apart), slew (321.7 ps against 320 at SS and 334.6 ps at FF on the scan enable pins of `lb_write_data` flops, one SLVT BUFx10 driving 61 of them) and routing (one M3 corner-spacing marker beside the line buffer's macros that the flow's detailed route does not report). Each is listed in signoff/pending with its figure since the run; each needs a new route of a few nets on the routed database, which no stage of the flow does yet (its routed repair changes threshold flavour only). The project's own checks on R5 pass but for clock skew (108.42 ps of per-path clock charge against 57 and branch spread 20.32 ps against 15; insertion 434.20 ps now meets 440) and the merge reach of two interleaved streams (listed), and the views were built (`make views`).
-The final database is
-build/flow/results/asap7/gather_engine/base/6_final.odb, rebuilt by
-`make final`.
-
-Run R4, on the first form of the repair (commit `c92d275`, the close and
-refusal gated by the full in-flight test), read -91.7 ps and 65.7 ns in all
-at SS and -2.1 ps of hold at FF in its final report: the 128-way in-flight
-lookup of the return's tag had come onto the table's critical path. It was
-not signed off. Run R3, the base before the repair (flow inputs of commit
-`36f3c4a`), read -54.3 ps at SS with 862 endpoints and 9.65 ns in all in its
-whole `signoff run` (SIGNOFF OPEN, setup listed; runs/r3_rebuild.rst).
+**The base: run R6, SIGNOFF OPEN on setup alone.** Run R6 is `make final`
+on the flow inputs of commit `277e237` (runs/r6_return_repair_relaid.rst).
+Synthesis gave 71,756 cells (sign-off's count); the detailed route converged
+in eight iterations in 63 minutes at 14 threads, the routed repair changed
+359 cells to SLVT, and the hold stage put nine hold buffers ahead of eight
+endpoints that the detailed route had left under 2 ps, the scan input of
+chain 0 at -33.6 ps among them, and routed them clean in 16 minutes. Its
+whole `signoff run` ends **SIGNOFF OPEN**: 27 items pass (hold +3.1 ps at
+FF, clock slew 38.2 ps at TT, slew, port skew, routing, DRC, LVS,
+equivalence, static IR drop, the bench, coverage, the mutants and gate
+simulation among them), and setup is open on its listed row, -43.4 ps at SS
+with 800 of 28,132 endpoints missing by 7.33 ns in all, within the figures
+listed before the return repair (run R3: -54.3 ps, 862 endpoints, 9.65 ns).
+The worst paths run from the return port's tag register on the late
+return-port gate branch into the table's entry updates, between root-gate
+branches that share no tree below the root. The project's own checks pass
+but for clock skew (118.88 ps of per-path clock charge against 57,
+insertion 447.83 ps against 440, branch spread 38.24 ps against 15, the
+spread wider than R3's 24.70 ps) and the merge reach of two interleaved
+streams (listed). The final database is
+build/flow/results/asap7/gather_engine/base/6_final.odb, rebuilt by `make
+final`.
 
 Three tree structures have been measured (P9's, P11 and P12's, and trial
 T10's with one shared tree and the root gates cloned at its leaves), and
 none meets section 14.1's clock share; setup follows from the tree, since the
 worst paths run between root-gate branches that share no tree below the root
-(runs/p12_base_route.rst). The first pass of the detailed route still leaves
-most of its markers as M2 end-of-line keep-outs at the complex cells with
-five and six inputs on adjacent M1 tracks (AO221x1 above all); padding those
-masters was prepared and not run.
+(runs/p12_base_route.rst).
 
-**The ECO revisions, not signed off.** ECO 1 (bank-group rule) is made on
-R5's final database, routed and signed off there (run R5-E,
-runs/r5e_eco_revisions.rst): it adds 249 cells (three flops and 24 fanout
-buffers among them), removes 73 and changes 182 base cells to SLVT, proved
-against its patched RTL by ABC with no base cell moved and no clock cell
-added, moved or resized, and its route (eco/README.rst) ends with no
-violation and no net without wires in 16.9 minutes. Its whole `signoff run`
-ends SIGNOFF FAIL on the base's clock slew and slew misses, on nets that it
-leaves as they are (listed for the revision after the run); routing, DRC,
-LVS, equivalence, frozen, hold and port skew (38.43 ps, so R3-E's port skew
-miss does not return) pass. Its setup miss is its own: -99.1 ps from a table
-entry's line register through the bank-group choice to
-`u_read_picker.last_read_group[0]`, 2,001 endpoints and 48.14 ns in all
-against the base's 1,940 and 47.52 ns, because the revision computes the
-loaded read's group from the whole choice in the loading cycle. It is listed
-with that cause and not yet mended.
+**The ECO revisions.** ECO 1 (bank-group rule) is not made on R6. Its edit
+(`make eco1-apply`) stops, because ABC refutes the edited database at 4 of
+its 62 endpoints although the netlist patch is proved at all of them; the
+same patch was proved in R5's database (run R5-E), where it missed setup by
+99.1 ps on its own path into `u_read_picker.last_read_group`. A form of the
+patch without that register, tried on R6, read -128.0 ps through its new
+cells and was refuted at 1 of 60 endpoints, and was backed out. In a debug
+copy of the edit the refuted endpoints include `cmd_addr[1]`, `cmd_addr[3]`
+and `issue_entry[19]`; the cause is not found.
 
-ECO 2 (sticky poison status) is made on R5 in the same way (run R5-E): it
-adds 23 cells (three flops) and removes 7, proved by ABC, and its route ends
-clean in 11.8 minutes. Its whole `signoff run` ends SIGNOFF FAIL on the
-base's clock slew and slew misses only (listed for the revision after the
-run), with setup open on the base's worst path (-68.7 ps, 1,943 endpoints,
-47.9 ns). The base's corner-spacing marker is gone in both revisions, whose
-detailed route runs over the whole database, although neither of its nets
-is touched. Both patched RTLs pass their benches (`make benches`). The
-revisions' hand-off views were not built on R5.
+ECO 2 (sticky poison status) is edited into R6's database (28 cells added, 8
+removed, proved by ABC at all 5 endpoints of its patch); its route, sign-off,
+own checks and views on R6 (run R6-E) are not finished at this commit. Its
+last sign-off is R5-E's on R5.
 
-**Release 1.0 is not declared.** The base and both revisions end SIGNOFF
-FAIL on items listed in signoff/pending after the runs. `make signoff` as a whole, the release run, has not been run.
+**Release 1.0 is not declared.** ECO 1 is not made on the base, and `make
+signoff` as a whole, the release run, has not been run.
 
-The table gives R5's figures from its whole `signoff run` and the project's
-own checks on its final database (flow inputs of commit `930f70f`), and each
-revision's from its own in run R5-E on that database. Sign-off records are in runs/signoff.csv.
+The table gives R6's figures from its whole `signoff run` and the project's
+own checks on its final database (flow inputs of commit `277e237`). Sign-off records are in
+runs/signoff.csv.
 
-| Target (the specification's) | Limit | Base, run R5 | ECO 1 on R5 (run R5-E) | ECO 2 on R5 (run R5-E) |
-|---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -68.4 ps in `func` (`ret0_tag[3]` to the enable of table clock gate `_124955_`), 1,940 of 28,146 endpoints, 47.5 ns in all (sign-off; R3 -54.3 ps, 862 endpoints, 9.65 ns) | -99.1 ps, ECO 1's own (`entry_line[196]` to `u_read_picker.last_read_group[0]`), 2,001 of 28,152 endpoints, 48.14 ns in all (sign-off) | -68.7 ps, the base's worst path; 1,943 of 28,152 endpoints, 47.9 ns in all (sign-off) |
-| Hold at SS and FF, 8 ps | WNS >= 0 | passes at every corner and mode (sign-off, +2.4 ps at FF, +17.3 ps at SS) | passes, +2.5 ps at FF (sign-off) | passes, +2.6 ps at FF (sign-off) |
-| Clock charge of flop-to-flop paths, insertion, spread of branch means (section 14.1) | 57 ps, 440 ps, 15 ps | 108.42 ps, 434.20 ps (meets), 20.32 ps (own check, extracted) | 114.25 ps, 440.79 ps, 20.41 ps (own check) | 108.54 ps, 434.47 ps, 20.33 ps (own check) |
-| Port register skew | 50 ps from the mean | passes in sign-off: `clk` 37.16 ps (`cmd_addr[27]`) against 50, `ctl_clk` 8.70 ps against 100 | passes in sign-off: `clk` 38.43 ps (`cmd_addr[27]`), `ctl_clk` 8.70 ps | passes in sign-off: `clk` 37.38 ps, `ctl_clk` 8.78 ps |
-| Clock slew at register clock pins, TT | 60 ps | **fails** in sign-off: 86.904 ps at `ret0_tag[2]`, 10 of 13,155 pins over (listed) | **fails** in sign-off: 86.905 ps at `ret0_tag[2]`, the base's leaf (listed) | **fails** in sign-off: 86.905 ps, the base's leaf (listed) |
-| Slew at every pin | 320 ps | **fails** in sign-off: 321.7 ps at SS, 334.6 ps at FF at `lb_write_data[490]/SE`, 4 to 11 pins over by corner (listed) | **fails** in sign-off: the base's scan enable net, 321.7 ps at SS, 334.6 ps at FF (listed) | **fails** in sign-off: the base's scan enable net (listed) |
-| Dense stream, cycles per line | <= 2.0 | bench passes in sign-off (16 of 16 items; 1.9909) | bench passes in sign-off (1.9909) | bench passes in sign-off (1.9909) |
-| Scattered stream, reads per cycle | >= 1.0 | bench passes in sign-off | bench passes in sign-off (with the bank-group rule) | bench passes in sign-off |
-| Merge reach: one read per line for up to 16 hits | 16 reads for the transpose case | 16 for the transpose case; two interleaved streams of 512 indices 56 against 32, listed (own check, `model/merge_reach.py`) | as the base (ECO 1 leaves the table) | as the base |
-| Standard cells | about 72,000 planned (ceiling 104,000) | 71,882 in synthesis (sign-off's count); 79,629 in the final database | 249 added (3 flops, 24 fanout buffers), 0 moved, 73 removed; 182 base cells to SLVT; 79,805 in the database | 23 added (3 flops), 0 moved, 7 removed; 79,645 in the database |
-| Outline | 1.5:1, 46% starting utilization | 217.728 x 146.880 um die; 45.9% at the floorplan (own check) | held (sign-off `frozen`: clock tree, ports, pins, pin order and outline unchanged) | held (same) |
-| Routing layers, routing, DRC, LVS | M1 to M7, M8 and M9 for power | M2 to M7 for signals; DRC and LVS pass in sign-off; routing **fails** on one M3 corner-spacing marker (listed) | pass in sign-off (0 opens of 80,630 nets, 0 violations) | pass in sign-off (0 opens of 80,470 nets, 0 violations) |
-| SLVT share of cells | <= 25% | 17.5% of 79,629 cells (own check) | 17.9% of 79,805 cells (own check) | 17.5% of 79,645 cells (own check) |
-| Static IR drop per rail | <= 3% | passes in sign-off: VDD 1.90% (13.3 mV), VSS 1.71% (12.0 mV) | passes in sign-off: VDD 1.90%, VSS 1.71% | passes in sign-off: VDD 1.90%, VSS 1.71% |
-| Idle power / workload power | <= 15% | 7.5% (2.458 of 32.873 mW, standard cells, typical corner, extracted) (own check) | 7.5% (2.472 of 32.994 mW) (own check) | 7.5% (2.461 of 32.876 mW) (own check) |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (clock slew, slew, routing, listed after the run; setup listed) | SIGNOFF FAIL (the base's clock slew and slew, listed after the run; setup listed) | SIGNOFF FAIL (the base's clock slew and slew, listed after the run; setup listed) |
-| Return to reassembly write | 5 cycles | 5 cycles by construction (doc/spec.rst, section 8) | same (the patch leaves the data path) | same (the poison status is taken beside the data path) |
+| Target (the specification's) | Limit | Base, run R6 |
+|---|---|---|
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -43.4 ps in `func` (`ret0_tag[5]` to `u_line_table.gen_old_update[0].count_at[2]`), 800 of 28,132 endpoints, 7.33 ns in all (sign-off, listed; R3 -54.3 ps, 862 endpoints, 9.65 ns) |
+| Hold at SS and FF, 8 ps | WNS >= 0 | passes at every corner and mode (sign-off, +3.1 ps at FF, +16.4 ps at SS) |
+| Clock charge of flop-to-flop paths, insertion, spread of branch means (section 14.1) | 57 ps, 440 ps, 15 ps | 118.88 ps, 447.83 ps, 38.24 ps (own check, extracted; listed) |
+| Port register skew | 50 ps from the mean | passes in sign-off: `clk` 40.10 ps against 50, `ctl_clk` 8.44 ps against 100 |
+| Clock slew at register clock pins, TT | 60 ps | passes in sign-off: 38.226 ps, 0 of 13,148 pins over |
+| Slew at every pin | 320 ps | passes in sign-off: 302.8 ps at SS, 0 pins over at any corner |
+| Dense stream, cycles per line | <= 2.0 | bench passes in sign-off (16 of 16 items; 1.9909) |
+| Scattered stream, reads per cycle | >= 1.0 | bench passes in sign-off |
+| Merge reach: one read per line for up to 16 hits | 16 reads for the transpose case | 16 for the transpose case; two interleaved streams of 512 indices 56 against 32, listed (own check, `model/merge_reach.py`) |
+| Standard cells | about 72,000 planned (ceiling 104,000) | 71,756 in synthesis (sign-off's count); 80,942 in the final database |
+| Outline | 1.5:1, 46% starting utilization | 217.728 x 146.880 um die; 45.9% at the floorplan (own check) |
+| Routing layers, routing, DRC, LVS | M1 to M7, M8 and M9 for power | M2 to M7 for signals; routing (0 opens of 81,765 nets, 0 violations), DRC and LVS pass in sign-off |
+| SLVT share of cells | <= 25% | 19.1% of 80,942 cells (own check) |
+| Static IR drop per rail | <= 3% | passes in sign-off: VDD 2.05% (14.3 mV), VSS 1.70% (11.9 mV) |
+| Idle power / workload power | <= 15% | 8.3% (2.720 of 32.643 mW, standard cells, typical corner, extracted) (own check) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (setup listed) |
+| Return to reassembly write | 5 cycles | 5 cycles by construction (doc/spec.rst, section 8) |
 
 What is closed: the RTL of every unit at full size, with the review findings
 of the plan, the later reviews, the picker finding and finding F1 covered by
 the bench; the reference model and the self-checking bench (13 runs in `make
 bench`, the picker and stray-return runs among them; sign-off runs 12 of
-them, with the stray-return cases at the end of the review run, and in R5's
-sign-off run covered every one of 826 lines and 352 branches and caught 30
+them, with the stray-return cases at the end of the review run, and in R6's
+sign-off run covered every one of 821 lines and 350 branches and caught 30
 of 30 and 17 of 20 mutants); the Murphi models (`make model`, which do not
 cover the deferral store); the constraints of both modes; the flow from
 synthesis to GDS, with placement repair, scan swap, nine chains reordered by
-clock leaf after the tree, the register files clocked ahead of the flops,
-`ctl_clk` balanced to `clk`, hold repaired with and without derates, and the
-routed repair by threshold flavour; the hand-off views of the base (R5) and
-of both revisions on R3 (R3-E); the project's own checks with their fault tests;
-the RTL, bench and reference-model patches of both ECOs in eco/, whose
-benches pass all 13 runs each with the line table's repair (`make benches`,
-which CI runs); hold, port skew, DRC, LVS, equivalence and static IR drop of
-the base (R5), and the same of both revisions on it with their routing
-(R5-E); and the ECO route (no violation and no open on both revisions in
-R3-E and R5-E).
+clock leaf after the tree, spread clock leaves cut, the register files
+clocked ahead of the flops, `ctl_clk` balanced to `clk`, hold repaired with
+and without derates and again on the routed database, and the routed repair
+by threshold flavour; the base's sign-off but for its listed setup (R6); the
+hand-off views of the base (R6); the project's own checks with
+their fault tests; the RTL, bench and reference-model patches of both ECOs
+in eco/, whose benches pass all 13 runs each (`make benches`, which CI
+runs); and the ECO route.
 
-What is open: on the base (R5), setup (-68.4 ps, which the tree limits),
-clock slew on one leaf, the slew of one scan enable net and one routing
-marker, each needing a new route of a few nets on the routed database; the
-clock tree, whose per-path charge and branch spread fail the project's clock
-skew check on every structure tried; ECO 1's own setup miss on R5 (-99.1 ps
-through its bank-group choice); the revisions' views on R5; the release run (`make signoff`); the merge
-reach of long interleaved streams, after two attempts (a lane-pair rule, then
-the 64-element deferral store; best figure 56 reads against 32); the Murphi
-model of the deferral store; and release 1.0. signoff/pending lists each
-sign-off miss with its figure.
+What is open: setup on the base (-43.4 ps, which the tree limits); the
+clock tree, whose per-path charge, insertion and branch spread fail the
+project's clock skew check on every structure tried; ECO 1 on R6, whose edit
+is refuted by its own proof, and its own setup path of R5-E; ECO 2's route,
+sign-off, checks and views on R6; the release
+run (`make signoff`); the merge reach of long interleaved streams, after two
+attempts (a lane-pair rule, then the 64-element deferral store; best figure
+56 reads against 32); the Murphi model of the deferral store; and release
+1.0. signoff/pending lists each sign-off miss with its figure.
 
 CI (`bash .ci/run` in a clean clone of commit `265bf2d`, empty HOME, with
-`make benches` among its targets) passed in 19 minutes on this machine, while
-ECO 1's edit ran beside it; the commits since change records, documents and
-pending rows of checks that CI does not run.
+`make benches` among its targets) passed in 19 minutes on this machine. It
+has not been run on the commits since, which change the RTL of the return
+port, the flow's tree and hold stages, ECO 1's picker proof and documents.
 
 ## Building
 
