@@ -516,6 +516,7 @@ Each revision is proved in the steps listed below.
      - run R6 ended SIGNOFF OPEN on its listed setup miss at SS (section 1)
      - not made on R6: the edit stops because ABC refutes the edited database at 4 of 62 endpoints;
        on R5 (run R5-E) its own setup path missed by 99.1 ps
-     - ECO2_STATE
+     - edited into R6 and proved; its route and sign-off on R6 are not finished. On R5 (run R5-E) it
+       ended SIGNOFF FAIL on R5's clock slew and slew
 
 ``make eco12-bench`` runs the testbench with both changes applied.

@@ -388,12 +388,12 @@ the global placer's estimate of overflowed tiles.
      - r6_return_repair_relaid.rst
    * - ECO 2 on R6, run R6-E
      - 277e237 base (run R6), patches in eco/eco2
-     - ECO2_INDEX_STAGE
-     - ECO2_INDEX_WNS
-     - ECO2_INDEX_TNS
-     - ECO2_INDEX_HOLD
+     - edit proved (ABC, 5 endpoints); route, final and sign-off not finished at this commit
+     - not measured
+     - not measured
+     - not measured
      - none
-     - ECO2_INDEX_DRC
+     - not measured
      - 28 cells added, 8 removed, 0 moved
      - r6_return_repair_relaid.rst
 

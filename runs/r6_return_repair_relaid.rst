@@ -158,4 +158,5 @@ Its first route reported a pin without access point
 (``u_line_table.cur_pairs_q[30]$_DFF_P_/D``, DRT-1231), went on, and left
 114 nets without wires. eco_route_run.py ran a route again only when the
 router stopped on such pins; it now runs it again whenever they are
-reported, with their nets released. ECO2_RECORD
+reported, with their nets released. The route, final stage and sign-off of ECO 2 on R6 are
+not finished at this record.
