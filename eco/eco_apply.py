@@ -338,6 +338,70 @@ def main():
     print(f"eco_apply: {len(fillers)} fill cells taken out")
 
     # ------------------------------------------------------------------
+    # Clones in the changed endpoints' fan-in merged back
+    # ------------------------------------------------------------------
+    # The flow's timing repair clones gates and gives each clone some of the
+    # original's loads on a net of its own. The patch knows the synthesized
+    # netlist, where the original drives them all, so a load left on a
+    # clone's net would keep the old logic: ECO 1 on run R6 was refuted at 4
+    # endpoints so. Every clone of a gate in the fan-in of a changed endpoint
+    # gives its loads back to the original and goes; its sites are filled.
+    cone = set()
+    pending = []
+    for _, name, pin, _ in comparison.endpoints:
+        inst = block.findInst(database_name(name))
+        if inst is not None and inst.findITerm(pin) is not None and inst.findITerm(pin).getNet() is not None:
+            pending.append(inst.findITerm(pin).getNet())
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            if not iterm.isOutputSignal():
+                continue
+            driver = iterm.getInst()
+            master = driver.getMaster()
+            if is_flop(master.getName()) or master.isBlock() or master.getName().startswith("ICG"):
+                continue
+            if driver.getName() in cone:
+                continue
+            cone.add(driver.getName())
+            pending += [other.getNet() for other in driver.getITerms()
+                        if other.isInputSignal() and other.getNet() is not None and other.getNet().getSigType() == "SIGNAL"]
+
+    def inputs_of(inst):
+        return tuple(sorted((iterm.getMTerm().getName(), iterm.getNet().getName()) for iterm in inst.getITerms()
+                            if iterm.isInputSignal() and iterm.getNet() is not None))
+
+    merged = 0
+    for clone in [inst for inst in block.getInsts() if inst.getName().startswith("clone")]:
+        key = (family(clone.getMaster().getName()), inputs_of(clone))
+        first = next((iterm.getNet() for iterm in clone.getITerms() if iterm.isInputSignal() and iterm.getNet()), None)
+        if first is None:
+            continue
+        original = next((iterm.getInst() for iterm in first.getITerms()
+                         if iterm.getInst().getName() != clone.getName() and not iterm.getInst().getName().startswith("clone")
+                         and (family(iterm.getInst().getMaster().getName()), inputs_of(iterm.getInst())) == key), None)
+        if original is None or (original.getName() not in cone and clone.getName() not in cone):
+            continue
+        target = next(iterm.getNet() for iterm in original.getITerms() if iterm.isOutputSignal())
+        output = next(iterm.getNet() for iterm in clone.getITerms() if iterm.isOutputSignal())
+        for load in [iterm for iterm in output.getITerms() if iterm.isInputSignal()]:
+            load.disconnect()
+            load.connect(target)
+        if output.getBTerms():
+            fail(f"clone {clone.getName()} drives a port")
+        edit.spans.append(span(clone))
+        edit.removed.append(clone.getName())
+        odb.dbInst_destroy(clone)
+        odb.dbNet_destroy(output)
+        merged += 1
+        print(f"eco_apply: clone {clone.getName()} merged into {original.getName()}")
+    print(f"eco_apply: {merged} clones in the fan-in of the changed endpoints merged into their originals")
+
+    # ------------------------------------------------------------------
     # Cells of the patch; registers added become scan twins
     # ------------------------------------------------------------------
     new_flops = {}
