@@ -514,9 +514,8 @@ Each revision is proved in the steps listed below.
      - as for ECO 1
    * - State
      - run R6 ended SIGNOFF OPEN on its listed setup miss at SS (section 1)
-     - not made on R6: the edit stops because ABC refutes the edited database at 4 of 62 endpoints;
-       on R5 (run R5-E) its own setup path missed by 99.1 ps
-     - edited into R6 and proved; its route and sign-off on R6 are not finished. On R5 (run R5-E) it
-       ended SIGNOFF FAIL on R5's clock slew and slew
+     - run R6-E ended SIGNOFF OPEN on its own setup miss at SS (-108.7 ps into ``last_read_group``,
+       884 endpoints, 11.02 ns)
+     - run R6-E ended SIGNOFF OPEN on the base's setup miss (-43.4 ps, 806 endpoints, 7.36 ns)
 
 ``make eco12-bench`` runs the testbench with both changes applied.

@@ -378,22 +378,22 @@ the global placer's estimate of overflowed tiles.
      - r6_return_repair_relaid.rst
    * - ECO 1 on R6, run R6-E
      - 277e237 base (run R6), patches in eco/eco1
-     - edit stopped: ABC refutes the edited database at 4 of 62 endpoints
-     - not routed
-     - not routed
-     - not routed
+     - edit proved after the clone merge; route clean (16.5 min); whole sign-off: SIGNOFF OPEN (own setup listed)
+     - -108.7 (sign-off, 884 endpoints)
+     - -11.02
+     - passes in sign-off (+3.1 at FF)
      - none
-     - not routed
-     - not made
+     - routing, DRC and LVS pass in sign-off
+     - 246 cells added, 98 removed, 0 moved
      - r6_return_repair_relaid.rst
    * - ECO 2 on R6, run R6-E
      - 277e237 base (run R6), patches in eco/eco2
-     - edit proved (ABC, 5 endpoints); route, final and sign-off not finished at this commit
-     - not measured
-     - not measured
-     - not measured
+     - route clean on its second attempt (11.5 min); whole sign-off: SIGNOFF OPEN (setup listed)
+     - -43.4 (sign-off, 806 endpoints)
+     - -7.36
+     - passes in sign-off (+3.1 at FF)
      - none
-     - not measured
+     - routing, DRC and LVS pass in sign-off
      - 28 cells added, 8 removed, 0 moved
      - r6_return_repair_relaid.rst
 

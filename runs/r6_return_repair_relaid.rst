@@ -131,23 +131,35 @@ R6-E
 Both revisions were edited into R6's final database with the scripts of
 R5-E (``make eco1-apply``, ``make eco2-apply``).
 
-ECO 1's edit stops at its own proof::
+ECO 1's first edit stopped at its own proof::
 
     eco_apply: legalized, after flavour changes: worst setup slack through the new cells -61.3 ps (slow corner, derated, placement estimates)
     eco_apply: ABC refutes the edited database at 4 of 62 endpoints, such as e11 e21 e45 ...
 
 although the netlist patch is proved at all 62 endpoints (``make
 eco1-compare``). A debug copy of the edit that names them gives
-``cmd_addr[1]``, ``cmd_addr[3]`` and ``issue_entry[19]`` among the four; the
-scan enables of those flops come from ``scan_en`` through plain buffers, as
-those of the endpoints that pass, and the edit without its step that moves
-new loads to the nearest buffer of their base signal is refuted at the same
-four. The cause is not found, and ECO 1 is not made on R6. A form of the
-patch without ``last_read_group`` (the choice set as one product per entry,
-both comparisons against the last read's bank) was tried first, for ECO 1's
-own R5-E path: it read -128.0 ps through its new cells after flavour changes
-and was refuted at 1 of 60 endpoints, and it was backed out (commit
-``ac20fb5``); its picker proof and benches had passed.
+``cmd_addr[1]``, ``cmd_addr[3]`` and ``issue_entry[19]`` among the four, and
+the edit without its step that moves new loads to the nearest buffer of
+their base signal is refuted at the same four. Their fan-in in the edited
+database holds two gates that the flow's timing repair had cloned,
+``clone20555`` and ``clone20517``, and the edit had removed the original of
+``clone20555``, while the clone went on driving four loads with the old
+logic: the patch is made from the synthesized netlist, where the original
+drives every load. eco_apply.py now merges each clone of a gate in the fan-in
+of a changed endpoint back into its original before the edit, and ECO 1 is
+proved::
+
+    eco_apply: 2 clones in the fan-in of the changed endpoints merged into their originals
+    eco_apply: legalized, after flavour changes: worst setup slack through the new cells -51.2 ps (slow corner, derated, placement estimates)
+    eco_apply: ABC proves the edited database at all 62 endpoints of the patch
+    eco_apply: 246 cells added, 0 moved, 98 removed, 411 nets touched
+
+A form of the patch without ``last_read_group`` (the choice set as one
+product per entry, both comparisons against the last read's bank) was tried
+first, for ECO 1's own R5-E path: it read -128.0 ps through its new cells
+after flavour changes and was refuted at 1 of 60 endpoints before the clone
+merge existed, and it was backed out (commit ``ac20fb5``); its picker proof
+and benches had passed.
 
 ECO 2's edit is proved::
 
@@ -158,5 +170,38 @@ Its first route reported a pin without access point
 (``u_line_table.cur_pairs_q[30]$_DFF_P_/D``, DRT-1231), went on, and left
 114 nets without wires. eco_route_run.py ran a route again only when the
 router stopped on such pins; it now runs it again whenever they are
-reported, with their nets released. The route, final stage and sign-off of ECO 2 on R6 are
-not finished at this record.
+reported, with their nets released. The second attempt routed clean (44 held nets
+released, 11.5 min). ECO 1's route ended with no violation in 16.5 minutes
+(309 held nets released).
+
+Each revision's whole sign-off (``make ECO-signoff ECO_THREADS=7``, the two
+side by side) ended::
+
+    SIGNOFF OPEN gather_engine_eco1 (not signed off): 28 passed; open: slack
+          fail setup/func/SS: -0.10874 ns, entry_line[196]$_DFF_P_/QN to
+          u_read_picker.last_read_group[1]$_SDFFE_PN0P_/D; 884 of 28138 endpoints miss, by 11.02 ns in all
+    SIGNOFF OPEN gather_engine_eco2 (not signed off): 28 passed; open: slack
+          fail setup/func/SS: -0.043355 ns, ret0_tag[5]$_DFF_P_/QN to
+          u_line_table.gen_old_update[0].count_at[2]$_DFFE_PP_/D; 806 of 28138 endpoints miss, by 7.356 ns in all
+
+Against the figures before the return repair:
+
+========  ==============================  ==============================
+Revision  R3-E                            R6-E
+========  ==============================  ==============================
+ECO 1     -54.3 ps, 903, 11.41 ns         -108.7 ps, 884, 11.02 ns
+ECO 2     -54.3 ps, 865, 9.66 ns          -43.4 ps, 806, 7.36 ns
+========  ==============================  ==============================
+
+ECO 2 meets all three. ECO 1's count and sum do, and its worst path, its
+own into ``last_read_group``, does not: the register is loaded from the
+whole choice in the loading cycle and clocked on a leaf of the free branch,
+and it stays open. In both, hold (+3.1 ps at FF), clock slew (38.226 ps),
+slew, port skew (``clk`` 40.71 and 40.09 ps), routing, DRC, LVS,
+equivalence, frozen and IR drop pass. Own checks: scan shift, the X check,
+SLVT share (ECO 1 19.3% of 81,090 cells, ECO 2 19.1% of 80,962) and idle
+power (8.3% each) pass; clock skew fails as on the base (ECO 1 118.50,
+449.82 and 37.19 ps; ECO 2 118.94, 447.61 and 38.34 ps). The views of both
+revisions were built (``make eco1-views``, ``make eco2-views``).
+
+Not done: the release run (``make signoff``) and CI on these commits.

@@ -16,33 +16,33 @@ gather_engine,timed_endpoints,57592
 gather_engine,wire_length_um,774231
 gather_engine_eco1,bench_dense_cycles_per_line,1.9909
 gather_engine_eco1,bench_scatter_reads_per_cycle,1
-gather_engine_eco1,cell_area_um2,12213.4
+gather_engine_eco1,cell_area_um2,12358.9
 gather_engine_eco1,core_area_um2,30423.4
 gather_engine_eco1,die_area_um2,31979.9
-gather_engine_eco1,eco_cells,249
+gather_engine_eco1,eco_cells,246
 gather_engine_eco1,excepted_endpoints,4
 gather_engine_eco1,exceptions,6
-gather_engine_eco1,hold_slack_ns,0.002466
+gather_engine_eco1,hold_slack_ns,0.003061
 gather_engine_eco1,max_delays_ns,1
 gather_engine_eco1,period_ns,1
-gather_engine_eco1,power_mw,113.596
-gather_engine_eco1,setup_slack_ns,-0.099081
-gather_engine_eco1,synth_cells,71986
-gather_engine_eco1,timed_endpoints,57632
-gather_engine_eco1,wire_length_um,818154
+gather_engine_eco1,power_mw,113.347
+gather_engine_eco1,setup_slack_ns,-0.108745
+gather_engine_eco1,synth_cells,71991
+gather_engine_eco1,timed_endpoints,57604
+gather_engine_eco1,wire_length_um,778296
 gather_engine_eco2,bench_dense_cycles_per_line,1.9909
 gather_engine_eco2,bench_scatter_reads_per_cycle,1
-gather_engine_eco2,cell_area_um2,12192.6
+gather_engine_eco2,cell_area_um2,12340.9
 gather_engine_eco2,core_area_um2,30423.4
 gather_engine_eco2,die_area_um2,31979.9
-gather_engine_eco2,eco_cells,23
+gather_engine_eco2,eco_cells,28
 gather_engine_eco2,excepted_endpoints,4
 gather_engine_eco2,exceptions,6
-gather_engine_eco2,hold_slack_ns,0.002618
+gather_engine_eco2,hold_slack_ns,0.003062
 gather_engine_eco2,max_delays_ns,1
 gather_engine_eco2,period_ns,1
-gather_engine_eco2,power_mw,113.481
-gather_engine_eco2,setup_slack_ns,-0.068728
-gather_engine_eco2,synth_cells,72403
-gather_engine_eco2,timed_endpoints,57632
-gather_engine_eco2,wire_length_um,815448
+gather_engine_eco2,power_mw,113.231
+gather_engine_eco2,setup_slack_ns,-0.043355
+gather_engine_eco2,synth_cells,72110
+gather_engine_eco2,timed_endpoints,57604
+gather_engine_eco2,wire_length_um,774699

@@ -69,22 +69,24 @@ none meets section 14.1's clock share; setup follows from the tree, since the
 worst paths run between root-gate branches that share no tree below the root
 (runs/p12_base_route.rst).
 
-**The ECO revisions.** ECO 1 (bank-group rule) is not made on R6. Its edit
-(`make eco1-apply`) stops, because ABC refutes the edited database at 4 of
-its 62 endpoints although the netlist patch is proved at all of them; the
-same patch was proved in R5's database (run R5-E), where it missed setup by
-99.1 ps on its own path into `u_read_picker.last_read_group`. A form of the
-patch without that register, tried on R6, read -128.0 ps through its new
-cells and was refuted at 1 of 60 endpoints, and was backed out. In a debug
-copy of the edit the refuted endpoints include `cmd_addr[1]`, `cmd_addr[3]`
-and `issue_entry[19]`; the cause is not found.
+**The ECO revisions (run R6-E).** Both are made on R6's final database and
+signed off there. ECO 1 (bank-group rule) adds 246 cells and removes 98,
+proved by ABC at all 62 endpoints of its patch once the edit merges the
+flow's clones of gates in the changed fan-in back into their originals (a
+clone left on old logic had made the first edit fail its proof); its route
+ends clean in 16.5 minutes. Its whole `signoff run` ends **SIGNOFF OPEN**:
+28 items pass (hold, clock slew, slew, port skew 40.71 ps, routing, DRC, LVS,
+equivalence, frozen and IR drop among them), and setup misses on its own
+path by 108.7 ps (`entry_line[196]` through the bank-group choice to
+`u_read_picker.last_read_group[1]`), 884 endpoints and 11.02 ns in all: the
+count and sum are within R3-E's, the worst path is not, and it is listed as
+not yet mended. ECO 2 (sticky poison status) adds 28 cells and removes 8,
+proved by ABC, and its route ends clean on a second attempt (11.5 minutes).
+Its sign-off ends **SIGNOFF OPEN** on the base's setup path (-43.4 ps, 806
+endpoints, 7.36 ns, within R3-E's -54.3 ps, 865 and 9.66 ns), with 28 items
+passing. The views of both revisions are built.
 
-ECO 2 (sticky poison status) is edited into R6's database (28 cells added, 8
-removed, proved by ABC at all 5 endpoints of its patch); its route, sign-off,
-own checks and views on R6 (run R6-E) are not finished at this commit. Its
-last sign-off is R5-E's on R5.
-
-**Release 1.0 is not declared.** ECO 1 is not made on the base, and `make
+**Release 1.0 is not declared.** ECO 1's own setup path is open, and `make
 signoff` as a whole, the release run, has not been run.
 
 The table gives R6's figures from its whole `signoff run` and the project's
@@ -124,16 +126,14 @@ clock leaf after the tree, spread clock leaves cut, the register files
 clocked ahead of the flops, `ctl_clk` balanced to `clk`, hold repaired with
 and without derates and again on the routed database, and the routed repair
 by threshold flavour; the base's sign-off but for its listed setup (R6); the
-hand-off views of the base (R6); the project's own checks with
+hand-off views of the base and both revisions (R6, R6-E); the sign-off of ECO 2 but for the base's listed setup; the project's own checks with
 their fault tests; the RTL, bench and reference-model patches of both ECOs
 in eco/, whose benches pass all 13 runs each (`make benches`, which CI
 runs); and the ECO route.
 
 What is open: setup on the base (-43.4 ps, which the tree limits); the
 clock tree, whose per-path charge, insertion and branch spread fail the
-project's clock skew check on every structure tried; ECO 1 on R6, whose edit
-is refuted by its own proof, and its own setup path of R5-E; ECO 2's route,
-sign-off, checks and views on R6; the release
+project's clock skew check on every structure tried; ECO 1's own setup path (-108.7 ps on R6); the release
 run (`make signoff`); the merge reach of long interleaved streams, after two
 attempts (a lane-pair rule, then the 64-element deferral store; best figure
 56 reads against 32); the Murphi model of the deferral store; and release
