@@ -393,12 +393,13 @@ def main():
             load.connect(target)
         if output.getBTerms():
             fail(f"clone {clone.getName()} drives a port")
+        name = clone.getName()
         edit.spans.append(span(clone))
-        edit.removed.append(clone.getName())
+        edit.removed.append(name)
         odb.dbInst_destroy(clone)
         odb.dbNet_destroy(output)
         merged += 1
-        print(f"eco_apply: clone {clone.getName()} merged into {original.getName()}")
+        print(f"eco_apply: clone {name} merged into {original.getName()}")
     print(f"eco_apply: {merged} clones in the fan-in of the changed endpoints merged into their originals")
 
     # ------------------------------------------------------------------
