@@ -60,6 +60,9 @@ ECO_TIMING_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(ECO_NLDM)/asap7sc7
                       $(ECO_NLDM)/fakeregfile_128x64.lib $(ECO_NLDM)/fakeregfile_64x64.lib
 ECO_WIRE_RC        := $(FLOW_HOME)/platforms/asap7/setRC.tcl
 ECO_REPAIR_MARGIN  ?= 20
+# The base's own extraction of its final database (the flow's final stage),
+# kept for the nets whose pins the edit leaves
+ECO_BASE_SPEF      ?= $(BASE_RESULTS)/6_final.spef
 
 # ORFS in a revision's own work folder and flow variant
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -144,7 +147,7 @@ $(1)-apply: $(1)-synth eco-base-named
 	@mkdir -p $$($(1)_RESULTS)
 	@$$(STAMP) $$($(1)_STAMPS)/apply --settings "$$(BASE_RESULTS) $$(ECO_BASE_DB) $$(ECO_CHAINS) $$(ECO_LIMIT) $$(ECO_PADDING) \
 	  $$(ECO_REPAIR_MARGIN) $$(FLOW_DONT_USE)" \
-	  --inputs $$(ECO_BASE_DB) $$(BASE_RESULTS)/1_2_yosys.v $$(ECO_CHAINS) $$(ECO_BASE_SDC) constraints/environment.sdc \
+	  --inputs $$(ECO_BASE_DB) $$(ECO_BASE_SPEF) $$(BASE_RESULTS)/1_2_yosys.v $$(ECO_CHAINS) $$(ECO_BASE_SDC) constraints/environment.sdc \
 	  $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_NAMED) $$(ECO_BASE_NAMED) \
 	  eco/eco_apply.py eco/eco_netlist.py -- \
 	  bash -c 'set -o pipefail; $$(ECO_OPENROAD) eco/eco_apply.py --database $$(ECO_BASE_DB) \
@@ -154,6 +157,7 @@ $(1)-apply: $(1)-synth eco-base-named
 	  --chains $$(ECO_CHAINS) --name $(1) --limit $$(ECO_LIMIT) --padding $$(ECO_PADDING) \
 	  --timing-liberty $$(ECO_TIMING_LIBERTY) --sdc $$(ECO_BASE_SDC) constraints/environment.sdc \
 	  --wire-rc $$(ECO_WIRE_RC) --dont-use "$$(FLOW_DONT_USE)" --repair-margin $$(ECO_REPAIR_MARGIN) \
+	  --base-spef $$(ECO_BASE_SPEF) \
 	  --out $$($(1)_DIR)/placed.odb --out-chains $$($(1)_RESULTS)/scan_chains_tree.tsv \
 	  --touched $$($(1)_DIR)/touched.txt --report $$($(1)_DIR)/cells.json 2>&1 | tee $$($(1)_DIR)/apply.log'
 

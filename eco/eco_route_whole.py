@@ -75,7 +75,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--database", required=True)
     parser.add_argument("--touched", required=True)
-    parser.add_argument("--cells", required=True, help="the edit's report, whose 'added' list names the new cells")
+    parser.add_argument("--cells", required=True,
+                        help="the edit's report, whose 'added' and 'base_sized' lists name the new and sized cells")
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--iterations", type=int, default=30)
     parser.add_argument("--reroute", choices=["touched", "all"], default="all")
@@ -99,7 +100,9 @@ def main():
     # ------------------------------------------------------------------
     # Held nets across the new cells
     # ------------------------------------------------------------------
-    added = [entry.split()[0] for entry in json.loads(Path(args.cells).read_text())["added"]]
+    # Base cells that the edit sized have new outlines and pins too.
+    report = json.loads(Path(args.cells).read_text())
+    added = [entry.split()[0] for entry in report["added"] + report.get("base_sized", [])]
     outlines = []
     for name in added:
         inst = block.findInst(name)

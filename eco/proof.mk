@@ -3,8 +3,8 @@
 # ============================================================================
 # make eco1-picker-proof proves that eco/eco1/rtl.patch gives the picker the
 # same commands as eco/eco1/reference.patch, the rule stated directly.
-# make eco1-picker-proof-fault runs the same proof with last_read_group
-# loaded on every load instead, which must fail.
+# make eco1-picker-proof-fault runs the same proof with last_read_bank
+# loaded from the choice on every load instead, which must fail.
 PROOF_DIR := $(abspath $(BUILD)/eco1/proof)
 
 .PHONY: eco1-picker-proof eco1-picker-proof-fault
@@ -27,7 +27,7 @@ eco1-picker-proof:
 
 eco1-picker-proof-fault:
 	@if ( $(call picker_proof,$(PROOF_DIR)-fault,--mutate) ); then \
-	  echo "eco1-picker-proof-fault: the proof passed a picker whose group register loads on every load"; exit 1; fi
+	  echo "eco1-picker-proof-fault: the proof passed a picker whose bank register loads the choice on every load"; exit 1; fi
 	@grep -q "DONE (FAIL" $(PROOF_DIR)-fault/sby.log || { tail -3 $(PROOF_DIR)-fault/sby.log; \
 	  echo "eco1-picker-proof-fault: the proof did not end with a counterexample"; exit 1; }
 	@echo "eco1-picker-proof-fault: the proof refused the mutated picker"

@@ -28,9 +28,10 @@ gds   = "build/eco1/flow/results/asap7/gather_engine/eco1/6_final.gds"
 [frozen]
 start  = "$base/6_final.odb"
 keep   = ["clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["u_read_picker.last_bank_valid$_SDFFE_PN0P_", "u_read_picker.last_read_group[0]$_SDFFE_PN0P_",
-          "u_read_picker.last_read_group[1]$_SDFFE_PN0P_"]
-reason = "the revision adds the picker's last_bank_valid and the two bits of last_read_group as sinks of an existing leaf of the free clk branch, and no clock cell is added, moved or resized"
+except = ["u_read_picker.last_bank_valid$_SDFFE_PN0P_",
+          "u_read_picker.last_read_bank[0]$_DFF_P_", "u_read_picker.last_read_bank[1]$_DFF_P_",
+          "u_read_picker.last_read_bank[2]$_DFF_P_", "u_read_picker.last_read_bank[3]$_DFF_P_"]
+reason = "the revision adds the picker's last_bank_valid as a sink of an existing leaf of the free clk branch and the four bits of last_read_bank as sinks of an existing leaf behind the command register's clock gate, whose enable they share; no clock cell is added, moved or resized"
 
 # ----------------------------------------------------------------------------
 # Size of the change
