@@ -441,7 +441,8 @@ interface description, sections 5.1, 7.2, 9 and 10.
      - same pins and protocol. Commands are spread over bank groups before banks, so the channel
        controller sees another order.
      - none
-     - ``last_bank_valid`` and ``last_read_group[1:0]`` (``clk``, core reset)
+     - ``last_bank_valid`` (``clk``, core reset) and ``last_read_bank[3:0]`` (``clk`` through the command
+       register's clock gate, no reset)
    * - ECO 2
      - same pins and protocol. ``csr_irq`` also rises for POISON when it is enabled.
      - IRQ_STATUS bit 1 is POISON (R/W1C), set by every return with ``ret_poison`` = 1. IRQ_ENABLE bit 1

@@ -1114,28 +1114,30 @@ and scan chains.
 Each revision's RTL change is a patch to a copy of the frozen sources, kept in ``eco/`` with the
 revision's other patches. The two patches change different files and apply alone or together, in
 either order. Their rules are given in sections 5 and 10 and in the interface description, and the
-flops that they add are listed below. None of them has an enable of eight or more flops, so synthesis
-adds no clock gate for them, and none has an asynchronous reset.
+flops that they add are listed below. Synthesis adds no clock gate for them: ``last_read_bank`` shares
+the command register's enable and so its existing gate, and no other has an enable of eight or more
+flops. None has an asynchronous reset.
 
 ========  ===========================  ==========================  ===========  ==========
 Revision  Unit                         Flop                        Clock        Reset
 ========  ===========================  ==========================  ===========  ==========
 ECO 1     ``read_picker``              ``last_bank_valid``         ``clk``      core
-ECO 1     ``read_picker``              ``last_read_group[1:0]``    ``clk``      core
+ECO 1     ``read_picker``              ``last_read_bank[3:0]``     ``clk``      none
 ECO 2     ``return_path``              ``poison_delayed``          ``clk``      none
 ECO 2     ``ctl_regs``                 ``irq_poison``              ``ctl_clk``  control
 ECO 2     ``ctl_regs``                 ``irq_poison_enable``       ``ctl_clk``  control
 ========  ===========================  ==========================  ===========  ==========
 
 The requirements estimate two flops for each revision. ECO 1 needs one for its function, because
-``last_bank`` already holds the last bank, and adds two for timing; ECO 2 needs three, because a
+``last_bank`` already holds the last bank, and adds four for timing; ECO 2 needs three, because a
 poisoned return must be held for a second ``clk`` cycle to reach the ``ctl_clk`` status bit (section
 10.1). ECO 1 lengthens the picker's path into the command register, whose slack in the base database
 is within a few picoseconds of zero at SS. Its first form compared each entry's bank group with the
 last read's bank, selected by the command register's valid bit, and its new select level came after
-that comparison: on run R1 it missed setup by 329.5 ps. So ``last_read_group`` holds the last read's
-bank group in a register of its own, loaded with each read that enters the command register, and the
-bank comparison's result, which arrives last, selects between two sets that are ready before it. The
-two forms give the same commands; a k-induction proof of the picker's outputs (``make
-eco1-picker-proof``) shows it, with ``last_read_group`` equal to the low bits of the last read's bank
-in every reachable state.
+that comparison: on run R1 it missed setup by 329.5 ps. So ``last_read_bank`` holds the last read's
+bank in a register of its own, loaded with the command register: with the bank of a read that enters
+it, and otherwise with the bank that the valid bit selects. Both comparisons take their bank from it,
+and the bank comparison's result, which arrives last, selects between two sets that are ready before
+it. The register has no reset, since the choice does not read it before the first read. The two forms
+give the same commands; a k-induction proof of the picker's outputs (``make eco1-picker-proof``) shows
+it, with ``last_read_bank`` equal to the selected bank whenever a last read is known.

@@ -79,6 +79,8 @@ Target                Step
 ``ecoN-apply``        the patch placed into a copy of the base's final database (``eco_apply.py``)
 ``ecoN-route``        global route of the touched nets and detailed route of the whole database
                       (``eco_route_whole.py``, run by ``eco_route_run.py``)
+``ecoN-hold``         hold buffers where the routed revision holds less than 2 ps at FF or SS
+                      (``eco_hold.tcl`` chooses, ``eco_hold_place.py`` places, the route above routes)
 ``ecoN``              ORFS's final report, netlist, parasitics and GDS of the edited database
 ``ecoN-signoff``      the whole sign-off of ``signoff/gather_engine_ecoN.toml`` in ``build/signoff/ecoN``
 ``ecoN-checks``       scan shift, X check, SLVT share, clock skew and idle power of the revision
@@ -93,7 +95,8 @@ a check refutes is barred and the patch is built again. The edited database is p
 way against the revised netlist, with ``scan_en`` and ``test_mode`` at 0.
 
 New cells are placed at the mean position of the pins that they connect to, and legalized with
-every cell of the base locked and one site of padding, so no base cell moves. The fill cells are
+every cell of the base locked but those that the repair sized (below), and one site of padding. The
+fill cells are
 taken out first and put back wherever no new cell stands, and the gaps beside new cells get new
 fill. An added flop joins the clock leaf of the nearest register of its own unit that has the same
 clock gates, and enters that register's scan chain just ahead of it, so the chain table of the
@@ -101,23 +104,30 @@ revision (``scan_chains_tree.tsv`` in its results) is written again. No clock ce
 or resized.
 
 Before legalization the new logic's timing is repaired on sign-off's view at the slow corner
-(derates and reconvergence removal, the base's constraints, placement estimates of every net), where
-a new cell lies on a path short of ``ECO_REPAIR_MARGIN`` (20 ps). A new net of more than eight loads
-gets one buffer for each group of eight loads, by place; then, with every base cell and every
-untouched net held by ``dont_touch``, ``repair_timing`` sizes the new cells and changes their
-threshold flavours; then, on each path through the new logic still short of the margin, the cell
-with the longest delay that is not yet SLVT, new or base, takes its SLVT flavour, round after round,
-before legalization and again after it. A change of flavour keeps a cell's layout and pins, so no
-base cell moves and no base wire changes; the base cells that change flavour are listed in the
-revision's ``cells.json``. The resizer's own buffering on setup paths is left out, since on ECO 1 it
+(derates and reconvergence removal, the base's constraints), where a new cell lies on a path short
+of ``ECO_REPAIR_MARGIN`` (20 ps). Every net whose pins the edit leaves keeps the base's extracted
+parasitics (``6_final.spef``), and only the others are estimated from placement: on run R6-E,
+estimates of every net read ``cmd_addr[5]`` at -55.5 ps where extraction of the same database gave
+-98.1 ps. A new net of more than eight loads gets one buffer for each group of eight loads, by
+place; then, with every base cell and every untouched net held by ``dont_touch``, ``repair_timing``
+sizes the new cells and changes their threshold flavours. The combinational base cells on the worst
+paths through the new logic that still miss the margin (no register, clock gate, clock cell or hold
+buffer) are freed next, and ``repair_timing`` sizes them up or changes their flavour: the base sized
+them for its own slack, and on ECO 1 a BUFx2 of the base that drives 26 loads of ``cmd_valid`` lies
+on the new paths. A sized base cell has new pins, so its nets are routed again, and it is legalized
+with the new cells; those that move count as moved cells. Then, on each path through the new logic
+still short of the margin, the cell with the longest delay that is not yet SLVT, new or base, takes
+its SLVT flavour, round after round, before legalization and again after it. A change of flavour
+keeps a cell's layout and pins, so no wire changes. The base cells that change flavour and those
+sized are listed in the revision's ``cells.json``. The resizer's own buffering on setup paths is left out, since on ECO 1 it
 strung 14 buffers in a row on one net, and ``repair_design`` cannot buffer a net whose loads are
 ``dont_touch``. The buffers count among the added cells, and the edited database is proved against
 the revised netlist after all of it. The sites of removed cells are filled as the gaps beside new
 cells are, since a gap in a row breaks its n-well (ECO 1's first LVS on R1 found 3 n-wells without a
 tap).
 
-The touched nets, and every untouched net whose wire crosses a new cell on M1, V1 or M2 (it would
-short a new pin or block its access), lose their wires and get new guides from a complete global
+The touched nets, and every untouched net whose wire crosses a new or sized cell on M1, V1 or M2 (it
+would short a new pin or block its access), lose their wires and get new guides from a complete global
 route, after which every other net's guides are put back as the base left them. (An incremental
 global route gave none of ECO 2's 55 touched nets a guide on run R3, so the router never drew them,
 and sign-off found each of them open: runs/r3e_eco_revisions.rst.) The fill cells are taken out, since the flow
@@ -138,6 +148,18 @@ A route that stops on a pin for which the router finds no access point (DRT-1231
 the placed database with that pin's net released too (``eco_route_run.py``, up to four attempts).
 The route is accepted only with no violation in the router's report, a guide on every net to be
 routed and a wire on every net of two pins or more.
+
+The edit's timing repair sees the slow corner only, and a new register can start or end a hold path
+that the base never had: ECO 1's ``last_read_bank``, behind the command register's clock gate, takes
+``last_bank`` from the free branch through two gates, and held by -7.5 ps at FF after its first route
+(run R6-E2). So the routed revision is extracted and timed at both corners, and each endpoint short
+of ``ECO_HOLD_MARGIN`` (2 ps) gets a hold buffer ahead of the input pin on its worst hold path that
+lies nearest the endpoint and has at least ``ECO_HOLD_SETUP_ROOM`` (100 ps) of setup slack, grown
+through the kit's hold buffers until the endpoint holds 6 ps while that pin keeps 2 ps of setup
+slack. The buffers are placed with every other cell locked and routed as the edit is. It is the
+base's hold stage (``flow/route_hold.tcl``), except for the choice of pin: the base's buffers stand
+at their endpoints, but ECO 1's register takes its new bank, on a path with little setup slack,
+through the same last gate as ``last_bank``.
 ``ECO_ROUTE_MODE = all`` draws every wire again inside the guides instead, as the flow's own detailed
 route does, at about the cost of the base's detailed route.
 

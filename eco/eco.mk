@@ -20,6 +20,9 @@ ECO_BASE_SDC ?= $(BASE_RESULTS)/6_final.sdc
 ECO_NAMES    := eco1 eco2 $(ECO_EXTRA)
 ECO_THREADS  ?= 4
 ECO_LIMIT    := 400
+# A hold buffer of a revision goes ahead of a pin with this much setup slack
+# (ps), on the endpoint's worst hold path (eco_hold.tcl).
+ECO_HOLD_SETUP_ROOM := 100
 
 # The revision's route (eco/eco_route_whole.py, run by eco/eco_route_run.py):
 # the touched nets and the held nets across new cells get a new global route,
@@ -165,16 +168,45 @@ $(1)-route: $(1)-apply
 	@$$(STAMP) $$($(1)_STAMPS)/route --settings "$$(ECO_ROUTE_MODE) $$(ECO_ROUTE_THREADS) $$(ECO_ROUTE_ITERATIONS)" \
 	  --inputs $$($(1)_DIR)/placed.odb $$($(1)_DIR)/touched.txt $$($(1)_DIR)/cells.json \
 	  eco/eco_route_whole.py eco/eco_route_run.py -- \
-	  bash -c 'rm -f $$($(1)_RESULTS)/5_route.odb; flock $$(BUILD)/eco-route.lock \
+	  bash -c 'rm -f $$($(1)_RESULTS)/5_route_drt.odb; flock $$(BUILD)/eco-route.lock \
 	  python3 eco/eco_route_run.py --openroad "openroad -python -no_splash -exit -threads $$(ECO_ROUTE_THREADS)" \
 	  --log $$($(1)_DIR)/route.log --access-pins $$($(1)_DIR)/access_pins.txt -- \
 	  --database $$($(1)_DIR)/placed.odb --touched $$($(1)_DIR)/touched.txt \
 	  --cells $$($(1)_DIR)/cells.json --threads $$(ECO_ROUTE_THREADS) --iterations $$(ECO_ROUTE_ITERATIONS) \
 	  --reroute $$(ECO_ROUTE_MODE) --released $$($(1)_DIR)/released.txt --drc $$($(1)_DIR)/route_drc.rpt \
-	  --out $$($(1)_RESULTS)/5_route.odb'
+	  --out $$($(1)_RESULTS)/5_route_drt.odb'
+
+# Hold buffers on the routed revision (eco_hold.tcl chooses them on the
+# extracted database, eco_hold_place.py puts them into a copy of it, and the
+# route above routes their nets). Without an endpoint short of the margin
+# the database passes as it is.
+$(1)-hold: $(1)-route
+	@$$(STAMP) $$($(1)_STAMPS)/hold --settings "$$(ECO_HOLD_MARGIN) $$(ROUTE_HOLD_EXTRA) $$(ECO_HOLD_SETUP_ROOM) \
+	  $$(ECO_PADDING) $$(ECO_ROUTE_THREADS) $$(ECO_ROUTE_ITERATIONS) $$(FLOW_DONT_USE)" \
+	  --inputs $$($(1)_RESULTS)/5_route_drt.odb $$(ECO_BASE_SDC) flow/config.mk flow/nominal_timing.tcl \
+	  eco/eco_hold.tcl eco/eco_hold_place.py eco/eco_route_whole.py eco/eco_route_run.py -- \
+	  bash -c 'set -e; rm -rf $$($(1)_DIR)/hold $$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/5_5_eco_hold.txt; \
+	  mkdir -p $$($(1)_DIR)/hold; cp $$(ECO_BASE_SDC) $$($(1)_RESULTS)/5_route.sdc; \
+	  $$(ECO_ORFS) WORK_HOME=$$($(1)_WORK) FLOW_VARIANT=$(1) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) \
+	    ROUTE_HOLD_EXTRA=$$(ROUTE_HOLD_EXTRA) ECO_HOLD_SETUP_ROOM=$$(ECO_HOLD_SETUP_ROOM) run \
+	    RUN_SCRIPT=$$(CURDIR)/eco/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold; \
+	  test -f $$($(1)_RESULTS)/5_5_eco_hold.txt || { echo "$(1)-hold: no list of buffers"; exit 1; }; \
+	  if [ ! -s $$($(1)_RESULTS)/5_5_eco_hold.txt ]; then \
+	    cp $$($(1)_RESULTS)/5_route_drt.odb $$($(1)_RESULTS)/5_route.odb; exit 0; fi; \
+	  openroad -python -no_splash -exit eco/eco_hold_place.py --database $$($(1)_RESULTS)/5_route_drt.odb \
+	    --list $$($(1)_RESULTS)/5_5_eco_hold.txt --prefix $(1)_hold --padding $$(ECO_PADDING) \
+	    --out $$($(1)_DIR)/hold/placed.odb --touched $$($(1)_DIR)/hold/touched.txt \
+	    --cells $$($(1)_DIR)/hold/cells.json; \
+	  flock $$(BUILD)/eco-route.lock python3 eco/eco_route_run.py \
+	    --openroad "openroad -python -no_splash -exit -threads $$(ECO_ROUTE_THREADS)" \
+	    --log $$($(1)_DIR)/hold/route.log --access-pins $$($(1)_DIR)/hold/access_pins.txt -- \
+	    --database $$($(1)_DIR)/hold/placed.odb --touched $$($(1)_DIR)/hold/touched.txt \
+	    --cells $$($(1)_DIR)/hold/cells.json --threads $$(ECO_ROUTE_THREADS) --iterations $$(ECO_ROUTE_ITERATIONS) \
+	    --reroute $$(ECO_ROUTE_MODE) --released $$($(1)_DIR)/hold/released.txt --drc $$($(1)_DIR)/hold/route_drc.rpt \
+	    --out $$($(1)_RESULTS)/5_route.odb'
 
 # ORFS's final stages: report, netlist, parasitics and GDS
-$(1): $(1)-route
+$(1): $(1)-hold
 	@$$(STAMP) $$($(1)_STAMPS)/final --inputs $$($(1)_RESULTS)/5_route.odb $$(ECO_BASE_SDC) \
 	  flow/config.mk flow/final_prepare.tcl flow/final_timing.tcl -- \
 	  bash -c 'set -e; cp $$(ECO_BASE_SDC) $$($(1)_RESULTS)/5_route.sdc; \
