@@ -455,32 +455,35 @@ cells and leaves the clock tree as built. Its new flops join existing clock leav
 its chains are the base's with those flops added, as its own chain table records.
 
 ``make eco1`` and ``make eco2`` apply the two changes to the base's final database. The counts below are
-those of the edits on run R3 (run R3-E). The cells that each edit changed are listed below.
+those of the edits on run R6 (run R6-E2). The cells that each edit changed are listed below.
 
 ========  ===========  =============  ===========  ===============  ===================================
-Revision  Cells added  Cells removed  Cells moved  Registers added  Base cells whose flavour changed
+Revision  Cells added  Cells removed  Cells moved  Registers added  Base cells resized
 ========  ===========  =============  ===========  ===============  ===================================
-ECO 1     242          95             0            3                173, to SLVT, on paths through the
-                                                                    new logic (same layout and pins)
-ECO 2     20           5              0            3                none
+ECO 1     318          249            14           5                74 to another flavour (same layout
+                                                                    and pins), 23 sized up, of which
+                                                                    the 14 moved
+ECO 2     28           8              0            3                none
 ========  ===========  =============  ===========  ===============  ===================================
 
-ECO 1's added cells include 14 buffers on its new nets of more than eight loads. The new logic is
-sized on sign-off's view before legalization, and paths through it that are still short of 20 ps at
-SS take SLVT flavours, base cells included (Dromedary-GE engineering changes, section Database edit).
-The nets that an edit touches, and the untouched nets whose wires cross a new cell on M1, V1 or M2, get
+ECO 1's added cells include 24 buffers on its new nets of more than eight loads and three hold buffers.
+The new logic is sized on sign-off's view before legalization, with the base's extracted parasitics on
+every net that the edit leaves; the combinational base cells on its failing paths may be sized up, and
+paths through it that are still short of 20 ps at SS take SLVT flavours, base cells included. After the
+route, an endpoint short of 2 ps of hold gets a hold buffer ahead of a pin with setup slack to spare
+(Dromedary-GE engineering changes, section Database edit). The nets that an edit touches, those of
+sized base cells, and the untouched nets whose wires cross a new or sized cell on M1, V1 or M2, get
 new guides from a complete global route, after which every other net gets the base's guides back and
 keeps its wires. One
 detailed route then runs on the whole database with the fill cells out, as in the flow, and the fill goes
 back after it; the held clock nets' non-default rules are off during that route and restored after it,
 since the router would otherwise rip up their neighbours over spacings that the base's route drew and
-sign-off accepts (Dromedary-GE engineering changes). In run R3-E the route ended with no violation and
-no net without wires: ECO 2 routed its 55 touched and 32 released nets in 35 minutes, ECO 1 its 403 and
-226 in 36 minutes, at 14 threads. ECO 2's sign-off ends SIGNOFF OPEN on the base's listed setup miss.
-ECO 1's ends SIGNOFF FAIL on port skew: every ``clk`` register's clock arrives 5.4 to 13.8 ps later than
-on the base, from more load on the clock root's nets beside ECO 1's new wires, and the farthest port
-register is 50.37 ps from the mean against 50 ps. A top that integrates ECO 1 as it stands must take
-its mean ``clk`` arrival at SS as 376.1 ps, not the base's 368.4 ps (section 5).
+sign-off accepts (Dromedary-GE engineering changes). In run R6-E2 the routes ended with no violation and
+no net without wires: ECO 2 routed its 71 touched and 44 released nets in 10.5 minutes (second attempt),
+ECO 1 its 558 and 378 in 18.4 minutes and its three hold buffers in 10.4 more, at 14 threads. Both
+sign-offs end SIGNOFF OPEN on their listed setup miss, with port skew passing: the farthest ``clk`` port
+register is 41.00 ps (ECO 1) and 40.09 ps (ECO 2) from the mean, whose sign-off figure is 374.8 and
+373.5 ps at SS against the base's 373.7 ps (run R6).
 
 Each revision is proved in the steps listed below.
 
@@ -515,8 +518,8 @@ Each revision is proved in the steps listed below.
      - as for ECO 1
    * - State
      - run R6 ended SIGNOFF OPEN on its listed setup miss at SS (section 1)
-     - run R6-E ended SIGNOFF OPEN on its own setup miss at SS (-108.7 ps into ``last_read_group``,
-       884 endpoints, 11.02 ns)
-     - run R6-E ended SIGNOFF OPEN on the base's setup miss (-43.4 ps, 806 endpoints, 7.36 ns)
+     - run R6-E2 ended SIGNOFF OPEN on its listed setup miss at SS (-46.3 ps on a path of the base's
+       table, 891 endpoints, 8.68 ns); hold passes
+     - run R6-E2 ended SIGNOFF OPEN on the base's setup miss (-43.4 ps, 806 endpoints, 7.36 ns)
 
 ``make eco12-bench`` runs the testbench with both changes applied.

@@ -396,6 +396,26 @@ the global placer's estimate of overflowed tiles.
      - routing, DRC and LVS pass in sign-off
      - 28 cells added, 8 removed, 0 moved
      - r6_return_repair_relaid.rst
+   * - ECO 1 on R6, run R6-E2
+     - 277e237 base (run R6), patches in eco/eco1 (fcf4130; last_read_bank), edit of fcf4130, hold stage of aa33151
+     - route clean (18.4 min); first sign-off SIGNOFF FAIL (hold -7.5 ps at FF into last_read_bank); hold stage 3 buffers, route clean (10.4 min); whole sign-off: SIGNOFF OPEN (setup listed)
+     - -46.3 (sign-off, 891 endpoints)
+     - -8.68
+     - passes in sign-off (+3.1 at FF)
+     - none
+     - routing, DRC and LVS pass in sign-off
+     - 318 cells added (3 hold buffers among them), 249 removed, 14 moved (sized base cells)
+     - r6e2_eco_revisions_again.rst
+   * - ECO 2 on R6, run R6-E2
+     - 277e237 base (run R6), patches in eco/eco2, edit of fcf4130, hold stage of aa33151
+     - route clean on its second attempt (10.5 min); hold stage: no endpoint short; whole sign-off: SIGNOFF OPEN (setup listed)
+     - -43.4 (sign-off, 806 endpoints)
+     - -7.36
+     - passes in sign-off (+3.1 at FF)
+     - none
+     - routing, DRC and LVS pass in sign-off
+     - 28 cells added, 8 removed, 0 moved
+     - r6e2_eco_revisions_again.rst
 
 Run P4 is the placement that ``.ci/run`` made in a clean clone. It carries
 the stray-return fix of commit 570f2ce on the RTL of run P3; the small

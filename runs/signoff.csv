@@ -16,20 +16,20 @@ gather_engine,timed_endpoints,57592
 gather_engine,wire_length_um,774231
 gather_engine_eco1,bench_dense_cycles_per_line,1.9909
 gather_engine_eco1,bench_scatter_reads_per_cycle,1
-gather_engine_eco1,cell_area_um2,12358.9
+gather_engine_eco1,cell_area_um2,12348.6
 gather_engine_eco1,core_area_um2,30423.4
 gather_engine_eco1,die_area_um2,31979.9
-gather_engine_eco1,eco_cells,246
+gather_engine_eco1,eco_cells,332
 gather_engine_eco1,excepted_endpoints,4
 gather_engine_eco1,exceptions,6
-gather_engine_eco1,hold_slack_ns,0.003061
+gather_engine_eco1,hold_slack_ns,0.003119
 gather_engine_eco1,max_delays_ns,1
 gather_engine_eco1,period_ns,1
-gather_engine_eco1,power_mw,113.347
-gather_engine_eco1,setup_slack_ns,-0.108745
-gather_engine_eco1,synth_cells,71991
-gather_engine_eco1,timed_endpoints,57604
-gather_engine_eco1,wire_length_um,778296
+gather_engine_eco1,power_mw,113.305
+gather_engine_eco1,setup_slack_ns,-0.046349
+gather_engine_eco1,synth_cells,72093
+gather_engine_eco1,timed_endpoints,57612
+gather_engine_eco1,wire_length_um,776805
 gather_engine_eco2,bench_dense_cycles_per_line,1.9909
 gather_engine_eco2,bench_scatter_reads_per_cycle,1
 gather_engine_eco2,cell_area_um2,12340.9

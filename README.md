@@ -69,25 +69,29 @@ none meets section 14.1's clock share; setup follows from the tree, since the
 worst paths run between root-gate branches that share no tree below the root
 (runs/p12_base_route.rst).
 
-**The ECO revisions (run R6-E).** Both are made on R6's final database and
-signed off there. ECO 1 (bank-group rule) adds 246 cells and removes 98,
-proved by ABC at all 62 endpoints of its patch once the edit merges the
-flow's clones of gates in the changed fan-in back into their originals (a
-clone left on old logic had made the first edit fail its proof); its route
-ends clean in 16.5 minutes. Its whole `signoff run` ends **SIGNOFF OPEN**:
-28 items pass (hold, clock slew, slew, port skew 40.71 ps, routing, DRC, LVS,
-equivalence, frozen and IR drop among them), and setup misses on its own
-path by 108.7 ps (`entry_line[196]` through the bank-group choice to
-`u_read_picker.last_read_group[1]`), 884 endpoints and 11.02 ns in all: the
-count and sum are within R3-E's, the worst path is not, and it is listed as
-not yet mended. ECO 2 (sticky poison status) adds 28 cells and removes 8,
-proved by ABC, and its route ends clean on a second attempt (11.5 minutes).
-Its sign-off ends **SIGNOFF OPEN** on the base's setup path (-43.4 ps, 806
-endpoints, 7.36 ns, within R3-E's -54.3 ps, 865 and 9.66 ns), with 28 items
-passing. The views of both revisions are built.
+**The ECO revisions (run R6-E2).** Both are made on R6's final database and
+signed off there, with the RTL patches and the edit of commit `fcf4130` and
+the hold stage of commit `aa33151` (runs/r6e2_eco_revisions_again.rst). ECO 1
+(bank-group rule) holds the last read's bank in a register of its own behind
+the command register's clock gate, proved against the rule's direct form by
+k-induction (`make eco1-picker-proof`). Its edit adds 318 cells (24 fanout
+and 3 hold buffers among them), removes 249 and sizes up 23 base cells on
+its paths, of which 14 move, proved by ABC at all 64 endpoints of its patch;
+the edit's timing keeps the base's extracted parasitics on every net it
+leaves. Its route ends clean in 18.4 minutes, and the hold stage put three
+hold buffers ahead of the new register's fallback input (-7.5 ps at FF
+after the route) and routed them clean. ECO 2 (sticky poison status) adds 28
+cells and removes 8, proved by ABC, and its route ends clean on a second
+attempt. Each whole `signoff run` ends **SIGNOFF OPEN** on its listed setup
+row, with 28 items passing (hold +3.1 ps at FF, clock slew, slew, port skew,
+routing, DRC, LVS, equivalence, frozen and IR drop among them): ECO 1 -46.3
+ps on a path of the base's table, 891 endpoints, 8.68 ns in all; ECO 2 -43.4
+ps, 806 endpoints, 7.36 ns; both within the figures listed before the return
+repair (R3-E: -54.3 ps, 903 and 11.41 ns; -54.3 ps, 865 and 9.66 ns). The
+views of both revisions are built.
 
-**Release 1.0 is not declared.** ECO 1's own setup path is open, and `make
-signoff` as a whole, the release run, has not been run.
+**Release 1.0 is not declared.** Setup at SS is open on the base and both
+revisions, and `make signoff` as a whole, the release run, has not been run.
 
 The table gives R6's figures from its whole `signoff run` and the project's
 own checks on its final database (flow inputs of commit `277e237`). Sign-off records are in
@@ -126,14 +130,14 @@ clock leaf after the tree, spread clock leaves cut, the register files
 clocked ahead of the flops, `ctl_clk` balanced to `clk`, hold repaired with
 and without derates and again on the routed database, and the routed repair
 by threshold flavour; the base's sign-off but for its listed setup (R6); the
-hand-off views of the base and both revisions (R6, R6-E); the sign-off of ECO 2 but for the base's listed setup; the project's own checks with
+hand-off views of the base and both revisions (R6, R6-E2); the sign-off of both revisions but for their listed setup; the project's own checks with
 their fault tests; the RTL, bench and reference-model patches of both ECOs
 in eco/, whose benches pass all 13 runs each (`make benches`, which CI
-runs); and the ECO route.
+runs); and the ECO edit, route and hold stage.
 
 What is open: setup on the base (-43.4 ps, which the tree limits); the
 clock tree, whose per-path charge, insertion and branch spread fail the
-project's clock skew check on every structure tried; ECO 1's own setup path (-108.7 ps on R6); the release
+project's clock skew check on every structure tried; setup on both revisions (-46.3 and -43.4 ps, listed); the release
 run (`make signoff`); the merge reach of long interleaved streams, after two
 attempts (a lane-pair rule, then the 64-element deferral store; best figure
 56 reads against 32); the Murphi model of the deferral store; and release
