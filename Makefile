@@ -56,15 +56,20 @@ ci-flow:
 # ----------------------------------------------------------------------------
 # Every result from the committed files, then the whole sign-off run and the
 # project's own checks, for the base and both ECOs, with the checks' fault
-# tests, and the hand-off views of all three. The base and each revision run
-# side by side after the unpatched netlist that both revisions read. It takes
-# hours, so it runs outside CI, and -k keeps it going past a failed check.
+# tests, and the hand-off views of all three. The revisions' databases are
+# built first, one after the other, since an ECO route takes about 33 GB;
+# then the base is signed off alone and the two revisions side by side. With
+# all three sign-offs side by side (a run of 2026-12-24) memory ran out and a
+# sign-off tool was killed. It takes hours, so it runs outside CI, and -k and
+# the kept status go on past a failed check.
 .PHONY: signoff-base signoff-eco1 signoff-eco2
 
 signoff: final
 	$(MAKE) benches
 	$(MAKE) eco-base-named
-	$(MAKE) -k -j3 signoff-base signoff-eco1 signoff-eco2
+	$(MAKE) eco1 eco2
+	status=0; $(MAKE) -k signoff-base || status=1; \
+	  $(MAKE) -k -j2 signoff-eco1 signoff-eco2 || status=1; exit $$status
 
 signoff-base:
 	$(MAKE) -k signoff-run checks checks-fault views

@@ -147,4 +147,27 @@ fails as on the base (ECO 1 118.07, 449.82 and 37.95 ps; ECO 2 118.94,
 eco1-views``, ``make eco2-views``).
 
 CI (``.ci/run`` in a clean clone with an empty HOME) passed in 18 minutes on
-commit ``aa33151``. Not done: the release run (``make signoff``).
+commit ``aa33151``.
+
+The base's hold stage run again
+-------------------------------
+
+``eco_route_whole.py`` is an input of the base's hold stage, which routes
+its buffers with it, so the change of ``fcf4130`` made that stage stale. A
+first ``make signoff`` started it and was stopped at once, after the stage
+had deleted ``5_route.odb``; ``make hold`` then ran it in full. It chose the
+same nine buffers as R6 and routed them clean (17 touched nets, 10 held nets
+released, 12.1 min against R6's 16.1), but wrote a database whose bytes
+differ from R6's; the two were not compared further. R6's database (kept by
+the final stage as ``6_1_fill.odb``, a copy of ``5_route.odb``) was put back,
+so the base's final stage and both revisions stay built from R6, and the
+run's database was set aside.
+
+The release run
+---------------
+
+``make signoff`` then ran the three sign-offs side by side: within four
+minutes memory ran out (47 GB) and the kernel killed one sign-off tool (a
+Python process of 6.5 GB), and the run was stopped. The target now builds
+both revisions' databases one after the other, signs off the base alone and
+then the two revisions side by side. The release run was not run again.

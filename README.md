@@ -91,7 +91,10 @@ repair (R3-E: -54.3 ps, 903 and 11.41 ns; -54.3 ps, 865 and 9.66 ns). The
 views of both revisions are built.
 
 **Release 1.0 is not declared.** Setup at SS is open on the base and both
-revisions, and `make signoff` as a whole, the release run, has not been run.
+revisions, and `make signoff` as a whole, the release run, has not been run
+to its end: its one attempt ran out of memory with the three sign-offs side
+by side and was stopped, and the target now runs them in turn
+(runs/r6e2_eco_revisions_again.rst).
 
 The table gives R6's figures from its whole `signoff run` and the project's
 own checks on its final database (flow inputs of commit `277e237`). Sign-off records are in
