@@ -170,4 +170,16 @@ The release run
 minutes memory ran out (47 GB) and the kernel killed one sign-off tool (a
 Python process of 6.5 GB), and the run was stopped. The target now builds
 both revisions' databases one after the other, signs off the base alone and
-then the two revisions side by side. The release run was not run again.
+then the two revisions side by side. Run again with that order
+(``make signoff``, 15:15 to 16:45), it ended::
+
+    SIGNOFF OPEN gather_engine (not signed off): 27 passed; open: slack
+    SIGNOFF OPEN gather_engine_eco1 (not signed off): 28 passed; open: slack
+    SIGNOFF OPEN gather_engine_eco2 (not signed off): 28 passed; open: slack
+
+with the same setup and hold figures as the runs above (-43.357, -46.349
+and -43.355 ps; hold +3.06, +3.12 ps at FF), and the base's own checks and
+fault tests and its views done (every fault test refused its bad input). The
+revisions' own checks and views, which had run on the same databases
+earlier the same day, were stopped before their end to land the session, so
+the release run is not complete.

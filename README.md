@@ -92,8 +92,10 @@ views of both revisions are built.
 
 **Release 1.0 is not declared.** Setup at SS is open on the base and both
 revisions, and `make signoff` as a whole, the release run, has not been run
-to its end: its one attempt ran out of memory with the three sign-offs side
-by side and was stopped, and the target now runs them in turn
+to its end: a first attempt ran out of memory with the three sign-offs side
+by side, and the target now runs them in turn; the second gave SIGNOFF OPEN
+on setup alone for the base and both revisions, with the base's checks and
+views, and was stopped during the revisions' checks and views
 (runs/r6e2_eco_revisions_again.rst).
 
 The table gives R6's figures from its whole `signoff run` and the project's
