@@ -124,8 +124,14 @@ ECO_SETUP_MARGIN := 10
 ECO_SLEW_MARGIN  := 3
 ECO_CLOCK_SLEW   := 61
 ECO_HOLD_MARGIN  := 2
+# Clock branches: the spread of the branch means that the stage aims at, below
+# the specification's 15 ps so that hold buffers and revisions leave room, and
+# the setup slack at SS below which it takes no step (route_eco.tcl).
+ECO_CLOCK_SPREAD      := 12
+ECO_CLOCK_SETUP_FLOOR := -50
 ECO_RUN_READS    := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-                    ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+                    ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+                    ECO_CLOCK_SPREAD=$(ECO_CLOCK_SPREAD) ECO_CLOCK_SETUP_FLOOR=$(ECO_CLOCK_SETUP_FLOOR)
 eco: route
 	@$(STAMP) $(FLOW_STAMPS)/eco --after $(FLOW_STAMPS)/route \
 	  --sections $(STAMP_COMMON) Routing --variables $(ECO_READS) \

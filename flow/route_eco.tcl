@@ -122,6 +122,178 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock branches
+# ----------------------------------------------------------------------------
+# The specification bounds the spread of the clk registers' mean arrivals
+# between the root clock gates' branches (and the free clock) at SS. The
+# tree stage balances them on placement estimates, and in run R6 the routed,
+# extracted branches spread 38.2 ps: u_cg_table's registers at 391.2 ps,
+# u_cg_idx_in's at 429.4 ps, whose root gate sits behind a balancing buffer
+# and a long wire. Here the branches are measured on the extracted database,
+# as the project's clock skew check measures them, and moved whole by a
+# change of flavour of a cell that only one branch's registers lie behind:
+# its root gate, or a buffer of the single chain above it up to the first
+# net shared with another branch (one step slower, SLVT to LVT to RVT, or one
+# step faster). No cell below a root gate is changed, so the registers inside
+# a branch keep their skew. Each round tries the next step of the latest
+# branch and of the earliest, takes the one that leaves the narrower spread,
+# and stops at ECO_CLOCK_SPREAD ps, when neither step narrows the spread, or
+# when a step would take setup at SS below ECO_CLOCK_SETUP_FLOOR ps; the
+# setup swaps follow, and the branches are taken up once more after them.
+# Hold misses that a step makes are the hold stage's (route_hold.tcl), and
+# the hold section below undoes no step of a clock cell.
+proc branch_of_register {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set level 0} {$level < 100 && $net ne "NULL"} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    if {[string match u_cg_* [$driver getName]]} {
+      return [lindex [split [$driver getName] .] 0]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return free
+}
+
+# The root gate of a branch and the chain of buffers above it that drive
+# nothing else (the tree's dummy loads aside), nearest the gate first
+proc branch_cells {block branch} {
+  set gate ""
+  foreach inst [$block getInsts] {
+    if {[string match ${branch}.* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+      set gate $inst
+    }
+  }
+  if {$gate eq ""} {
+    return {}
+  }
+  set cells [list $gate]
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1 || ![string match BUF* [[$driver getMaster] getName]]} break
+    lappend cells $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $cells
+}
+
+proc branch_means {sinks} {
+  set sums [dict create]
+  foreach sink $sinks {
+    lassign $sink pin branch
+    dict incr counts $branch
+    set arrival [get_property $pin arrival_max_rise]
+    dict set sums $branch [expr {[dict exists $sums $branch] ? [dict get $sums $branch] + $arrival : $arrival}]
+  }
+  set means [dict create]
+  dict for {branch sum} $sums {
+    dict set means $branch [expr {$sum / [dict get $counts $branch]}]
+  }
+  return $means
+}
+
+proc spread_of {means} {
+  set values [dict values $means]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+proc means_line {means} {
+  set line ""
+  foreach branch [lsort [dict keys $means]] {
+    append line [format " %s %.1f" $branch [dict get $means $branch]]
+  }
+  return $line
+}
+
+# The next flavour of a cell one step slower (+1) or faster (-1), or ""
+proc flavour_step {inst direction} {
+  set ladder {SL L R}
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch -exact $ladder $flavour] + $direction}]
+  if {$index < 0 || $index >= [llength $ladder]} {
+    return ""
+  }
+  set name $stem[lindex $ladder $index]
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
+}
+
+proc setup_worst {} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+}
+
+proc balance_branches {block goal floor} {
+  set sinks {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match {*DF[FHL]*} [get_property $cell ref_name]]} continue
+    lappend sinks [list $pin [branch_of_register [sta::sta_to_db_inst $cell]]]
+  }
+  set means [branch_means $sinks]
+  set spread [spread_of $means]
+  puts [format "route_eco: clock branches before:%s, spread %.1f ps, setup %.1f ps" \
+          [means_line $means] $spread [setup_worst]]
+  set changed {}
+  for {set round 1} {$round <= 20 && $spread > $goal} {incr round} {
+    set order [lsort -real -stride 2 -index 1 $means]
+    set best ""
+    foreach {branch direction} [list [lindex $order end-1] -1 [lindex $order 0] 1] {
+      foreach inst [branch_cells $block $branch] {
+        set name [flavour_step $inst $direction]
+        if {$name eq ""} continue
+        set original [[$inst getMaster] getName]
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $name] 0]
+        set trial [branch_means $sinks]
+        set worst [setup_worst]
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $original] 0]
+        if {$worst >= $floor && [spread_of $trial] < $spread - 0.1 &&
+            ($best eq "" || [spread_of $trial] < [lindex $best 2])} {
+          set best [list $inst $name [spread_of $trial] $worst]
+        }
+        break
+      }
+    }
+    if {$best eq ""} break
+    lassign $best inst name spread worst
+    puts [format "route_eco: clock branch round %d: %s from %s to %s, spread %.1f ps, setup %.1f ps" \
+            $round [$inst getName] [[$inst getMaster] getName] $name $spread $worst]
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $name] 0]
+    lappend changed [$inst getName]
+    set means [branch_means $sinks]
+  }
+  puts [format "route_eco: clock branches after:%s, spread %.1f ps against a goal of %.1f ps" \
+          [means_line $means] [spread_of $means] $goal]
+  return $changed
+}
+
+set clock_cells [balance_branches $block $::env(ECO_CLOCK_SPREAD) $::env(ECO_CLOCK_SETUP_FLOOR)]
+slack_line "clock branches"
+
+# ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
 # On nominal timing with each register's derate charge, as at the tree
@@ -183,6 +355,11 @@ clear_penalties
 signoff_timing
 puts "route_eco: $swaps cells swapped to SLVT for setup"
 slack_line "setup"
+
+# The setup swaps can lift the worst path above the floor that stopped the
+# branch steps, so the branches are taken up again from where they stood.
+lappend clock_cells {*}[balance_branches $block $::env(ECO_CLOCK_SPREAD) $::env(ECO_CLOCK_SETUP_FLOOR)]
+slack_line "clock branches again"
 
 # ----------------------------------------------------------------------------
 # Slew
@@ -250,7 +427,7 @@ for {set round 1} {$round <= 20} {incr round} {
       set cell [get_cells -of_objects $pin]
       set inst [sta::sta_to_db_inst $cell]
       set inst_name [$inst getName]
-      if {![dict exists $masters $inst_name]} continue
+      if {![dict exists $masters $inst_name] || $inst_name in $clock_cells} continue
       set original [dict get $masters $inst_name]
       if {[[$inst getMaster] getName] eq $original} continue
       replace_cell $cell [lindex [get_lib_cells $original] 0]
