@@ -47,7 +47,7 @@ CHECK_DESIGN  ?= design.json
 CHECK_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))')
 CHECK_BENCH    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))')
 CHECK_MACROS  := macros/fakeregfile_128x64.v macros/fakeregfile_64x64.v
-CHECK_GATE    := tb/netlist/ICGx1_ASAP7_75t_R.sv tb/netlist/ICG_ASAP7_75t_L.sv
+CHECK_GATE    := tb/netlist/ICGx1_ASAP7_75t_R.sv tb/netlist/ICG_ASAP7_75t_L.sv tb/netlist/ICG_ASAP7_75t_R_SL.sv
 CHECK_CELLS   := $(CHECKS_BUILD)/cells.v
 
 CHECK_OPENROAD = openroad -exit -no_init -no_splash -threads 4
