@@ -18,8 +18,8 @@ Figure              Value
 ==================  ============================================================================
 Die                 217.728 × 146.880 µm, origin at the south-west corner
 Core                213.408 × 142.560 µm, 2.16 µm inside the die on every side
-Standard cells      71,756 in synthesis, 80,942 in the final database with the clock tree,
-                    repair and hold buffers (run R6, sign-off and own check)
+Standard cells      71,756 in synthesis, 80,937 in the final database with the clock tree,
+                    repair and hold buffers (run R7, sign-off and own check)
 Memories            four fakeregfile_128x64 and eight fakeregfile_64x64 register files, inside
 Clocks              ``clk`` at 1.0 GHz, ``ctl_clk`` at 500 MHz
 Supplies            ``VDD`` and ``VSS``, on M9 straps over the whole die
@@ -30,15 +30,16 @@ The block is delivered in three revisions, the base and two engineering changes 
 change is an edit of the base's routed database that keeps its outline, pins and clock tree, so one
 floorplan serves all three (section 10).
 
-The block is not signed off yet. The base is run R6, the flow's full build (``make final``) on the
+The block is not signed off yet. The base is run R7, the flow's full build (``make final``) on the
 present RTL, which carries the line table's return repair, with the present power grid and clock tree.
-Its detailed route ends with no violation, its routed repair changed the threshold flavour of 359 cells,
-and its hold stage added nine hold buffers and routed them with no violation. Its whole sign-off run
-ended SIGNOFF OPEN: setup misses at SS by 43.4 ps (800 of 28,132 endpoints, 7.33 ns in all), and every
-other item passes, hold, clock slew, slew, port skew, static IR drop, routing, DRC and LVS among them.
-Each figure below names the run that measured it. Run R3 is an earlier base, before the return repair,
-and a figure of R3 is not yet measured again on R6 unless section 1 gives it. A figure that no run has
-measured on the present base is marked as to be measured on the release run.
+Its detailed route ends with no violation, its routed repair moved two root clock gates' branches by
+threshold flavour and changed 420 cells to SLVT for setup, and its hold stage added four hold buffers and
+routed them with no violation. Its whole sign-off run ended SIGNOFF OPEN: setup misses at SS by 43.6 ps
+(425 of 28,132 endpoints, 3.85 ns in all), and every other item passes, hold, clock slew, slew, port
+skew, static IR drop, routing, DRC and LVS among them. Each figure below names the run that measured it.
+Run R3 is an earlier base, before the return repair, and a figure of R3 is not yet measured again on R7
+unless section 1 gives it. A figure that no run has measured on the present base is marked as to be
+measured on the release run.
 
 2 Clocks
 ========
@@ -239,23 +240,20 @@ The budgets hold as stated for a neighbour whose registers are clocked at the bl
 arrival. A neighbour clocked earlier gains the difference on the signals it sends to the block and loses
 it on those it receives, and a neighbour clocked later the opposite.
 
-The mean clock arrival of each clock after its pin, and the range over its registers, are listed below
-from the sign-off timing of run R3 (functional mode, extracted parasitics); the ranges are run R1's,
-since R3's report gives the means and the farthest port registers only.
+The mean clock arrival of each clock after its pin, and its farthest port register, are listed below
+from the sign-off timing of run R7 (functional mode, extracted parasitics, late derate at SS).
 
-===========  ======  =========  ==========  =================
-Clock        Corner  Registers  Mean        Range
-===========  ======  =========  ==========  =================
-``clk``      SS      12,995     368.4 ps    346.3 to 416.4 ps
-``ctl_clk``  SS      160        366.5 ps    360.4 to 373.6 ps
-``clk``      FF      12,995     222.9 ps    206.5 to 254.1 ps
-``ctl_clk``  FF      160        206.3 ps    203.0 to 210.1 ps
-===========  ======  =========  ==========  =================
+===========  ======  ==========  ===============================================
+Clock        Corner  Mean        Farthest port register
+===========  ======  ==========  ===============================================
+``clk``      SS      377.9 ps    ``cmd_addr[0]`` at 409.9 ps, 32.0 ps from the mean
+``ctl_clk``  SS      381.3 ps    ``csr_rdata[6]`` at 389.8 ps, 8.4 ps from the mean
+``clk``      FF      228.6 ps    ``u_return_path.data0[367]`` at 253.6 ps, 25.0 ps
+``ctl_clk``  FF      214.3 ps    ``csr_rdata[6]`` at 219.1 ps, 4.8 ps
+===========  ======  ==========  ===============================================
 
 Sign-off holds every port register of ``clk`` within 50 ps of its clock's mean arrival, and every port
-register of ``ctl_clk`` within 100 ps. In run R3, sign-off, the farthest port register of ``clk`` was
-48.7 ps from the mean at SS (``cmd_addr[12]``, at 417.0 ps), and that of ``ctl_clk`` 7.3 ps
-(``u_ctl_regs.write_data[29]``), so none of the 1,820 and 91 port registers was over.
+register of ``ctl_clk`` within 100 ps; in run R7 none of the 1,818 and 91 port registers was over.
 
 6 What the timing models leave out
 ==================================
@@ -294,21 +292,21 @@ The power figures below are at the typical corner with extracted parasitics.
      - Source
    * - whole block, testbench workload run
      - 113.2 mW
-     - sign-off's power item, run R3
+     - sign-off's power item, run R7
    * - standard cells, workload window
-     - 32.588 mW
-     - the project's idle power check, run R3
+     - 32.645 mW
+     - the project's idle power check, run R7
    * - standard cells, clock running and no job
-     - 2.569 mW (7.9% of the workload window)
-     - the project's idle power check, run R3
+     - 2.720 mW (8.3% of the workload window)
+     - the project's idle power check, run R7
    * - each register file
      - about 6.8 mW (its typical view's power in the workload, plus 1.2 mW)
-     - sign-off's power item, run R3, with the specification's 1.2 mW added to each, since the kit's
+     - sign-off's power item, run R7, with the specification's 1.2 mW added to each, since the kit's
        view is typical only
 
 Sign-off takes each register file at the power of its typical view in the workload plus the
 specification's 1.2 mW, about 6.8 mW each, in its power figure and in its drop analysis alike. The
-register files account for 81.1 mW of the whole-block figure in run R3, so that figure and the drop
+register files account for 81.1 mW of the whole-block figure in run R7, so that figure and the drop
 below are estimates.
 
 Static drop is held within 3% of each rail at the typical corner (0.70 V), which is 21 mV. The block
@@ -327,8 +325,8 @@ The drop of each rail is listed below.
 =======  ================  ==========================================  =============
 Rail     Worst drop        Worst point                                 Run
 =======  ================  ==========================================  =============
-``VDD``  2.05% (14.3 mV)   ``macro_clock_10`` at (197.505, 87.75) µm   R6, sign-off
-``VSS``  1.70% (11.9 mV)   ``macro_clock_9`` at (197.505, 118.8) µm    R6, sign-off
+``VDD``  2.05% (14.3 mV)   ``macro_clock_10`` at (197.505, 87.75) µm   R7, sign-off
+``VSS``  1.70% (11.9 mV)   ``macro_clock_9`` at (197.505, 118.8) µm    R7, sign-off
 =======  ================  ==========================================  =============
 
 The worst points lie at the clock buffers of the register files on the east side.
@@ -347,8 +345,9 @@ Chain    Clock        Ports                                Flops
 =======  ===========  ===================================  ==============================================
 
 The chains are stitched by location after placement and reordered after the clock tree, so that
-neighbours in a chain share a clock leaf. Each chain starts and ends at the west edge. In run R3 the nine
-chains hold 13,151 flops, 1,624 on each of chains 0 to 6, 1,625 on chain 7 and 158 on chain 8. The flow's
+neighbours in a chain share a clock leaf. Each chain starts and ends at the west edge. In run R7 the nine
+chains hold 13,144 flops, 1,623 on each of chains 0 to 2 and 4 to 6, 1,624 on chains 3 and 7 and 158 on
+chain 8. The flow's
 chain table (``scan_chains_tree.tsv`` among the flow results) gives the position of every flop. The
 chains exist only in the netlists, and in the RTL ``scan_out`` is 0.
 
@@ -363,12 +362,12 @@ A chain is shifted as follows:
 
 Each scan flop passes on its inverted output, so a bit is inverted at every flop along a chain. The
 chain table records the inversion at each position. The project's scan shift check runs this protocol
-on the final netlist through all nine chains, and it passed on run R3.
+on the final netlist through all nine chains, and it passed on run R7.
 
 The chains hold no lock-up latches. No chain passes from one clock to the other, and the hops left
-between clock leaves are held by hold repair like any other path. In run R3, sign-off, hold passed at
-every corner in both modes, with the least slack at FF, +2.4 ps (``lb_write_data[287]`` to the data
-input of line buffer register file 4).
+between clock leaves are held by hold repair like any other path. In run R7, sign-off, hold passed at
+every corner in both modes, with the least slack at FF, +2.7 ps (``u_line_table.tag_count_q[125]`` to
+the scan input of ``u_defer_store.g_bank[6].element[93]``).
 
 Only the shift mode is constrained. Capture is not a mode of the constraints, no capture timing has
 been run, and no test patterns have been generated.
@@ -455,13 +454,13 @@ cells and leaves the clock tree as built. Its new flops join existing clock leav
 its chains are the base's with those flops added, as its own chain table records.
 
 ``make eco1`` and ``make eco2`` apply the two changes to the base's final database. The counts below are
-those of the edits on run R6 (run R6-E2). The cells that each edit changed are listed below.
+those of the edits on run R7 (run R7-E). The cells that each edit changed are listed below.
 
 ========  ===========  =============  ===========  ===============  ===================================
 Revision  Cells added  Cells removed  Cells moved  Registers added  Base cells resized
 ========  ===========  =============  ===========  ===============  ===================================
 ECO 1     318          249            14           5                74 to another flavour (same layout
-                                                                    and pins), 23 sized up, of which
+                                                                    and pins), 21 sized up, of which
                                                                     the 14 moved
 ECO 2     28           8              0            3                none
 ========  ===========  =============  ===========  ===============  ===================================
@@ -478,12 +477,12 @@ keeps its wires. One
 detailed route then runs on the whole database with the fill cells out, as in the flow, and the fill goes
 back after it; the held clock nets' non-default rules are off during that route and restored after it,
 since the router would otherwise rip up their neighbours over spacings that the base's route drew and
-sign-off accepts (Dromedary-GE engineering changes). In run R6-E2 the routes ended with no violation and
-no net without wires: ECO 2 routed its 71 touched and 44 released nets in 10.5 minutes (second attempt),
-ECO 1 its 558 and 378 in 18.4 minutes and its three hold buffers in 10.4 more, at 14 threads. Both
+sign-off accepts (Dromedary-GE engineering changes). In run R7-E the routes ended with no violation and
+no net without wires: ECO 2 routed its 71 touched and 44 released nets in 13.8 minutes (second attempt),
+ECO 1 its 552 and 376 in 22.8 minutes and its three hold buffers in 15.2 more, at 14 threads. Both
 sign-offs end SIGNOFF OPEN on their listed setup miss, with port skew passing: the farthest ``clk`` port
-register is 41.00 ps (ECO 1) and 40.09 ps (ECO 2) from the mean, whose sign-off figure is 374.8 and
-373.5 ps at SS against the base's 373.7 ps (run R6).
+register is 30.52 ps (ECO 1) and 32.15 ps (ECO 2) from the mean, whose sign-off figure is 379.4 and
+377.7 ps at SS against the base's 377.9 ps (run R7).
 
 Each revision is proved in the steps listed below.
 
@@ -517,9 +516,10 @@ Each revision is proved in the steps listed below.
      - a sign-off run of its own at the same limits, with the base's outline, pins and clock tree held
      - as for ECO 1
    * - State
-     - run R6 ended SIGNOFF OPEN on its listed setup miss at SS (section 1)
-     - run R6-E2 ended SIGNOFF OPEN on its listed setup miss at SS (-46.3 ps on a path of the base's
-       table, 891 endpoints, 8.68 ns); hold passes
-     - run R6-E2 ended SIGNOFF OPEN on the base's setup miss (-43.4 ps, 806 endpoints, 7.36 ns)
+     - run R7 ended SIGNOFF OPEN on its listed setup miss at SS (section 1)
+     - run R7-E ended SIGNOFF OPEN on its listed setup miss at SS (-47.3 ps on a path of the base's
+       table, 593 endpoints, 5.69 ns); hold passes
+     - run R7-E ended SIGNOFF OPEN on its listed setup miss at SS, the base's path (-43.5 ps, 431
+       endpoints, 3.85 ns)
 
 ``make eco12-bench`` runs the testbench with both changes applied.

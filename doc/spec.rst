@@ -754,7 +754,15 @@ other branches' latency, and share no part of the tree with them. A fine gate's 
 
 After the tree, each gate of ``clk`` whose flops arrive on average more than 10 ps before the mean of all
 ``clk`` flops gets BUFx2 delay buffers at its clock input, added one at a time while the next one is
-expected to end nearer that mean. Branches that arrive late are left as built.
+expected to end nearer that mean. Branches that arrive late are left as built there.
+
+Those steps judge the tree on placement estimates. After the detailed route, the routed repair measures
+the mean arrival of each root gate's branch, and of the free clock, on the extracted database at SS with
+the late derate, and moves whole branches by changing the threshold flavour (SLVT, LVT, RVT) of a root
+gate or of a buffer in the chain above it that serves that branch alone. It takes one step at a time, the
+latest branch's or the earliest's, whichever leaves the narrower spread, and stops at a spread of 12 ps,
+when no step narrows it, or when a step would take setup at SS below -50 ps. No cell below a root gate
+changes, so the skew inside each branch stays as built.
 
 The figures below come from trials on run P9's placement (estimated wires, SS, without derates). A
 branch is the set of registers below one root gate, and the registers of the free clock count as one

@@ -416,6 +416,36 @@ the global placer's estimate of overflowed tiles.
      - routing, DRC and LVS pass in sign-off
      - 28 cells added, 8 removed, 0 moved
      - r6e2_eco_revisions_again.rst
+   * - R7
+     - 5f1f92e (routed repair balances the root clock branches by flavour; stages up to the detailed route are R6's)
+     - whole sign-off: SIGNOFF OPEN (setup listed); own clock skew check: branch spread 13.57 ps passes
+     - -43.6 (sign-off, 425 endpoints)
+     - -3.85
+     - passes in sign-off (+2.7 at FF)
+     - none
+     - routing, DRC and LVS pass in sign-off
+     - 71,756 cells in synthesis, 80,937 in the final database
+     - r7_clock_branches.rst
+   * - ECO 1 on R7, run R7-E
+     - 5f1f92e base (run R7), patches in eco/eco1, edit of fcf4130, hold stage of aa33151
+     - route clean (22.8 min); hold stage 3 buffers, route clean (15.2 min); whole sign-off: SIGNOFF OPEN (setup listed)
+     - -47.3 (sign-off, 593 endpoints)
+     - -5.69
+     - passes in sign-off (+2.2 at FF)
+     - none
+     - routing, DRC and LVS pass in sign-off
+     - 318 cells added (3 hold buffers among them), 249 removed, 14 moved (sized base cells)
+     - r7_clock_branches.rst
+   * - ECO 2 on R7, run R7-E
+     - 5f1f92e base (run R7), patches in eco/eco2, edit of fcf4130, hold stage of aa33151
+     - route clean on its second attempt (13.8 min); hold stage: no endpoint short; whole sign-off: SIGNOFF OPEN (setup listed)
+     - -43.5 (sign-off, 431 endpoints)
+     - -3.85
+     - passes in sign-off (+2.7 at FF)
+     - none
+     - routing, DRC and LVS pass in sign-off
+     - 28 cells added, 8 removed, 0 moved
+     - r7_clock_branches.rst
 
 Run P4 is the placement that ``.ci/run`` made in a clean clone. It carries
 the stray-return fix of commit 570f2ce on the RTL of run P3; the small

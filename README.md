@@ -13,9 +13,9 @@ read has for a lane pair in a second output line wait in a deferral store of
 leaves the store with the line itself. The block is one
 flat level, `gather_engine`, in ASAP7 at 1.0 GHz with twelve SRAM macros.
 
-![Routing of run R6](runs/r6_routed.png)
+![Routing of run R7](runs/r7_routed.png)
 
-*Run R6's detailed route, the base (flow inputs of commit `277e237`), the
+*Run R7's detailed route, the base (flow inputs of commit `5f1f92e`), the
 flow's final routing picture. The pale blocks on the east edge are the
 line buffer's register files; the pins of the index and line streams are on
 the north edge, the read port's on the south edge and control on the west
@@ -40,26 +40,29 @@ um core, is held in flow/floorplan.toml, so that no later netlist moves it
 (doc/spec.rst, section 14.7). The planned size is about 72,000 cells, of
 which the deferral store is 8,534 (doc/spec.rst, section 1).
 
-**The base: run R6, SIGNOFF OPEN on setup alone.** Run R6 is `make final`
-on the flow inputs of commit `277e237` (runs/r6_return_repair_relaid.rst).
-Synthesis gave 71,756 cells (sign-off's count); the detailed route converged
-in eight iterations in 63 minutes at 14 threads, the routed repair changed
-359 cells to SLVT, and the hold stage put nine hold buffers ahead of eight
-endpoints that the detailed route had left under 2 ps, the scan input of
-chain 0 at -33.6 ps among them, and routed them clean in 16 minutes. Its
-whole `signoff run` ends **SIGNOFF OPEN**: 27 items pass (hold +3.1 ps at
-FF, clock slew 38.2 ps at TT, slew, port skew, routing, DRC, LVS,
+**The base: run R7, SIGNOFF OPEN on setup alone.** Run R7 is `make final`
+on the flow inputs of commit `5f1f92e` (runs/r7_clock_branches.rst). Its
+synthesis, placement, tree and detailed route are run R6's, whose inputs
+are unchanged (runs/r6_return_repair_relaid.rst): 71,756 cells in synthesis
+(sign-off's count), and a detailed route that converged in eight iterations
+in 63 minutes at 14 threads. The routed repair then balances the root clock
+gates' branches by threshold flavour on the extracted database (three steps:
+the table's gate to RVT, the index input's gate and the buffer ahead of it
+to SLVT) and changes 420 more cells to SLVT for setup; the hold stage put
+four hold buffers ahead of three endpoints and routed them clean in 14
+minutes. Its whole `signoff run` ends **SIGNOFF OPEN**: 27 items pass (hold
++2.7 ps at FF, clock slew 38.2 ps at TT, slew, port skew, routing, DRC, LVS,
 equivalence, static IR drop, the bench, coverage, the mutants and gate
-simulation among them), and setup is open on its listed row, -43.4 ps at SS
-with 800 of 28,132 endpoints missing by 7.33 ns in all, within the figures
+simulation among them), and setup is open on its listed row, -43.6 ps at SS
+with 425 of 28,132 endpoints missing by 3.85 ns in all, within the figures
 listed before the return repair (run R3: -54.3 ps, 862 endpoints, 9.65 ns).
-The worst paths run from the return port's tag register on the late
-return-port gate branch into the table's entry updates, between root-gate
-branches that share no tree below the root. The project's own checks pass
-but for clock skew (118.88 ps of per-path clock charge against 57,
-insertion 447.83 ps against 440, branch spread 38.24 ps against 15, the
-spread wider than R3's 24.70 ps) and the merge reach of two interleaved
-streams (listed). The final database is
+The worst path runs inside the table, from `head_lanes[9]`, behind a fine
+clock gate and clocked 60 ps after the capture register, to
+`line_blocked[2]`. The project's own checks pass but for clock skew (118.88
+ps of per-path clock charge against 57 and insertion 446.62 ps against 440,
+both within R3's 124.05 and 448.06 ps; the spread of branch means passes at
+13.57 ps against 15) and the merge reach of two interleaved streams
+(listed). The final database is
 build/flow/results/asap7/gather_engine/base/6_final.odb, rebuilt by `make
 final`.
 
@@ -69,56 +72,58 @@ none meets section 14.1's clock share; setup follows from the tree, since the
 worst paths run between root-gate branches that share no tree below the root
 (runs/p12_base_route.rst).
 
-**The ECO revisions (run R6-E2).** Both are made on R6's final database and
+**The ECO revisions (run R7-E).** Both are made on R7's final database and
 signed off there, with the RTL patches and the edit of commit `fcf4130` and
-the hold stage of commit `aa33151` (runs/r6e2_eco_revisions_again.rst). ECO 1
+the hold stage of commit `aa33151` (runs/r7_clock_branches.rst). ECO 1
 (bank-group rule) holds the last read's bank in a register of its own behind
 the command register's clock gate, proved against the rule's direct form by
 k-induction (`make eco1-picker-proof`). Its edit adds 318 cells (24 fanout
-and 3 hold buffers among them), removes 249 and sizes up 23 base cells on
+and 3 hold buffers among them), removes 249 and sizes up 21 base cells on
 its paths, of which 14 move, proved by ABC at all 64 endpoints of its patch;
 the edit's timing keeps the base's extracted parasitics on every net it
-leaves. Its route ends clean in 18.4 minutes, and the hold stage put three
-hold buffers ahead of the new register's fallback input (-7.5 ps at FF
+leaves. Its route ends clean in 22.8 minutes, and the hold stage put three
+hold buffers ahead of the new register's fallback input (-7.8 ps at FF
 after the route) and routed them clean. ECO 2 (sticky poison status) adds 28
 cells and removes 8, proved by ABC, and its route ends clean on a second
 attempt. Each whole `signoff run` ends **SIGNOFF OPEN** on its listed setup
-row, with 28 items passing (hold +3.1 ps at FF, clock slew, slew, port skew,
-routing, DRC, LVS, equivalence, frozen and IR drop among them): ECO 1 -46.3
-ps on a path of the base's table, 891 endpoints, 8.68 ns in all; ECO 2 -43.4
-ps, 806 endpoints, 7.36 ns; both within the figures listed before the return
-repair (R3-E: -54.3 ps, 903 and 11.41 ns; -54.3 ps, 865 and 9.66 ns). The
-views of both revisions are built.
+row, with 28 items passing (hold +2.2 and +2.7 ps at FF, clock slew, slew, port skew,
+routing, DRC, LVS, equivalence, frozen and IR drop among them): ECO 1 -47.3
+ps on the base's table path, 593 endpoints, 5.69 ns in all, its own
+endpoints reading -32.0 ps at worst; ECO 2 -43.5 ps, 431 endpoints, 3.85 ns;
+both within the figures listed before the return repair (R3-E: -54.3 ps, 903
+and 11.41 ns; -54.3 ps, 865 and 9.66 ns). The own checks of both pass but
+for clock skew's charge and insertion, as on the base (branch spread 12.86
+ps on ECO 1 and 13.67 ps on ECO 2), and the views of both are built.
 
 **Release 1.0 is not declared.** Setup at SS is open on the base and both
 revisions, and `make signoff` as a whole, the release run, has not been run
-to its end: a first attempt ran out of memory with the three sign-offs side
-by side, and the target now runs them in turn; the second gave SIGNOFF OPEN
-on setup alone for the base and both revisions, with the base's checks and
-views, and was stopped during the revisions' checks and views
+to its end on R7: the sign-offs, checks and views above were run stage by
+stage (runs/r7_clock_branches.rst). On R6 a first attempt ran out of memory
+with the three sign-offs side by side, after which the target runs them in
+turn, and a second was stopped during the revisions' checks and views
 (runs/r6e2_eco_revisions_again.rst).
 
-The table gives R6's figures from its whole `signoff run` and the project's
-own checks on its final database (flow inputs of commit `277e237`). Sign-off records are in
+The table gives R7's figures from its whole `signoff run` and the project's
+own checks on its final database (flow inputs of commit `5f1f92e`). Sign-off records are in
 runs/signoff.csv.
 
-| Target (the specification's) | Limit | Base, run R6 |
+| Target (the specification's) | Limit | Base, run R7 |
 |---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -43.4 ps in `func` (`ret0_tag[5]` to `u_line_table.gen_old_update[0].count_at[2]`), 800 of 28,132 endpoints, 7.33 ns in all (sign-off, listed; R3 -54.3 ps, 862 endpoints, 9.65 ns) |
-| Hold at SS and FF, 8 ps | WNS >= 0 | passes at every corner and mode (sign-off, +3.1 ps at FF, +16.4 ps at SS) |
-| Clock charge of flop-to-flop paths, insertion, spread of branch means (section 14.1) | 57 ps, 440 ps, 15 ps | 118.88 ps, 447.83 ps, 38.24 ps (own check, extracted; listed) |
-| Port register skew | 50 ps from the mean | passes in sign-off: `clk` 40.10 ps against 50, `ctl_clk` 8.44 ps against 100 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, WNS >= 0 | -43.6 ps in `func` (`u_line_table.head_lanes[9]` to `u_line_table.line_blocked[2]`), 425 of 28,132 endpoints, 3.85 ns in all (sign-off, listed; R3 -54.3 ps, 862 endpoints, 9.65 ns) |
+| Hold at SS and FF, 8 ps | WNS >= 0 | passes at every corner and mode (sign-off, +2.7 ps at FF, +18.4 ps at SS) |
+| Clock charge of flop-to-flop paths, insertion, spread of branch means (section 14.1) | 57 ps, 440 ps, 15 ps | 118.88 ps and 446.62 ps, listed (R3 124.05 and 448.06 ps); spread 13.57 ps passes (own check, extracted) |
+| Port register skew | 50 ps from the mean | passes in sign-off: `clk` 32.00 ps against 50, `ctl_clk` 8.44 ps against 100 |
 | Clock slew at register clock pins, TT | 60 ps | passes in sign-off: 38.226 ps, 0 of 13,148 pins over |
 | Slew at every pin | 320 ps | passes in sign-off: 302.8 ps at SS, 0 pins over at any corner |
 | Dense stream, cycles per line | <= 2.0 | bench passes in sign-off (16 of 16 items; 1.9909) |
 | Scattered stream, reads per cycle | >= 1.0 | bench passes in sign-off |
 | Merge reach: one read per line for up to 16 hits | 16 reads for the transpose case | 16 for the transpose case; two interleaved streams of 512 indices 56 against 32, listed (own check, `model/merge_reach.py`) |
-| Standard cells | about 72,000 planned (ceiling 104,000) | 71,756 in synthesis (sign-off's count); 80,942 in the final database |
+| Standard cells | about 72,000 planned (ceiling 104,000) | 71,756 in synthesis (sign-off's count); 80,937 in the final database |
 | Outline | 1.5:1, 46% starting utilization | 217.728 x 146.880 um die; 45.9% at the floorplan (own check) |
-| Routing layers, routing, DRC, LVS | M1 to M7, M8 and M9 for power | M2 to M7 for signals; routing (0 opens of 81,765 nets, 0 violations), DRC and LVS pass in sign-off |
-| SLVT share of cells | <= 25% | 19.1% of 80,942 cells (own check) |
+| Routing layers, routing, DRC, LVS | M1 to M7, M8 and M9 for power | M2 to M7 for signals; routing (0 opens of 81,760 nets, 0 violations), DRC and LVS pass in sign-off |
+| SLVT share of cells | <= 25% | 19.2% of 80,937 cells (own check) |
 | Static IR drop per rail | <= 3% | passes in sign-off: VDD 2.05% (14.3 mV), VSS 1.70% (11.9 mV) |
-| Idle power / workload power | <= 15% | 8.3% (2.720 of 32.643 mW, standard cells, typical corner, extracted) (own check) |
+| Idle power / workload power | <= 15% | 8.3% (2.720 of 32.645 mW, standard cells, typical corner, extracted) (own check) |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (setup listed) |
 | Return to reassembly write | 5 cycles | 5 cycles by construction (doc/spec.rst, section 8) |
 
@@ -126,7 +131,7 @@ What is closed: the RTL of every unit at full size, with the review findings
 of the plan, the later reviews, the picker finding and finding F1 covered by
 the bench; the reference model and the self-checking bench (13 runs in `make
 bench`, the picker and stray-return runs among them; sign-off runs 12 of
-them, with the stray-return cases at the end of the review run, and in R6's
+them, with the stray-return cases at the end of the review run, and in R7's
 sign-off run covered every one of 821 lines and 350 branches and caught 30
 of 30 and 17 of 20 mutants); the Murphi models (`make model`, which do not
 cover the deferral store); the constraints of both modes; the flow from
@@ -134,16 +139,20 @@ synthesis to GDS, with placement repair, scan swap, nine chains reordered by
 clock leaf after the tree, spread clock leaves cut, the register files
 clocked ahead of the flops, `ctl_clk` balanced to `clk`, hold repaired with
 and without derates and again on the routed database, and the routed repair
-by threshold flavour; the base's sign-off but for its listed setup (R6); the
-hand-off views of the base and both revisions (R6, R6-E2); the sign-off of both revisions but for their listed setup; the project's own checks with
+by threshold flavour, which also balances the root clock branches on the
+extracted database; the spread of the branch means (13.57 ps on the base);
+the base's sign-off but for its listed setup (R7); the hand-off views of the
+base and both revisions (R7, R7-E); the sign-off of both revisions but for
+their listed setup; the project's own checks with
 their fault tests; the RTL, bench and reference-model patches of both ECOs
 in eco/, whose benches pass all 13 runs each (`make benches`, which CI
 runs); and the ECO edit, route and hold stage.
 
-What is open: setup on the base (-43.4 ps, which the tree limits); the
-clock tree, whose per-path charge, insertion and branch spread fail the
-project's clock skew check on every structure tried; setup on both revisions (-46.3 and -43.4 ps, listed); the release
-run (`make signoff`); the merge reach of long interleaved streams, after two
+What is open: setup on the base (-43.6 ps, on a path whose launch register
+is clocked 60 ps after its capture register); the clock tree's per-path
+charge and insertion, which fail the project's clock skew check on every
+structure tried; setup on both revisions (-47.3 and -43.5 ps, listed); the
+release run (`make signoff`); the merge reach of long interleaved streams, after two
 attempts (a lane-pair rule, then the 64-element deferral store; best figure
 56 reads against 32); the Murphi model of the deferral store; and release
 1.0. signoff/pending lists each sign-off miss with its figure.
