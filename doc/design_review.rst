@@ -462,8 +462,9 @@ findings are given below with their fixes and the checks or runs that cover them
        registers, 41 ps after the mean before routing.
      - medium
      - The per-path figure of K3 catches such paths, and the check prints the earliest and latest gate
-       groups, fine gates included. Pulling a late group in, or delaying the rest, is not implemented and
-       stays open.
+       groups, fine gates included. The routed repair moves whole root-gate branches by flavour towards
+       each other (run R7: spread 13.57 ps); pulling a late fine-gate group in, or delaying the rest of
+       its branch, is not implemented and stays open.
      - ``make clock-skew``; sign-off's port skew figure (``clocks`` item).
    * - K5
      - The trials that moved the gates before the tree (T7a, T7b, T7d) ended with the gates where the

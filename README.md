@@ -157,10 +157,9 @@ attempts (a lane-pair rule, then the 64-element deferral store; best figure
 56 reads against 32); the Murphi model of the deferral store; and release
 1.0. signoff/pending lists each sign-off miss with its figure.
 
-CI (`bash .ci/run` in a clean clone of commit `265bf2d`, empty HOME, with
-`make benches` among its targets) passed in 19 minutes on this machine. It
-has not been run on the commits since, which change the RTL of the return
-port, the flow's tree and hold stages, ECO 1's picker proof and documents.
+CI (`bash .ci/run` in a clean clone of commit `2fa189f`, empty HOME, with
+`make benches` among its targets) passed in 20 minutes on this machine. The
+commits since change documents and run records only.
 
 ## Building
 
@@ -177,7 +176,7 @@ for `make model` the Debian package `rumur`.
 | `make benches` | `make bench`, the benches of ECO 1, ECO 2 and both together (`make eco1-bench`, `eco2-bench`, `eco12-bench`), and the fault runs `make eco1-bench-fault` and `eco2-bench-fault`, which must see the bench refuse the base picker and a poison status without its hold; run by `make ci` and `make signoff` |
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place-global`, `place`, `cts`, `route`, `final` | flow stages in build/flow; `place-global` stops after global placement and scan stitching. A stage is redone when its own settings in flow/config.mk, the files they name or the result of the stage before it change, and `STAMP_DRY_RUN=1` tells which stages would run and why |
-| `make eco` | the routed repair of the base (flow/route_eco.tcl), by threshold flavour alone so that no wire changes: the drivers of pins near the slew limit, the buffer of a clock leaf near the clock slew limit, setup by the script's flavour swaps, and hold by undoing swaps; `make final` runs it after `route` |
+| `make eco` | the routed repair of the base (flow/route_eco.tcl), by threshold flavour alone so that no wire changes: the root clock gates' branches balanced on the extracted database by the flavour of a root gate or the buffers above it, the drivers of pins near the slew limit, the buffer of a clock leaf near the clock slew limit, setup by the script's flavour swaps, and hold by undoing swaps; `make final` runs it after `route` |
 | `make hold` | hold buffers on the routed base after `eco`: flow/route_hold.tcl chooses a buffer ahead of every endpoint short of 2 ps at FF or SS on the extracted database, flow/route_hold.py places them with every other cell locked, and the revisions' route (eco/eco_route_whole.py) routes their nets in the whole database; `make final` runs it |
 | `make eco1`, `make eco2` | each functional ECO on the base's final database, in build/eco1 or build/eco2: patched copy, its own synthesis, a patch proved by ABC, placement with the new logic's timing repaired, a global route of the touched nets with every other net's guides kept and a detailed route of the whole database with the fill out, and GDS (eco/README.rst) |
 | `make eco1-picker-proof`, `make eco1-picker-proof-fault` | k-induction (sby) that ECO 1's picker gives the same commands as the rule's direct form, and the same proof on a mutated picker, which must fail |
