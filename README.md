@@ -68,9 +68,12 @@ final`.
 
 Three tree structures have been measured (P9's, P11 and P12's, and trial
 T10's with one shared tree and the root gates cloned at its leaves), and
-none meets section 14.1's clock share; setup follows from the tree, since the
-worst paths run between root-gate branches that share no tree below the root
-(runs/p12_base_route.rst).
+none meets section 14.1's per-path clock share; setup follows from the tree,
+since the worst paths run between registers whose clock paths part high in
+the tree: between root-gate branches, which share no tree below the root
+(runs/p12_base_route.rst), and in R7 inside the table's branch, between a
+fine gate's register and one on the branch's own tree
+(runs/r7_clock_branches.rst).
 
 **The ECO revisions (run R7-E).** Both are made on R7's final database and
 signed off there, with the RTL patches and the edit of commit `fcf4130` and
