@@ -418,7 +418,7 @@ the global placer's estimate of overflowed tiles.
      - r6e2_eco_revisions_again.rst
    * - R7
      - 5f1f92e (routed repair balances the root clock branches by flavour; stages up to the detailed route are R6's)
-     - whole sign-off: SIGNOFF OPEN (setup listed); own clock skew check: branch spread 13.57 ps passes
+     - whole sign-off: SIGNOFF OPEN (setup listed); own clock skew check: branch spread 13.57 ps passes; release run (``make signoff``) to its end
      - -43.6 (sign-off, 425 endpoints)
      - -3.85
      - passes in sign-off (+2.7 at FF)

@@ -260,3 +260,18 @@ ECO 2, setup at SS       -54.3 ps, 865, 9.66 ns           -43.4 ps, 806, 7.36 ns
 ECO 1, branch spread     21.99 ps                         37.95 ps                         12.86 ps
 ECO 2, branch spread     24.60 ps                         38.34 ps                         13.67 ps
 =======================  ===============================  ===============================  ===============================
+
+Release run
+-----------
+
+``make signoff`` at commit ``78552a8`` (21:00 to 22:33 UTC, 93 minutes) found
+every flow, edit, route and hold stage up to date, ran ``make benches``
+(every run passes, and both fault runs fail as they must), the base's whole
+sign-off alone, its own checks with their fault tests and its views, then
+both revisions' sign-offs, checks and views side by side. The three
+sign-offs ended SIGNOFF OPEN on setup alone with the figures above (-43.6,
+-47.3 and -43.5 ps; 425, 593 and 431 endpoints), and runs/signoff.csv was
+written again unchanged. Every own check gave the figures above; make's
+status is 2, from the clock skew check (charge and insertion) on all three
+and the merge reach check, each a listed miss, and every fault test refused
+its bad input.

@@ -99,12 +99,13 @@ for clock skew's charge and insertion, as on the base (branch spread 12.86
 ps on ECO 1 and 13.67 ps on ECO 2), and the views of both are built.
 
 **Release 1.0 is not declared.** Setup at SS is open on the base and both
-revisions, and `make signoff` as a whole, the release run, has not been run
-to its end on R7: the sign-offs, checks and views above were run stage by
-stage (runs/r7_clock_branches.rst). On R6 a first attempt ran out of memory
-with the three sign-offs side by side, after which the target runs them in
-turn, and a second was stopped during the revisions' checks and views
-(runs/r6e2_eco_revisions_again.rst).
+revisions. The release run, `make signoff` as a whole, ran to its end on
+R7 at commit `78552a8` in 93 minutes, with every stage up to date: the
+benches and their fault runs, SIGNOFF OPEN on setup alone for the base (27
+passed) and both revisions (28 passed each) at the figures above, the own
+checks and their fault tests, and the views of all three. Make's status is
+a failure, since the own checks of clock skew (charge and insertion) and
+merge reach fail on their listed misses (runs/r7_clock_branches.rst).
 
 The table gives R7's figures from its whole `signoff run` and the project's
 own checks on its final database (flow inputs of commit `5f1f92e`). Sign-off records are in
