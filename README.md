@@ -156,7 +156,7 @@ What is open: setup on the base (-43.6 ps, on a path whose launch register
 is clocked 60 ps after its capture register); the clock tree's per-path
 charge and insertion, which fail the project's clock skew check on every
 structure tried; setup on both revisions (-47.3 and -43.5 ps, listed); the
-release run (`make signoff`); the merge reach of long interleaved streams, after two
+merge reach of long interleaved streams, after two
 attempts (a lane-pair rule, then the 64-element deferral store; best figure
 56 reads against 32); the Murphi model of the deferral store; and release
 1.0. signoff/pending lists each sign-off miss with its figure.
