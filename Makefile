@@ -44,7 +44,7 @@ ci-bench: benches
 # item leaves out, and each revision's bench with its fault run
 .PHONY: benches
 benches:
-	$(MAKE) bench eco1-bench eco2-bench eco12-bench eco1-bench-fault eco2-bench-fault
+	$(MAKE) bench eco1-bench eco2-bench eco12-bench eco1-bench-fault eco2-bench-fault table-bench-fault
 
 ci-flow:
 	$(MAKE) place-global

@@ -507,7 +507,14 @@ the freeze. The finding, its fix and its test are given below.
      - ``+test=stray_return``, and item F1 at the end of ``+test=review``: six lines at random, the second
        beat taken at edge A + 20 and at A - 1 to A - 5, each checking one command for L and DROPPED = 1.
        It fails on the earlier table (A + 20, A - 1 to A - 3), with the close alone ungated (A + 20,
-       A - 1, A - 2) and with the refusal alone ungated (A - 3). Each beat lies in one line, so the
-       refusal of a request's second line is not exercised. The table check of ``make bench``
-       (``tb/table_check.sv``) fails any run in which a close or refusal acts on a return that is not
-       in flight; with the earlier gating it fails the review and stray_return runs.
+       A - 1, A - 2) and with the refusal alone ungated (A - 3). The same runs then take a stray with the
+       tag of a command that ``cmd_ready`` still holds, accepted four edges after the stray: two lines
+       with four lanes each in three beats, the third beat taken at A - 1 to A - 6, each checking one
+       command per line and DROPPED = 1. With a line's issued bit set whenever the line takes no new
+       entry (``make table-bench-fault``), the stray refuses the merge and the run fails at A - 3 with
+       three commands at the ports, on the files of sign-off's bench item. In both sets the stray
+       carries the tag of the request's first line, so the refusal of a request's second line is not
+       exercised. The table check of ``make bench`` (``tb/table_check.sv``) fails any run in which a
+       close or refusal acts on a return that is not in flight; with the earlier gating it fails the
+       review and stray_return runs, and with the issued-bit fault it fails the stray_return run at
+       A - 2 of the second set.

@@ -1,5 +1,5 @@
 # ============================================================================
-# bench.mk : testbench of each revision on a patched source copy
+# bench.mk : testbench of each revision, and fault runs, on patched source copies
 # ============================================================================
 
 # ECO 1 and ECO 2 run on the copies that eco.mk makes for synthesis and
@@ -14,7 +14,15 @@ ECO_FAULT_LINE       := irq_poison <= poison_seen;
 ECO_FAULT_eco2-fault := sed -i 's/irq_poison <= poison_seen | (irq_poison \& ~poison_clear);/$(ECO_FAULT_LINE)/' \
                         $(BUILD)/eco2-fault/src/rtl/ctl_regs.sv && grep -q '$(ECO_FAULT_LINE)' $(BUILD)/eco2-fault/src/rtl/ctl_regs.sv
 
-.PHONY: $(foreach name,eco1 eco2 eco12 eco1-fault eco2-fault,$(name)-bench $(name)-bench-sources)
+# A bad input for the base bench's stray return run: a line's issued bit set
+# whenever the line does not take a new entry, so that a stray with the tag of
+# a command still held refuses merges onto its line
+ECO_BENCH_table-fault :=
+TABLE_FAULT_LINE      := assign after_issued[y]     = ~new_line[y] | old_issued[y];
+ECO_FAULT_table-fault := sed -i 's/assign after_issued\[y\]     = ~new_line\[y\] \& old_issued\[y\];/$(TABLE_FAULT_LINE)/' \
+                         $(BUILD)/table-fault/src/rtl/line_table.sv && grep -qF '$(TABLE_FAULT_LINE)' $(BUILD)/table-fault/src/rtl/line_table.sv
+
+.PHONY: $(foreach name,eco1 eco2 eco12 eco1-fault eco2-fault table-fault,$(name)-bench $(name)-bench-sources)
 
 # ----------------------------------------------------------------------------
 # Patched copies
@@ -28,7 +36,7 @@ $(1)-bench-sources:
 	$$(ECO_FAULT_$(1))
 endef
 
-$(foreach name,eco12 eco1-fault eco2-fault,$(eval $(call eco_bench_sources,$(name))))
+$(foreach name,eco12 eco1-fault eco2-fault table-fault,$(eval $(call eco_bench_sources,$(name))))
 
 # ----------------------------------------------------------------------------
 # Bench runs
@@ -58,3 +66,15 @@ eco2-bench-fault: eco2-fault-bench-sources
 	! $(call eco_bench_run,eco2-fault,bench)
 	grep -m 1 "^BENCH FAIL .*register 14 reads .*, expected" $(BUILD)/eco2-fault/tb/run.test_limits.log
 	@echo "eco2-bench-fault: the bench refused a poison status without its hold"
+
+# With that fault the stray return run must read a line twice. The run is
+# built with the files of sign-off's bench item, without the table check bound
+# in, so that the refusal is seen at the engine's ports.
+TABLE_FAULT_FILES = $(filter-out tb/table_check.sv tb/picker_check.sv,$(TB_FILES))
+
+.PHONY: table-bench-fault
+table-bench-fault: table-fault-bench-sources
+	! $(call eco_bench_run,table-fault,bench TB_RUNS=test=stray_return TB_FILES='$(TABLE_FAULT_FILES)')
+	grep -m 1 "^BENCH FAIL stray while the command is held: 3 commands for lines .* expected 2" \
+	  $(BUILD)/table-fault/tb/run.test_stray_return.log
+	@echo "table-bench-fault: the stray return run refused a line issued before its command"

@@ -175,8 +175,8 @@ module channel_model
       end
     end
 
-    // Stray with the held command's tag. The test raises ready_percent to 100 for this cycle
-    // alone, so the command is accepted at the stray's edge.
+    // Stray with the held command's tag. The test raises ready_percent to 100 for this cycle, so
+    // that the command is accepted at the stray's edge, or for a later cycle, so that it is held.
     if (accept_stray && rst_n && cmd_valid && !ret_valid) begin
       ret_valid     = 1'b1;
       ret_tag       = cmd_tag;

@@ -1644,6 +1644,113 @@ module gather_engine_tb;
     csr_expect(DROPPED, 32'h1, "DROPPED after a stray at the accepting edge");
   endtask
 
+  // Stray with the tag of a command that cmd_ready still holds. Two lines L and M take four lanes
+  // each in all three beats of the job. After the first beat has opened both entries and the first
+  // command waits, the second and third beats are taken at two edges in a row, so that the third
+  // finds both lines open from the second, and a stray with the waiting command's tag is captured
+  // at edge A; the command is accepted STRAY_HELD_EDGES later. The entries are open and not
+  // issued, so the stray must neither close an entry nor refuse a merge onto its line, and each
+  // line is read once. The third beat is taken 1 to 6 edges before A.
+  localparam int STRAY_HELD_EDGES    = 4;
+  localparam int STRAY_HELD_BEATS[6] = '{-1, -2, -3, -4, -5, -6};
+
+  task automatic stray_held_job(int beat_edge);
+    int          job;
+    int          strays;
+    int          beat_step;
+    int          stray_step;
+    int          accept_step;
+    longint      beat_cycle;
+    longint      stray_cycle;
+    longint      accept_cycle;
+    logic [6:0]  tag;
+    logic [27:0] line[2];
+
+    // lanes 0 to 3 of each beat in line L and lanes 4 to 7 in line M, four offsets of each per beat
+    line[0] = 28'(next_random(random_state));
+    line[1] = line[0] + 28'h1;
+    for (int p = 0; p < 3 * LANES; p++)
+      index_words[p] = {line[(p % LANES) / 4], 4'((p / LANES) * 4 + p % 4)};
+    cases[0].base   = '0;
+    cases[0].count  = 3 * LANES;
+    cases[0].listed = 1;
+    cases[0].first  = '0;
+    cases[0].stride = '0;
+    cases[0].reads  = 2;
+    cases[0].held   = 0;
+    cases[0].exact  = 0;
+    cases[0].lines  = 2;
+    cases[0].poison = 0;
+    cases_loaded    = 1;
+
+    // first beat with cmd_ready low
+    job = next_job++;
+    apply(profile(0, 100, 0, STRAY_RETURN_EDGE, STRAY_RETURN_EDGE));
+    u_channel.hold = 0;
+    step(CHANNEL, 0, job);
+    step(STREAM, 0, job);
+    write_job_registers(0);
+    void'(u_source.pending.pop_back());
+    void'(u_source.pending.pop_back());
+    start(job);
+    u_watchdog.waiting_for = "the read of the first beat";
+    while (!cmd_valid || u_source.taken_in_job(job) == 0)
+      tick();
+    cycles(4);
+    if (!cmd_valid || u_channel.reads != 0)
+      fail("stray while the command is held: no command waiting after the first beat");
+
+    // Second and third beats, stray at edge A with the waiting command's tag, and the command
+    // accepted at A + STRAY_HELD_EDGES.
+    tag          = cmd_tag;
+    strays       = u_channel.strays;
+    beat_step    = 0;
+    stray_step   = beat_step + 1 - beat_edge;
+    accept_step  = stray_step + STRAY_HELD_EDGES;
+    beat_cycle   = -1;
+    stray_cycle  = -1;
+    accept_cycle = -1;
+    for (int s = 0; s < accept_step + 2; s++) begin
+      if (s == beat_step) begin
+        u_source.add_beat(beat_for(0, job, 1));
+        u_source.add_beat(beat_for(0, job, 2));
+      end
+      u_channel.ready_percent = s == accept_step ? 100 : 0;
+      u_channel.accept_stray  = s == stray_step;
+      tick();
+      if (beat_cycle < 0 && u_source.taken_in_job(job) == 3)
+        beat_cycle = u_channel.cycle;
+      if (stray_cycle < 0 && u_channel.strays != strays)
+        stray_cycle = u_channel.cycle;
+      if (accept_cycle < 0 && u_channel.reads == 1)
+        accept_cycle = u_channel.cycle;
+    end
+    u_channel.accept_stray = 0;
+    if (u_channel.reads != 1 || u_channel.strays != strays + 1)
+      fail($sformatf("stray while the command is held: %0d commands and %0d strays, expected one of each",
+                     u_channel.reads, u_channel.strays - strays));
+    if (accept_cycle - stray_cycle != longint'(STRAY_HELD_EDGES))
+      fail($sformatf("stray while the command is held: command accepted at edge %s, expected %s",
+                     edge_from_a(accept_cycle - stray_cycle), edge_from_a(STRAY_HELD_EDGES)));
+    if (beat_cycle < 0 || beat_cycle - stray_cycle != longint'(beat_edge))
+      fail($sformatf("stray while the command is held: third beat taken at edge %s, expected %s",
+                     edge_from_a(beat_cycle - stray_cycle), edge_from_a(beat_edge)));
+
+    // the first return STRAY_RETURN_EDGE edges after its command, then the other command
+    u_watchdog.waiting_for = "the return of the first read";
+    while (u_channel.outstanding.size() != 0)
+      tick();
+    u_channel.ready_percent = 100;
+    end_job(0, job);
+
+    $display("stray while the command is held: lines %h and %h, tag %0d, third beat at edge %s, %0d commands",
+             line[0], line[1], tag, edge_from_a(beat_edge), u_channel.reads);
+    if (u_channel.reads != 2)
+      fail($sformatf("stray while the command is held: %0d commands for lines %h and %h with the third beat at edge %s, expected 2",
+                     u_channel.reads, line[0], line[1], edge_from_a(beat_edge)));
+    csr_expect(DROPPED, 32'h1, "DROPPED after a stray while the command is held");
+  endtask
+
   // A core reset before each job clears DROPPED.
   task automatic test_stray_return();
     csr_write(IRQ_ENABLE, 32'h1);
@@ -1654,6 +1761,14 @@ module gather_engine_tb;
       wait_core_ready();
       csr_expect(DROPPED, 32'h0, "DROPPED before the stray");
       stray_return_job(STRAY_BEAT_EDGES[i]);
+    end
+    foreach (STRAY_HELD_BEATS[i]) begin
+      rst_n = 1'b0;
+      cycles(6);
+      release_core_reset();
+      wait_core_ready();
+      csr_expect(DROPPED, 32'h0, "DROPPED before the stray");
+      stray_held_job(STRAY_HELD_BEATS[i]);
     end
   endtask
 

@@ -177,7 +177,7 @@ for `make model` the Debian package `rumur`.
 | `bash .ci/run` | the test command: everything below that CI runs |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global placement, then `--early` on the globally placed database and the floorplan check and scan shift on it with their fault tests, ECO 1's picker proof, and `make benches` |
 | `make bench` | builds the testbench with Verilator and runs all its runs, with the picker check (`tb/picker_check.sv`) bound into `read_picker`, which sign-off's bench item leaves out |
-| `make benches` | `make bench`, the benches of ECO 1, ECO 2 and both together (`make eco1-bench`, `eco2-bench`, `eco12-bench`), and the fault runs `make eco1-bench-fault` and `eco2-bench-fault`, which must see the bench refuse the base picker and a poison status without its hold; run by `make ci` and `make signoff` |
+| `make benches` | `make bench`, the benches of ECO 1, ECO 2 and both together (`make eco1-bench`, `eco2-bench`, `eco12-bench`), and the fault runs `make eco1-bench-fault`, `eco2-bench-fault` and `table-bench-fault`, which must see the bench refuse the base picker, a poison status without its hold, and a line table whose lines are marked issued before their command is accepted (the stray-return run, on the files of sign-off's bench item); run by `make ci` and `make signoff` |
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place-global`, `place`, `cts`, `route`, `final` | flow stages in build/flow; `place-global` stops after global placement and scan stitching. A stage is redone when its own settings in flow/config.mk, the files they name or the result of the stage before it change, and `STAMP_DRY_RUN=1` tells which stages would run and why |
 | `make eco` | the routed repair of the base (flow/route_eco.tcl), by threshold flavour alone so that no wire changes: the root clock gates' branches balanced on the extracted database by the flavour of a root gate or the buffers above it, the drivers of pins near the slew limit, the buffer of a clock leaf near the clock slew limit, setup by the script's flavour swaps, and hold by undoing swaps; `make final` runs it after `route` |
