@@ -41,10 +41,11 @@ ci-proof:
 ci-bench: benches
 
 # The project's bench with the picker check bound in, which sign-off's bench
-# item leaves out, and each revision's bench with its fault run
+# item leaves out, each revision's bench with its fault run, and the base
+# bench's fault run; four at a time, since each builds its own bench
 .PHONY: benches
 benches:
-	$(MAKE) bench eco1-bench eco2-bench eco12-bench eco1-bench-fault eco2-bench-fault table-bench-fault
+	$(MAKE) -j4 bench eco1-bench eco2-bench eco12-bench eco1-bench-fault eco2-bench-fault table-bench-fault
 
 ci-flow:
 	$(MAKE) place-global
