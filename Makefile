@@ -27,9 +27,11 @@ include eco/proof.mk
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The sign-off checks and the flow share nothing but the sources, so CI runs
-# them side by side (make -j2 ci). The flow stops after global placement,
-# which stitches the scan chains, and the checks judge that database.
+# The sign-off checks, the flow, the proof and the benches share nothing but
+# the sources, so CI runs three of them side by side (make -j3 ci): the benches
+# start when the sign-off checks end, beside the flow. The flow stops after
+# global placement, which stitches the scan chains, and the checks judge that
+# database.
 ci: ci-signoff ci-flow ci-proof ci-bench
 
 ci-signoff:
