@@ -474,3 +474,16 @@ out of time on each, so they stand as survivors, not as proved equivalent:
 * ``idx_in`` ``busy_q`` stuck at 0 in the young-finish branch shortens the
   busy pulse of a count-0 job by one ``clk`` cycle, which the start handshake
   still covers at every ``ctl_clk`` sample.
+
+Stray with the tag of a held command. On commit ``3113bb9`` the stray-return
+cases (run ``stray_return`` and the end of run ``review``) gained six cases in
+which a stray carries the tag of the command that ``cmd_ready`` still holds.
+The fault of a line's issued bit set whenever the line takes no new entry
+had passed every earlier run; ``make table-bench-fault`` patches it into a
+copy, and the stray-return run on sign-off's bench files fails with three
+commands for two lines at A - 3 (the table check of ``make bench``, run by
+hand on the same fault, failed first at A - 2). On commit ``603b588``, CI in
+a clean clone (22 minutes) ran ``signoff run --only
+lock,design,bench,coverage,mutants``: 16 of 16 bench items, 821 of 821 lines,
+350 of 350 branches, 30 of 30 mutants and 17 of 20 in control logic, with the
+three survivors above (387 s at six threads).

@@ -152,6 +152,15 @@ their fault tests; the RTL, bench and reference-model patches of both ECOs
 in eco/, whose benches pass all 13 runs each (`make benches`, which CI
 runs); and the ECO edit, route and hold stage.
 
+Since commit `3113bb9` the stray-return cases also offer a stray with the
+tag of a command that `cmd_ready` still holds, and `make table-bench-fault`
+sees them fail on a line table that marks its lines issued before their
+command is accepted (design review F1). R7's sign-off run had the bench
+before that change, on the same RTL. On the new bench, sign-off's bench,
+coverage and mutants items pass in CI at commit `603b588`: 16 of 16 bench
+items, 821 of 821 lines, 350 of 350 branches, and 30 of 30 and 17 of 20
+mutants with the same three survivors as before.
+
 What is open: setup on the base (-43.6 ps, on a path whose launch register
 is clocked 60 ps after its capture register); the clock tree's per-path
 charge and insertion, which fail the project's clock skew check on every
@@ -161,8 +170,8 @@ attempts (a lane-pair rule, then the 64-element deferral store; best figure
 56 reads against 32); the Murphi model of the deferral store; and release
 1.0. signoff/pending lists each sign-off miss with its figure.
 
-CI (`bash .ci/run` in a clean clone of commit `2fa189f`, empty HOME, with
-`make benches` among its targets) passed in 20 minutes on this machine. The
+CI (`bash .ci/run` in a clean clone of commit `603b588`, empty HOME, with
+`make benches` among its targets) passed in 22 minutes on this machine. The
 commits since change documents and run records only.
 
 ## Building
